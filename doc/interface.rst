@@ -1,0 +1,590 @@
+DOWNY-VQM interface
+===================
+
+DOWNY-VQM keeps one 64-bit word for each of 2,048 virtual output queues
+(VOQs) and updates it on every enqueue, dequeue and credit grant. This
+document gives everything that can be seen at the ports and in the stored
+words, so that the block can be verified from it. The plan
+(*DOWNY-VQM design plan*) gives the structure behind it.
+
+Ports
+-----
+
+Every port is registered at the pin. Every link is valid/ready: a transfer
+takes place on a rising clock edge at which both ``valid`` and ``ready`` are
+high. A source must hold its payload stable while ``valid`` is high and
+``ready`` is low, and must not drop ``valid`` before the transfer. Ready is a
+registered output, so it never depends on the payload offered in the same
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - core clock, 1,111 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - 
+     - core reset, active low, asynchronous at the pin
+   * - ``fab_clk``
+     - in
+     - 1
+     - 
+     - fabric clock, 1,250 ps, asynchronous to ``core_clk``
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - 
+     - fabric reset, active low, asynchronous at the pin
+   * - ``enq_valid``, ``enq_ready``
+     - in, out
+     - 1, 1
+     - core
+     - enqueue and configuration handshake
+   * - ``enq_voq``
+     - in
+     - 11
+     - core
+     - VOQ number, or the configuration address
+   * - ``enq_len``
+     - in
+     - 14
+     - core
+     - packet length in bytes (0 to 16,383); ignored on a configuration beat
+   * - ``enq_cfg``
+     - in
+     - 1
+     - core
+     - the beat is a configuration access
+   * - ``enq_op``
+     - in
+     - 3
+     - core
+     - configuration opcode; ignored on an enqueue
+   * - ``enq_data``
+     - in
+     - 64
+     - core
+     - configuration write data; ignored on an enqueue
+   * - ``deq_valid``, ``deq_ready``
+     - in, out
+     - 1, 1
+     - core
+     - dequeue handshake
+   * - ``deq_voq``
+     - in
+     - 11
+     - core
+     - VOQ number
+   * - ``deq_len``
+     - in
+     - 14
+     - core
+     - packet length in bytes
+   * - ``grant_valid``, ``grant_ready``
+     - in, out
+     - 1, 1
+     - fabric
+     - credit grant handshake
+   * - ``grant_voq``
+     - in
+     - 11
+     - fabric
+     - VOQ number
+   * - ``grant_credits``
+     - in
+     - 16
+     - fabric
+     - credit in bytes (0 to 65,535)
+   * - ``req_valid``, ``req_ready``
+     - out, in
+     - 1, 1
+     - fabric
+     - credit request handshake
+   * - ``req_voq``
+     - out
+     - 11
+     - fabric
+     - VOQ that asks for credit
+   * - ``stat_valid``, ``stat_ready``
+     - out, in
+     - 1, 1
+     - core
+     - status record handshake
+   * - ``stat_kind``
+     - out
+     - 2
+     - core
+     - record kind (see Status records)
+   * - ``stat_voq``
+     - out
+     - 11
+     - core
+     - VOQ, or the configuration address of a reply
+   * - ``stat_on``
+     - out
+     - 1
+     - core
+     - the VOQ's flow state after the change: 1 on, 0 off
+   * - ``stat_data``
+     - out
+     - 64
+     - core
+     - reply data; 0 in other records
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable; 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - scan chain inputs; bits 0 to 14 core chains, bit 15 the fabric chain
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - scan chain outputs, bit for bit as ``scan_in``
+
+In functional operation ``scan_en`` is held at 0 and ``scan_in`` is ignored.
+The RTL drives ``scan_out`` low; the chains are inserted by the flow.
+
+VOQ numbers and banks
+---------------------
+
+A VOQ number is ``{destination[7:0], class[2:0]}``. The block has
+``NUM_BANKS`` banks (8 as built). The bank of a VOQ is
+``(destination[2:0] ^ class)`` reduced to its low ``log2(NUM_BANKS)`` bits,
+and its word index inside the bank is the rest of the number. With 8 banks
+the index is ``destination`` itself, so one class or one destination spreads
+over every bank. Two events hit distinct banks when their bank numbers
+differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - VOQ
+     - destination
+     - class
+     - bank (8 banks)
+   * - 0x000
+     - 0
+     - 0
+     - 0
+   * - 0x009
+     - 1
+     - 1
+     - 0
+   * - 0x00A
+     - 1
+     - 2
+     - 3
+   * - 0x7FF
+     - 255
+     - 7
+     - 0
+
+VOQ word
+--------
+
+Each VOQ has one stored codeword of 64 bits: 57 data bits and 7 check bits.
+The reset word has every data bit 0, and its codeword is all zeros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 23:0
+     - ``depth``
+     - bytes queued, unsigned
+   * - 47:24
+     - ``balance``
+     - credit balance in bytes, two's complement
+   * - 50:48
+     - ``profile``
+     - threshold profile index
+   * - 51
+     - ``xoff``
+     - flow state: 1 off, 0 on
+   * - 52
+     - ``depth_overflow``
+     - sticky: depth was clamped at 16,777,215
+   * - 53
+     - ``depth_underflow``
+     - sticky: depth was clamped at 0
+   * - 54
+     - ``balance_saturated``
+     - sticky: balance was clamped at either end
+   * - 55
+     - ``ecc_corrected``
+     - sticky: a single-bit error was corrected in this word
+   * - 56
+     - ``ecc_uncorrectable``
+     - sticky: the word was replaced after an uncorrectable error
+
+ECC code
+~~~~~~~~
+
+The code is an extended Hamming (64,57) code. Number the 63 positions of a
+Hamming code 1 to 63. The data bits ``d[0]`` to ``d[56]`` take, in order, the
+positions that are not powers of two (3, 5, 6, 7, 9, ... 63). Check bit
+``c[i]`` (``i`` = 0 to 5) is the XOR of every data bit whose position has bit
+``i`` set. The codeword is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - codeword bits
+     - contents
+   * - 56:0
+     - ``d[56:0]``
+   * - 62:57
+     - ``c[5:0]``
+   * - 63
+     - overall parity: the XOR of codeword bits 62 to 0
+
+On a read, the syndrome ``s`` is the recomputed ``c`` XOR the stored ``c``,
+and ``p`` is the XOR of all 64 stored bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``s``
+     - ``p``
+     - verdict
+   * - 0
+     - 0
+     - no error
+   * - 0
+     - 1
+     - single error in bit 63; data is good
+   * - 2\ :sup:`i`
+     - 1
+     - single error in check bit ``c[i]``; data is good
+   * - other
+     - 1
+     - single error in the data bit at position ``s``; it is flipped
+   * - not 0
+     - 0
+     - uncorrectable (double) error
+
+Events
+------
+
+An enqueue adds ``enq_len`` to ``depth``. A dequeue subtracts ``deq_len``
+from ``depth`` and from ``balance``. A grant adds ``grant_credits`` to
+``balance``. Every update is a read-modify-write of the VOQ's word, called an
+op. A bank may merge the events at the heads of its three source queues that
+name one VOQ into one op, and applies all of them at once: the new depth is
+``depth + enqueued - dequeued`` and the new balance
+``balance + granted - dequeued``, each computed without loss and then
+clamped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - clamped to
+     - sticky flag set
+   * - depth above 16,777,215
+     - 16,777,215
+     - ``depth_overflow``
+   * - depth below 0
+     - 0
+     - ``depth_underflow``
+   * - balance above 8,388,607 or below -8,388,608
+     - that end
+     - ``balance_saturated``
+
+Because clamping follows merging, the outcome at the clamps depends on which
+events merged. Away from the clamps every order gives the same word.
+
+Ordering
+~~~~~~~~
+
+Events on one port are applied in port order. Between ports the order is free
+except for one rule: a dequeue of VOQ ``v`` is never applied before an
+enqueue of ``v`` that was accepted in an earlier cycle or in the same cycle.
+It may be applied in the same op as the last such enqueue. An enqueue that
+reaches the bank's queue after the dequeue has reached its own never holds
+the dequeue back. Every accepted enqueue is in its bank's
+queue one cycle after it was accepted, so no accepted enqueue waits behind a
+busy bank at the port. A dequeue of ``v`` and a grant of ``v`` may be applied
+in either order.
+
+Thresholds and flow state
+-------------------------
+
+There are eight threshold profiles. Each has three 24-bit levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - type
+     - value after core reset
+   * - off level
+     - unsigned
+     - 16,777,215
+   * - on level
+     - unsigned
+     - 16,777,215
+   * - request level
+     - signed
+     - 1
+
+Every op, of whatever kind, evaluates the VOQ's new word against its
+profile, using the levels in force when the op is evaluated:
+
+- If ``xoff`` is 0 and ``depth`` is above the off level, ``xoff`` becomes 1
+  and the flow turns off.
+- If ``xoff`` is 1 and ``depth`` is below the on level, ``xoff`` becomes 0
+  and the flow turns on.
+- Otherwise the state stays.
+
+Each change of ``xoff`` sends one flow-change record with the new state.
+The VOQ is eligible for credit when ``depth`` is above 0 and ``balance`` is
+below the request level (signed compare).
+
+Example: profile 0 has an off level of 10,000 and an on level of 4,000, and
+VOQ ``v`` holds 9,000 bytes and is on. An enqueue of 1,500 bytes makes
+depth 10,500 and sends an off record. A dequeue of 5,000 makes depth 5,500,
+which is between the levels, so nothing is sent. A further dequeue of 2,000
+makes 3,500 and sends an on record.
+
+Credit requests
+---------------
+
+Each VOQ has an ``eligible`` bit, written by every op on it, and a
+``pending`` bit. The block sends a request on ``req_`` for a VOQ whose
+``eligible`` bit is set and ``pending`` clear, and sets ``pending``. A grant
+clears ``pending`` when its op is applied, unless the grant is stale (see
+Resets). So at most one request is outstanding for each VOQ, and a VOQ that
+stays eligible after its grant is requested again. When an op clears
+``pending`` in the same cycle as a new request for that VOQ is issued, the
+request wins and ``pending`` stays set. The order in which eligible VOQs are
+requested is free. A grant for a VOQ without a pending request is applied
+like any other.
+
+Configuration
+-------------
+
+A configuration beat is a transfer on ``enq_`` with ``enq_cfg`` high. Its
+opcode is ``enq_op``, its address ``enq_voq`` and its write data
+``enq_data``. Only one configuration access is in progress at a time: a
+second configuration beat waits at the port, holding every enqueue behind
+it, until the first one's reply has been sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``enq_op``
+     - access
+     - address
+     - reply data
+   * - 0
+     - VOQ read
+     - VOQ
+     - the word's data bits as written back by the op, bits 56:0
+   * - 1
+     - VOQ write
+     - VOQ
+     - the word's data bits as written by the op
+   * - 2
+     - VOQ raw write
+     - VOQ
+     - 0
+   * - 3
+     - profile read
+     - profile register
+     - the level in bits 23:0
+   * - 4
+     - profile write
+     - profile register
+     - 0
+   * - 5 to 7
+     - reserved
+     - 
+     - rejected
+
+A profile register address is ``enq_voq[4:0]``: bits 2:0 select the profile
+and bits 4:3 the level (0 off, 1 on, 2 request). Level 3 is rejected. A
+profile write takes ``enq_data[23:0]``.
+
+VOQ accesses enter the VOQ's bank in order with the enqueues, so a read sees
+every enqueue of that VOQ accepted before it and none accepted after it. Its
+order against dequeues and grants is free. A VOQ access is an op like any
+other, and is evaluated against the thresholds.
+
+- A VOQ read leaves the word's data as it is, apart from a corrected bit and
+  a change of ``xoff`` from the evaluation.
+- A VOQ write replaces data bits 50:0 and 56:52 with ``enq_data`` and keeps
+  the live ``xoff`` bit, so the evaluation reports any change of state that
+  the new depth causes.
+- A VOQ raw write stores ``enq_data`` as the codeword, unchanged and
+  unchecked. Its bank then starts no op for five cycles, so the next op on
+  that VOQ reads the planted codeword through ECC. A raw write sends no
+  flow change and leaves ``eligible`` as it was.
+- A profile write changes the level in both copies and then sweeps every
+  word of every bank with an op that carries no event, so that ``eligible``
+  and ``xoff`` follow the new level even for idle VOQs. Its reply is sent
+  when every bank has finished the sweep. A sweep op takes a bank's idle
+  issue slots, and also one slot in 16 when the bank has had no idle slot,
+  so a sweep ends within 4,096 cycles of bank time under any load.
+
+Uncorrectable errors
+--------------------
+
+ECC is judged only on an op that takes its operand from the SRAM, because no
+op still in flight ahead of it names the same VOQ. A single-bit error is
+corrected, the word is written back with ``ecc_corrected`` set, and no record
+is sent. On an uncorrectable error the op's own update (its events, or a VOQ
+write's data) is discarded, and the word becomes the reset word with
+``ecc_uncorrectable`` set. The VOQ's ``eligible`` bit clears. One error record
+is sent in place of any flow change, and its ``stat_on`` is the VOQ's state
+after the op (on, since the reset word's ``xoff`` is 0). Egress must apply
+that state as it would a flow change. A grant in the discarded op still
+clears ``pending``. A configuration access that meets an uncorrectable error
+still gets its reply, whose data shows the replaced word.
+
+Status records
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``stat_kind``
+     - record
+     - ``stat_voq``
+     - ``stat_on``
+     - ``stat_data``
+   * - 0
+     - flow change
+     - VOQ
+     - new state
+     - 0
+   * - 1
+     - configuration reply
+     - the beat's address
+     - 0
+     - reply data
+   * - 2
+     - uncorrectable error
+     - VOQ
+     - state after the op
+     - 0
+   * - 3
+     - configuration rejected
+     - the beat's address
+     - 0
+     - 0
+
+Records of one VOQ leave in the order of their ops. The order between banks,
+and between a configuration access's reply and the flow change that its op
+may cause, is free.
+
+Without contention, a flow change is presented on ``stat_`` 8 core cycles
+after the handshake of the enqueue that caused it (the bound is 11). When
+``stat_ready`` is low, records wait in the block. A bank then stops starting
+ops once its record buffer cannot take the records of every op in flight, its
+queues fill, and the ready of each port that feeds it falls. No record is
+ever lost.
+
+Throughput
+----------
+
+With events on distinct banks, the block accepts one enqueue and one dequeue
+in every core cycle and one grant in every fabric cycle, indefinitely. Each
+bank retires one op per core cycle.
+
+Resets
+------
+
+Each reset is synchronized in its own clock domain. Both clocks must run
+while either reset is asserted. Each reset must be held low for at least
+20 ns, which is 18 core cycles and 16 fabric cycles, so that every
+synchronizer and handshake below completes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - ports
+   * - ``core_rst_n`` alone
+     - every VOQ word (rewritten to the reset word), profiles, ``eligible``,
+       ``pending``, queues and record buffers; both crossing FIFOs on both
+       sides
+     - ``enq_ready`` and ``deq_ready`` fall within 4 core cycles of the
+       reset's fall. ``grant_ready`` and ``req_valid`` fall before any core
+       logic behind them enters reset, and the core logic, ``stat_valid``
+       included, is in reset within 16 core cycles of the reset's fall.
+   * - ``fab_rst_n`` alone
+     - both crossing FIFOs on both sides, and ``pending``; VOQ words and
+       profiles are kept
+     - ``grant_ready`` and ``req_valid`` fall within 4 fabric cycles; the
+       core ports keep running
+   * - both
+     - as ``core_rst_n``
+     - as ``core_rst_n``
+
+After ``core_rst_n`` rises, the banks write all 2,048 reset words in 128
+cycles, all macros in parallel. Only then do ``enq_ready`` and ``deq_ready``
+rise, and ``grant_ready`` follows once the fabric side has seen the end of
+the initialization. After ``fab_rst_n`` alone rises, ``grant_ready`` rises
+once the core side has flushed its halves of the FIFOs. No port accepts a
+transfer while the logic behind it, on either side of a crossing, is in reset
+or initializing.
+
+A core reset reaches the fabric side first: ``grant_ready`` and ``req_valid``
+are low, and the fabric side has acknowledged this back to the core, before
+the core logic enters reset. Grants accepted before that are discarded with
+the rest of the core state.
+
+A fabric reset alone marks every grant already inside the core, in its
+bank queue or in a pipeline stage, as stale. A stale grant adds its credits
+to the balance but does not clear ``pending``, because the request that it
+answers was cleared by the reset and may already have been issued again.
+Grants still in the crossing FIFO and requests not yet sent are discarded.
+Every VOQ that is still eligible is requested again once the fabric side
+is out of reset.
+
+Hazards
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - enqueue, dequeue and grant of one VOQ at one bank
+     - merged into one op where they are at their queue heads together;
+       otherwise applied one by one, dequeue after its enqueue
+   * - two ops of one VOQ at distance 1 to 6 cycles
+     - the younger op sees the older op's word as written, including its
+       ``xoff`` and any ECC replacement
+   * - a configuration access and events on one VOQ
+     - ordered with enqueues; free against dequeues and grants
+   * - a profile write and ops on its profile
+     - an op evaluated before the change uses the old levels, one after it
+       the new; the sweep then evaluates every word again
+   * - a raw write and a following op on that VOQ
+     - the op reads the raw codeword from the SRAM and judges it
+   * - a new request and a grant's clear of one VOQ in one cycle
+     - ``pending`` stays set
+   * - a fabric reset and a grant inside the core
+     - the grant is stale: credits added, ``pending`` kept
+   * - a reset during a transfer between the clocks
+     - the transfer is discarded whole; no half of it arrives
