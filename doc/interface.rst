@@ -442,7 +442,8 @@ other, and is evaluated against the thresholds.
   and ``xoff`` follow the new level even for idle VOQs. Its reply is sent
   when every bank has finished the sweep. A sweep op takes a bank's idle
   issue slots, and also one slot in 16 when the bank has had no idle slot,
-  so a sweep ends within 4,096 cycles of bank time under any load.
+  so a sweep ends within 16 cycles for each word of a bank under any load
+  (4,096 cycles with 8 banks, 8,192 with 4).
 
 Uncorrectable errors
 --------------------

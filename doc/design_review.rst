@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed by reviewers who had no part in it and were given only
+the requirements and the plan. Each row below is a case that they reported,
+with the fix that *DOWNY-VQM design plan* and *DOWNY-VQM interface* now
+carry, or the reason for none. Cases 1 to 11 come from the first review and
+cases 12 to 17 from a second review of the revised plan. None of the covering
+tests or runs has been made yet. Their results will be recorded with the
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Two ops on one VOQ one cycle apart. The second forwards the first's
+       C register, whose ``xoff`` is older than the first's W. With depth
+       11,500 and the flow on, +1,500 then -9,000: the first op sends off,
+       the second still sees on at 4,000 and sends nothing, and the VOQ
+       stays off. Bursts also send duplicate offs.
+     - serious
+     - Every forwarding source holds the word as written after W. The
+       ``xoff`` bit is a second one-cycle loop, from W into the next op's
+       hysteresis.
+     - Murphi pipeline model. Bench run hazard (opposite events on one VOQ
+       at distances 1 to 6 across both levels).
+   * - 2
+     - A double-bit error on a VOQ, then a younger op on it at distance 1.
+       The younger op forwards sums built on the corrupt data and writes a
+       clean codeword, so the error turns into silent miscounting. A read
+       that meets the older op's write in the same cycle gets undefined data
+       and raises a false error.
+     - serious
+     - ECC is judged only when the SRAM data is the operand used. A
+       double-bit error writes the reset word with ``ecc_uncorrectable``,
+       younger ops forward that, one error record is sent, and a grant in
+       the op still clears ``pending``.
+     - Murphi pipeline model. Bench run ecc (single and double errors
+       planted by raw write, then events at distances 1 to 6).
+   * - 3
+     - A raw write plants an error, then an enqueue to the same VOQ follows
+       at distance 1. The enqueue forwards the raw data undecoded, so the
+       planted error is either laundered or overwritten.
+     - serious
+     - After a raw write its bank starts no op for five cycles.
+     - Bench run ecc (raw write followed by events at distances 1 to 6).
+   * - 4
+     - A profile write raises the request level while an idle VOQ holds
+       9,000 bytes with a balance of 1,000. Only an op on that VOQ writes
+       ``eligible``, so no request is ever sent. The on and off levels have
+       the same fault.
+     - serious
+     - A profile write sweeps every word of every bank with ops that carry
+       no event, and its reply waits for the sweep. Every op evaluates its
+       word against the current levels.
+     - Bench run sweep (profile changes on idle VOQs, expecting the
+       requests and flow changes).
+   * - 5
+     - With ``stat_ready`` low, an enqueue waits in bank 3's enqueue queue
+       behind another VOQ's enqueue while the dequeue of the same packet
+       reaches the dequeue queue. Round robin applies the dequeue first,
+       depth underflows, and 1,500 phantom bytes leave the VOQ stuck.
+     - serious
+     - A dequeue waits for the enqueues of its VOQ that were queued before
+       it (refined in case 12).
+     - Bench runs backpressure and deq_chase (``stat_ready`` held low with a
+       dequeue chasing its own enqueue).
+   * - 6
+     - A fabric reset alone while a grant for a VOQ has already left the
+       grant FIFO. ``pending`` is cleared and the VOQ is requested again,
+       then the old grant clears ``pending`` and a third request goes out,
+       leaving two outstanding.
+     - medium
+     - A grant inside the core at a fabric reset does not clear
+       ``pending``. The one-bit epoch first used for this was replaced by a
+       stale bit (case 16).
+     - Murphi credit model with both resets. Bench run reset_fab (grants
+       queued in the banks, outstanding requests counted per VOQ).
+   * - 7
+     - The cut across the lower leg between the hub and bank group L carried
+       576 profile wires, per-bank queue traffic, 64-bit status records and
+       replies, 1,160 to 1,420 wires against about 1,100 derated tracks,
+       since group L's macros leave only M6 over their band.
+     - serious
+     - Each profile copy is written from the configuration bus and selects
+       locally, events are broadcast to the bank queues, and status records
+       are narrow with one shared reply path. About 380 wires cross.
+     - Congestion map and overflow of the first placed run, with its
+       layout picture.
+   * - 8
+     - A rectangular die with the notch as an internal keep-out gives a
+       266 x 133 um DEF, GDS and LEF, and the header buffer in the notch
+       then overlaps the block by 8,800 um\ :sup:`2` at the top level.
+     - serious
+     - The die is the six-vertex L where the tools take it, and the
+       abstract shows the L as the footprint with nothing in the notch.
+     - CI floorplan check of the outline and notch, and a read-back of the
+       hand-off LEF.
+   * - 9
+     - The ``stat_`` budget of 1,111 - 600 - 33 = 478 ps was said to be
+       shorter than a 390 ps insertion delay plus the clock-to-output.
+     - rejected
+     - Port budgets count from the mean clock arrival at the registers, so
+       insertion delay cancels. The plan now says so and holds port
+       registers within 30 ps of their domain's mean.
+     - Sign-off's clock and port budget checks at the first full run.
+   * - 10
+     - The clock-layer rule named only the core clock, so the fabric
+       clock's trunk could use M4 and M5 and fail the DFM check.
+     - low
+     - The rule covers the trunks of both clocks.
+     - DFM check over both clock trunks, and its run on a bad input.
+   * - 11
+     - The kit's model of the macro is single-port with other pins, and ORs
+       a write into the old word.
+     - note
+     - We use our own model with the Liberty's pins and write mask, which
+       returns unknown data on a read during a write to the same address.
+     - Every bench run, on the RTL and the netlists, with that model.
+   * - 12
+     - Steady enqueues to one VOQ keep an entry of it in the enqueue queue,
+       so its dequeue never goes, and the dequeue queue behind it blocks
+       every other dequeue of the bank.
+     - serious
+     - Each dequeue takes a mask of the enqueues of its VOQ that were in the
+       enqueue queue, or written in the same cycle, when it was written. It
+       waits only for those and may merge with the last of them.
+     - Bench run deq_chase.
+   * - 13
+     - An accepted enqueue waits in the crossbar because its bank queue is
+       full. Its dequeue reaches the dequeue queue, finds no enqueue of its
+       VOQ in the mask, and is applied first.
+     - serious
+     - ``enq_ready`` is high only while every bank's enqueue queue has room,
+       so an accepted enqueue is always in its bank queue one cycle after
+       its handshake.
+     - Bench run deq_chase.
+   * - 14
+     - An uncorrectable error replaces a word whose flow was off. The reset
+       word has ``xoff`` clear, so the block takes the VOQ as on while
+       egress still holds it off, and no enqueue ever arrives to change it.
+       A configuration word write could change ``xoff`` in the same way
+       without a record.
+     - serious
+     - The error record's on/off field is the new state and egress applies
+       it. A configuration word write keeps the live ``xoff`` bit, so any
+       change goes through the hysteresis and sends its record.
+     - Bench runs ecc and config.
+   * - 15
+     - A profile write's sweep only uses idle slots, so in a bank that is
+       never idle it never ends, and its reply and every enqueue behind the
+       next configuration beat wait indefinitely.
+     - serious
+     - The sweep takes one slot in 16 when the bank has had no idle slot.
+       The longest sweep is 256 x 16 = 4,096 cycles per bank.
+     - Bench run sweep.
+   * - 16
+     - The one-bit epoch on grants repeats after two fabric resets, so a
+       grant from two resets back clears ``pending`` as if it were current.
+     - medium
+     - Every grant entry and pipeline stage has a stale bit, set at every
+       fabric reset, and a stale grant does not clear ``pending``.
+     - Bench run reset_fab. Murphi credit model.
+   * - 17
+     - The grant port accepts a grant after the core logic behind it has
+       entered reset, against the rule that no port accepts a transfer
+       while its logic is in reset.
+     - serious
+     - A core reset goes to the fabric side first, ``grant_ready`` falls,
+       and the core logic enters reset only after the fabric side has
+       acknowledged it.
+     - Bench run reset_core.
