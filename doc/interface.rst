@@ -441,9 +441,9 @@ other, and is evaluated against the thresholds.
   word of every bank with an op that carries no event, so that ``eligible``
   and ``xoff`` follow the new level even for idle VOQs. Its reply is sent
   when every bank has finished the sweep. A sweep op takes a bank's idle
-  issue slots, and also one slot in 16 when the bank has had no idle slot,
-  so a sweep ends within 16 cycles for each word of a bank under any load
-  (4,096 cycles with 8 banks, 8,192 with 4).
+  issue slots, and also one slot in 16 (in 8 with four banks) when the bank
+  has had no idle slot, so a sweep ends within 4,096 cycles under any
+  load.
 
 Uncorrectable errors
 --------------------
@@ -451,7 +451,8 @@ Uncorrectable errors
 ECC is judged only on an op that takes its operand from the SRAM, because no
 op still in flight ahead of it names the same VOQ. A single-bit error is
 corrected, the word is written back with ``ecc_corrected`` set, and no record
-is sent. On an uncorrectable error the op's own update (its events, or a VOQ
+is sent. This holds for a VOQ write too: the flag is set in the written word
+whatever the write data holds in bit 55. On an uncorrectable error the op's own update (its events, or a VOQ
 write's data) is discarded, and the word becomes the reset word with
 ``ecc_uncorrectable`` set. The VOQ's ``eligible`` bit clears. One error record
 is sent in place of any flow change, and its ``stat_on`` is the VOQ's state
