@@ -1,0 +1,172 @@
+# Floorplan: L outline, rows, tracks, macros, taps and pins
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_platform
+read_verilog $::env(FLOW_NETLIST)
+link_design $design_top
+read_sdc $::env(FLOW_SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+
+# Area with scan twins
+set twin_of {}
+foreach {flop twin} $scan_twins {
+  foreach vt $vt_tags {
+    dict set twin_of ${flop}_ASAP7_75t_$vt ${twin}_ASAP7_75t_$vt
+  }
+}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $twin_of [$master getName]]} {
+    set master [$db findMaster [dict get $twin_of [$master getName]]]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set tap [$db findMaster $tap_master]
+set tap_share [expr {double([$tap getWidth]) / $unit / $tap_distance}]
+set core_area [expr {($cell_area + $macro_area) / ($floor_utilization - $tap_share)}]
+
+# The L core is 1.5 H^2 - 6 m H + 4 m^2 for die height H and margin m.
+set m $core_margin
+if {$floor_height eq ""} {
+  set height [expr {(6.0 * $m + sqrt(12.0 * $m * $m + 6.0 * $core_area)) / 3.0}]
+} else {
+  set height $floor_height
+}
+set step [expr {2 * $row_height}]
+set height [expr {ceil($height / $step - 1e-6) * $step}]
+set width [expr {2.0 * $height}]
+set half [expr {$height / 2.0}]
+puts [format "floorplan: cells %.0f um2 with scan twins, macros %.0f um2, L core %.0f um2 at %.0f%%" \
+  $cell_area $macro_area $core_area [expr {100 * $floor_utilization}]]
+puts [format "floorplan: die %.3f x %.3f um, notch x >= %.3f, y >= %.3f" $width $height [expr {$width / 2}] $half]
+
+lassign [l_outline $height $m] die_polygon core_polygon
+initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site_name
+
+# Tracks, with one in four left out on M6 and M7
+source $platform_dir/openRoad/make_tracks.tcl
+foreach layer_name $reserved_layers {
+  set layer [[$db getTech] findLayer $layer_name]
+  odb::dbTrackGrid_destroy [$block findTrackGrid $layer]
+  set pitch [expr {double([$layer getPitch]) / $unit}]
+  set offset [expr {$pitch / 4.0}]
+  set period [expr {$reserved_period * $pitch}]
+  set die_span [expr {[$layer getDirection] eq "HORIZONTAL" ? $height : $width}]
+  set grid ""
+  for {set k 0} {$k < $reserved_period} {incr k} {
+    if {$k == $reserved_index} { continue }
+    set first [expr {$offset + $k * $pitch}]
+    set count [expr {int(floor(($die_span - $first) / $period)) + 1}]
+    if {$grid eq ""} {
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        make_tracks $layer_name -x_pitch $pitch -x_offset $offset -y_pitch $period -y_offset $first
+      } else {
+        make_tracks $layer_name -x_pitch $period -x_offset $first -y_pitch $pitch -y_offset $offset
+      }
+      set grid [$block findTrackGrid $layer]
+    } elseif {[$layer getDirection] eq "HORIZONTAL"} {
+      $grid addGridPatternY [dbu $first] $count [dbu $period]
+    } else {
+      $grid addGridPatternX [dbu $first] $count [dbu $period]
+    }
+  }
+}
+
+# Notch keep-out on every layer
+set notch [list [dbu [expr {$width / 2}]] [dbu $half] [dbu $width] [dbu $height]]
+odb::dbBlockage_create $block {*}$notch
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    odb::dbObstruction_create $block $layer {*}$notch
+  }
+}
+
+# Macros by bank group
+set macro_width 0.0
+set macro_height 0.0
+set banks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne $macro_master} { continue }
+  if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
+    error "macro [$inst getName] is under no g_bank"
+  }
+  dict lappend banks $bank $inst
+  set macro_width [expr {double([$master getWidth]) / $unit}]
+  set macro_height [expr {double([$master getHeight]) / $unit}]
+}
+if {[dict size $banks] != 8} {
+  error "expected 8 banks of macros, found [dict size $banks]"
+}
+
+set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $unit}]
+proc snap_down {value origin grid} {
+  return [expr {$origin + floor(($value - $origin) / $grid + 1e-6) * $grid}]
+}
+
+# Each bank's two macros face each other across a channel that holds its pipeline.
+# The left one is mirrored (MY) so that its pins, on the west side in R0, face east.
+# Group U hangs from the north edge of the upper leg, group L from the notch's south edge.
+set group_u [list $m [expr {$width / 2 - $m}] [expr {$height - $m - $macro_height}]]
+set group_l [list [expr {$width / 2}] [expr {$width - $m}] [expr {$half - $m - $macro_height}]]
+foreach {first group} [list 0 $group_u 4 $group_l] {
+  lassign $group left right top_y
+  set y [snap_down $top_y $m $row_height]
+  set channel [expr {($right - $left) / 4.0 - 2 * $macro_width}]
+  if {$channel < $macro_channel_min} {
+    error [format "bank channel %.2f um is below %.2f um" $channel $macro_channel_min]
+  }
+  puts [format "floorplan: banks %d-%d, channel %.2f um, macros at y %.3f" $first [expr {$first + 3}] $channel $y]
+  for {set i 0} {$i < 4} {incr i} {
+    set bank [expr {$first + $i}]
+    set pair [lsort [dict get $banks $bank]]
+    if {[llength $pair] != 2} {
+      error "bank $bank has [llength $pair] macros"
+    }
+    set x0 [expr {$left + $i * ($channel + 2 * $macro_width)}]
+    set x1 [expr {$x0 + $macro_width + $channel}]
+    set x0 [snap_down $x0 $m $site_width]
+    set x1 [snap_down $x1 $m $site_width]
+    foreach inst $pair x [list $x0 $x1] orient {MY R0} {
+      $inst setOrient $orient
+      $inst setLocation [dbu $x] [dbu $y]
+      $inst setPlacementStatus FIRM
+      puts [format "floorplan: %s %s at %.3f %.3f" [$inst getName] $orient $x $y]
+    }
+  }
+}
+
+# Taps, with rows cut around the macros
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+
+# Pins by side
+set pin_regions [dict create \
+  left   "left:*" \
+  bottom [format "bottom:%.3f-%.3f" 1.0 [expr {$width / 2 - 1.0}]] \
+  right  [format "right:%.3f-%.3f" 1.0 [expr {$half - 1.0}]]]
+dict for {side patterns} $pin_sides {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  set_io_pin_constraint -pin_names $names -region [dict get $pin_regions $side]
+  puts "floorplan: [llength $names] pins on the $side side"
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -exclude top:* -exclude [format "right:%.3f-%.3f" $half $height]
+
+save_stage floorplan

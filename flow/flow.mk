@@ -1,0 +1,65 @@
+# Layout flow: one script and one database per stage
+
+include tools/pnr.mk
+
+FLOW_BUILD ?= $(BUILD)/flow
+FLOW_NETLIST ?= $(FLOW_BUILD)/synth/downy_vqm.v
+FLOW_SDC ?= constraints/func.sdc
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+export FLOW_BUILD FLOW_NETLIST FLOW_SDC
+
+# Run one stage script, keep its log and its wall time
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/$(1)
+	@start=$$(date +%s); \
+	$(PNR) -exit flow/$(1).tcl > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/$(1)/$(1).log; echo "$(1) failed, see $(FLOW_BUILD)/$(1)/$(1).log"; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(FLOW_BUILD)/$(1)/runtime.txt
+endef
+
+$(FLOW_BUILD)/floorplan/downy_vqm.odb: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC)
+	$(call run_stage,floorplan)
+
+$(FLOW_BUILD)/pdn/downy_vqm.odb: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_BUILD)/floorplan/downy_vqm.odb
+	$(call run_stage,pdn)
+
+$(FLOW_BUILD)/scan/downy_vqm.odb: flow/scan.tcl $(FLOW_COMMON) $(FLOW_BUILD)/pdn/downy_vqm.odb
+	$(call run_stage,scan)
+
+$(FLOW_BUILD)/place/downy_vqm.odb: flow/place.tcl $(FLOW_COMMON) $(FLOW_BUILD)/scan/downy_vqm.odb
+	$(call run_stage,place)
+
+$(FLOW_BUILD)/groute/downy_vqm.odb: flow/groute.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place/downy_vqm.odb
+	$(call run_stage,groute)
+	$(PYTHON) scripts/cut_report.py $(FLOW_BUILD)/place/downy_vqm.def $(FLOW_BUILD)/groute/downy_vqm.guide \
+	  | tee $(FLOW_BUILD)/groute/cut.rpt
+
+.PHONY: floorplan pdn scan place groute flow-images check-floorplan check-floorplan-selftest
+floorplan: $(FLOW_BUILD)/floorplan/downy_vqm.odb
+pdn: $(FLOW_BUILD)/pdn/downy_vqm.odb
+scan: $(FLOW_BUILD)/scan/downy_vqm.odb
+place: $(FLOW_BUILD)/place/downy_vqm.odb
+groute: $(FLOW_BUILD)/groute/downy_vqm.odb
+
+# The layout picture comes from OpenROAD's viewer, which reads the DEF; the
+# congestion map is drawn from the router's guides.
+flow-images: $(FLOW_BUILD)/groute/downy_vqm.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/images.tcl > $(FLOW_BUILD)/images.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/images.log; exit 1; }
+	$(PYTHON) scripts/congestion_map.py $(FLOW_BUILD)/groute/downy_vqm.def $(FLOW_BUILD)/groute/downy_vqm.guide \
+	  $(FLOW_BUILD)/congestion.png
+	@ls -l $(FLOW_BUILD)/layout.png $(FLOW_BUILD)/congestion.png
+
+check-floorplan: $(FLOW_BUILD)/place/downy_vqm.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/place/downy_vqm.def \
+	  --settings flow/settings.tcl --scan-log $(FLOW_BUILD)/scan/scan.log
+
+# The bad case must fail: the selftest passes only when the check rejects it.
+check-floorplan-selftest:
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
+	  --settings flow/settings.tcl; then \
+	  echo "check_floorplan accepted tests/cases/floorplan_bad.def"; exit 1; \
+	else echo "check_floorplan rejected tests/cases/floorplan_bad.def, as it must"; fi

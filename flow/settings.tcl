@@ -1,0 +1,69 @@
+# DOWNY-VQM layout settings, by stage
+
+# Platform and libraries
+set design_top downy_vqm
+set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? "$::env(FLOW_HOME)/platforms/asap7" : "/opt/orfs/flow/platforms/asap7"}]
+set lib_dir $platform_dir/lib/NLDM
+set vt_tags {R L SL}
+set site_name asap7sc7p5t
+set macro_master fakeregfile_128x64
+set tap_master TAPCELL_ASAP7_75t_R
+set signal_layers {M1 M7}
+set threads 6
+
+# Floorplan
+# Utilization counts cells with their scan twins, taps and macros over the L core.
+set floor_utilization 0.50
+set floor_height ""
+set core_margin 1.08
+set row_height 0.27
+set tap_distance 25
+set macro_row_halo 0.54
+set macro_channel_min 12.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set reserved_layers {M6 M7}
+set reserved_period 4
+set reserved_index 3
+set padding_min_pins 5
+set padding_sites 1
+
+# Pin sides (edge names of the die's bounding box)
+set pin_sides {
+  left   {enq_* scan_* core_clk core_rst_n}
+  bottom {deq_* grant_* req_* fab_clk fab_rst_n}
+  right  {stat_*}
+}
+
+# Power grid
+set rail_width 0.018
+set m5_strap {0.12 5.4 0.5}
+set m8_strap {1.6 21.6 4.0}
+set m9_strap {1.6 21.6 4.0}
+set cut_pitch_m5_m8 {0.34 0.08}
+set cut_pitch_m8_m9 {0.114 0.114}
+
+# Scan
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+set scan_chains_core 15
+set scan_chains_fabric 1
+set scan_fabric_chain 15
+set scan_sync_pattern {*stage1*}
+set scan_enable_port scan_en
+set scan_enable_fanout 16
+
+# Placement
+set place_density 0.62
+set place_max_fanout 24
+set report_paths 10
+
+# Global route
+set groute_adjust {M1 0.5 M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set groute_cut_layers {M2 M3 M4 M5 M6 M7}
