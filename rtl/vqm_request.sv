@@ -1,0 +1,312 @@
+// Credit request manager. Each bank keeps an eligible and a pending bitmap,
+// and a VOQ is open for a request while it is eligible and not pending. Every
+// bank scans its open VOQs in index order, one 16-bit word per step, and keeps
+// its next candidate in a one-entry slot. A round robin over the bank slots
+// issues at most one request per cycle, after reading the candidate's open bit
+// again.
+module vqm_request #(
+  parameter int NUM_BANKS = 8,
+  localparam int INDEX_BITS = $clog2(2048 / NUM_BANKS)
+) (
+  input  logic                                 clk,
+  input  logic                                 rst,
+  input  logic                                 scan_en,
+  input  logic                                 fab_flush,
+
+  input  logic [NUM_BANKS-1:0]                 elig_valid,
+  input  logic [NUM_BANKS-1:0][INDEX_BITS-1:0] elig_index,
+  input  logic [NUM_BANKS-1:0]                 elig_value,
+  input  logic [NUM_BANKS-1:0]                 pend_clr_valid,
+  input  logic [NUM_BANKS-1:0][INDEX_BITS-1:0] pend_clr_index,
+
+  output logic                                 req_valid,
+  input  logic                                 req_ready,
+  output logic [10:0]                          req_voq
+);
+
+  localparam int BIT_SELECT = 4;
+  localparam int WORD_WIDTH = 1 << BIT_SELECT;
+  localparam int WORD_SELECT = INDEX_BITS - BIT_SELECT;
+  localparam int WORDS = 1 << WORD_SELECT;
+  localparam int BANK_SELECT = $clog2(NUM_BANKS);
+
+  // Issue stage signals shared with the banks
+  logic [NUM_BANKS-1:0]                 slot_valid;
+  logic [NUM_BANKS-1:0]                 slot_open;
+  logic [NUM_BANKS-1:0][INDEX_BITS-1:0] slot_index;
+  logic [NUM_BANKS-1:0]                 winner;
+  logic [NUM_BANKS-1:0]                 issue_bank;
+  logic                                 issue;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+    logic [WORDS-1:0][WORD_WIDTH-1:0] eligible_q;
+    logic [WORDS-1:0][WORD_WIDTH-1:0] pending_q;
+    logic [WORDS-1:0][WORD_WIDTH-1:0] open;
+    logic [WORDS-1:0]                 summary_q;
+    logic [WORD_SELECT-1:0]           word_q;
+    logic [WORDS-1:0]                 word_select_q;
+    logic                             slot_q;
+    logic [BIT_SELECT-1:0]            slot_bit_q;
+    logic [WORD_WIDTH-1:0]            slot_select_q;
+
+    assign open = eligible_q & ~pending_q;
+
+    // Write decode
+    // Reset and flush are folded into the bit decode that the whole bank
+    // shares. Each bitmap flop then needs only its own select and hold.
+    logic                   wipe;
+    logic [WORD_SELECT-1:0] elig_word;
+    logic [WORD_SELECT-1:0] clear_word;
+    logic [WORD_WIDTH-1:0]  elig_bits;
+    logic                   elig_bit_value;
+    logic [WORD_WIDTH-1:0]  set_bits;
+    logic [WORD_WIDTH-1:0]  clear_bits;
+
+    assign wipe = rst | fab_flush;
+    assign elig_word = elig_index[b][INDEX_BITS-1:BIT_SELECT];
+    assign clear_word = pend_clr_index[b][INDEX_BITS-1:BIT_SELECT];
+    assign elig_bit_value = elig_value[b] & ~rst;
+
+    for (genvar i = 0; i < WORD_WIDTH; i++) begin : g_bit_decode
+      assign elig_bits[i] = rst | (elig_index[b][BIT_SELECT-1:0] == BIT_SELECT'(i));
+      assign set_bits[i] = slot_select_q[i];
+      assign clear_bits[i] = wipe | (pend_clr_index[b][BIT_SELECT-1:0] == BIT_SELECT'(i));
+    end
+
+    for (genvar w = 0; w < WORDS; w++) begin : g_word
+      logic                  eligible_write;
+      logic                  pending_set;
+      logic                  pending_clear;
+      logic                  eligible_clk;
+      logic                  pending_clk;
+      logic [WORD_WIDTH-1:0] eligible_word_q;
+      logic [WORD_WIDTH-1:0] pending_word_q;
+
+      assign eligible_write = rst | (elig_valid[b] & (elig_word == WORD_SELECT'(w)));
+      assign pending_set = issue_bank[b] & word_select_q[w] & ~wipe;
+      assign pending_clear = wipe | (pend_clr_valid[b] & (clear_word == WORD_SELECT'(w)));
+
+      // Eligible bits
+      vqm_clock_gate u_eligible_gate (
+        .clk         (clk),
+        .enable      (eligible_write),
+        .test_enable (scan_en),
+        .gclk        (eligible_clk)
+      );
+
+      always_ff @(posedge eligible_clk) begin
+        for (int i = 0; i < WORD_WIDTH; i++) begin
+          if (elig_bits[i])
+            eligible_word_q[i] <= elig_bit_value;
+        end
+      end
+
+      assign eligible_q[w] = eligible_word_q;
+
+      // Pending bits
+      // A request issued in the cycle of a clear for the same VOQ keeps it
+      // pending, because that request is now the outstanding one.
+      vqm_clock_gate u_pending_gate (
+        .clk         (clk),
+        .enable      (pending_set | pending_clear),
+        .test_enable (scan_en),
+        .gclk        (pending_clk)
+      );
+
+      always_ff @(posedge pending_clk) begin
+        for (int i = 0; i < WORD_WIDTH; i++) begin
+          pending_word_q[i] <= (pending_set & set_bits[i]) | (pending_word_q[i] & ~(pending_clear & clear_bits[i]));
+        end
+      end
+
+      assign pending_q[w] = pending_word_q;
+    end
+
+    // Word summary, one cycle old
+    always_ff @(posedge clk) begin
+      for (int w = 0; w < WORDS; w++) begin
+        if (rst)
+          summary_q[w] <= 1'b0;
+        else
+          summary_q[w] <= (open[w] != '0);
+      end
+    end
+
+    // Scan step
+    // The current word is also kept one-hot, so that neither the word read
+    // nor the jump needs a decoder in the path.
+    logic [WORD_WIDTH-1:0]  ahead_mask_q;
+    logic [WORD_WIDTH-1:0]  word_open;
+    logic [WORD_WIDTH-1:0]  ahead;
+    logic                   ahead_found;
+    logic [BIT_SELECT-1:0]  ahead_bit;
+    logic [WORD_WIDTH-1:0]  beyond_ahead;
+
+    always_comb begin
+      word_open = '0;
+      for (int w = 0; w < WORDS; w++) begin
+        word_open = word_open | ({WORD_WIDTH{word_select_q[w]}} & open[w]);
+      end
+    end
+
+    assign ahead = word_open & ahead_mask_q;
+
+    // First open bit ahead, and the bits beyond it
+    logic [WORD_WIDTH-1:0] ahead_first;
+
+    for (genvar i = 0; i < WORD_WIDTH; i++) begin : g_ahead
+      if (i == 0) begin : g_low
+        assign beyond_ahead[i] = 1'b0;
+      end else begin : g_high
+        assign beyond_ahead[i] = (ahead[i-1:0] != '0);
+      end
+      assign ahead_first[i] = ahead[i] & ~beyond_ahead[i];
+    end
+
+    assign ahead_found = (ahead != '0);
+
+    always_comb begin
+      ahead_bit = '0;
+      for (int i = 0; i < WORD_WIDTH; i++) begin
+        if (ahead_first[i])
+          ahead_bit = ahead_bit | BIT_SELECT'(i);
+      end
+    end
+
+    // Next word with an open VOQ after the current one, wrapping to itself
+    // The target is registered to keep the search out of the scan step. It is
+    // one cycle behind a jump, so the step after a jump does not jump again.
+    logic [WORDS-1:0]       after_word;
+    logic [WORDS-1:0]       summary_after;
+    logic [WORDS-1:0]       jump_candidates;
+    logic [WORDS-1:0]       jump_select;
+    logic [WORD_SELECT-1:0] jump_word;
+    logic [WORDS-1:0]       jump_select_q;
+    logic [WORD_SELECT-1:0] jump_word_q;
+    logic                   jump_found_q;
+    logic                   jump_ready_q;
+
+    for (genvar w = 0; w < WORDS; w++) begin : g_jump
+      if (w == 0) begin : g_low
+        assign after_word[w] = 1'b0;
+        assign jump_select[w] = jump_candidates[w];
+      end else begin : g_high
+        assign after_word[w] = (word_select_q[w-1:0] != '0);
+        assign jump_select[w] = jump_candidates[w] & (jump_candidates[w-1:0] == '0);
+      end
+    end
+
+    assign summary_after = summary_q & after_word;
+    assign jump_candidates = (summary_after != '0) ? summary_after : summary_q;
+
+    always_comb begin
+      jump_word = '0;
+      for (int w = 0; w < WORDS; w++) begin
+        if (jump_select[w])
+          jump_word = jump_word | WORD_SELECT'(w);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        jump_select_q <= WORDS'(1);
+        jump_word_q <= '0;
+        jump_found_q <= 1'b0;
+      end else begin
+        jump_select_q <= jump_select;
+        jump_word_q <= jump_word;
+        jump_found_q <= (summary_q != '0);
+      end
+    end
+
+    // Candidate slot
+    // The scan holds its word while the slot is full, so the issue stage reads
+    // the candidate's open bit again from the same word.
+    assign slot_valid[b] = slot_q;
+    assign slot_open[b] = ((word_open & slot_select_q) != '0);
+    assign slot_index[b] = {word_q, slot_bit_q};
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        word_q <= '0;
+        word_select_q <= WORDS'(1);
+        ahead_mask_q <= '1;
+        jump_ready_q <= 1'b0;
+        slot_q <= 1'b0;
+        slot_bit_q <= '0;
+        slot_select_q <= '0;
+      end else if (slot_q) begin
+        if (issue_bank[b] | ~slot_open[b])
+          slot_q <= 1'b0;
+        jump_ready_q <= 1'b1;
+      end else if (ahead_found) begin
+        slot_q <= 1'b1;
+        slot_bit_q <= ahead_bit;
+        slot_select_q <= ahead_first;
+        ahead_mask_q <= beyond_ahead;
+        jump_ready_q <= 1'b1;
+      end else if (jump_ready_q & jump_found_q) begin
+        word_q <= jump_word_q;
+        word_select_q <= jump_select_q;
+        ahead_mask_q <= '1;
+        jump_ready_q <= 1'b0;
+      end else begin
+        ahead_mask_q <= '1;
+        jump_ready_q <= 1'b1;
+      end
+    end
+  end
+
+  // Round robin over the bank slots
+  // The winner is picked on the slot flags alone, so the open bit read runs
+  // beside the arbiter; a stale winner only costs the cycle.
+  logic [BANK_SELECT-1:0] pointer_q;
+  logic [BANK_SELECT-1:0] winner_index;
+  logic                   winner_valid;
+  logic                   winner_open;
+
+  always_comb begin
+    winner_valid = 1'b0;
+    winner_index = '0;
+    for (int s = NUM_BANKS - 1; s >= 0; s--) begin
+      if (slot_valid[s]) begin
+        winner_valid = 1'b1;
+        winner_index = BANK_SELECT'(s);
+      end
+    end
+    for (int s = NUM_BANKS - 1; s >= 0; s--) begin
+      if (slot_valid[s] && s >= int'(pointer_q)) begin
+        winner_index = BANK_SELECT'(s);
+      end
+    end
+    winner = '0;
+    if (winner_valid)
+      winner[winner_index] = 1'b1;
+  end
+
+  assign winner_open = ((winner & slot_open) != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      pointer_q <= '0;
+    else if (winner_valid & (issue | ~winner_open))
+      pointer_q <= winner_index + 1'b1;
+  end
+
+  // Issue into the request FIFO
+  logic [INDEX_BITS-1:0] issue_index;
+
+  always_comb begin
+    issue_index = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (winner[b])
+        issue_index = issue_index | slot_index[b];
+    end
+  end
+
+  assign req_valid = winner_open & ~fab_flush;
+  assign issue = req_valid & req_ready;
+  assign issue_bank = issue ? winner : '0;
+  assign req_voq = vqm_pkg::index_voq(9'(issue_index), 3'(winner_index), NUM_BANKS);
+
+endmodule
