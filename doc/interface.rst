@@ -346,7 +346,8 @@ There are eight threshold profiles. Each has three 24-bit levels:
      - 1
 
 Every op, of whatever kind, evaluates the VOQ's new word against its
-profile, using the levels in force when the op is evaluated:
+profile, using the levels in force one cycle before the op's
+evaluation (when its operand is selected):
 
 - If ``xoff`` is 0 and ``depth`` is above the off level, ``xoff`` becomes 1
   and the flow turns off.
@@ -580,8 +581,9 @@ Hazards
    * - a configuration access and events on one VOQ
      - ordered with enqueues; free against dequeues and grants
    * - a profile write and ops on its profile
-     - an op evaluated before the change uses the old levels, one after it
-       the new; the sweep then evaluates every word again
+     - an op whose operand is selected before the change uses the old
+       levels, one after it the new; the sweep then evaluates every word
+       again
    * - a raw write and a following op on that VOQ
      - the op reads the raw codeword from the SRAM and judges it
    * - a new request and a grant's clear of one VOQ in one cycle

@@ -2,11 +2,12 @@
 //
 // The bank keeps its share of the VOQ words in 128x64 macros and turns the heads
 // of its enqueue, dequeue and grant queues into at most one read-modify-write per
-// cycle. An op is picked and merged in A, read in R, corrected in D, added in C and
-// compared and encoded in W, and the macro writes it one edge after W. An op that
-// follows an unwritten op on its VOQ takes that op's word as it will be written from
-// C, W or two history registers, so nothing stalls after A, and an op starts only
-// while the status FIFO can hold a record for every op in flight.
+// cycle. An op is picked and merged in A, read in R, corrected in D, added in C,
+// where its profile's levels are also fetched, and compared and encoded in W, and
+// the macro writes it one edge after W. An op that follows an unwritten op on its
+// VOQ takes that op's word as it will be written from C, W or two history
+// registers, so nothing stalls after A, and an op starts only while the status
+// FIFO can hold a record for every op in flight.
 module vqm_bank
   import vqm_pkg::*;
 #(
@@ -716,10 +717,12 @@ module vqm_bank
     end
   end
 
-  // C: operand select and the two adds
+  // C: operand select, the two adds and the level select
   //
   // This is a one-cycle loop, from the C register through the select and the
   // adders back into the C register. The selects are registered one-hots.
+  // The profile copy's 8:1 select also runs in C, from the operand's profile,
+  // and the levels are registered with the word so that W starts from flops.
   logic [56:0]        c_word;
   logic [56:0]        h1_word;
   logic [56:0]        h2_word;
@@ -738,6 +741,10 @@ module vqm_bank
     operand = ({57{d_data_select[0]}} & c_word) | ({57{d_data_select[1]}} & w_code[56:0]) | ({57{d_data_select[2]}} & h1_word) | ({57{d_data_select[3]}} & h2_word) | ({57{d_data_select[4]}} & d_data);
     operand_xoff = (d_xoff_select[0] && c_word[XOFF_BIT]) || (d_xoff_select[1] && w_code[XOFF_BIT]) || (d_xoff_select[2] && h1_word[XOFF_BIT]) || (d_xoff_select[3] && h2_word[XOFF_BIT]) || (d_xoff_select[4] && d_data[XOFF_BIT]);
   end
+
+  // A word replaced after an uncorrectable error (depth 0, xoff 0) comes out the
+  // same against any levels, so the select does not wait for the replacement.
+  assign profile_sel = operand[PROFILE_LSB +: 3];
 
   assign depth_sum = {2'b00, operand[DEPTH_LSB +: 24]} + {{11{d_depth_delta[14]}}, d_depth_delta};
   assign balance_sum = {{2{operand[BALANCE_LSB + 23]}}, operand[BALANCE_LSB +: 24]} + {{9{d_balance_delta[16]}}, d_balance_delta};
@@ -790,6 +797,9 @@ module vqm_bank
   logic c_cfg;
   logic c_cfg_raw;
   logic c_ecc_double;
+  logic [23:0] c_off_level;
+  logic [23:0] c_on_level;
+  logic [23:0] c_request_level;
 
   vqm_clock_gate u_c_gate (
     .clk         (clk),
@@ -809,6 +819,9 @@ module vqm_bank
     c_cfg_raw <= d_cfg_raw;
     c_ecc_double <= d_ecc_double;
     c_sweep_last <= d_sweep_last;
+    c_off_level <= off_level;
+    c_on_level <= on_level;
+    c_request_level <= request_level;
   end
 
   always_ff @(posedge clk) begin
@@ -820,8 +833,6 @@ module vqm_bank
     end
   end
 
-  assign profile_sel = c_word[PROFILE_LSB +: 3];
-
   // W: hysteresis, eligibility, encode and records
   logic        xoff_in;
   logic        xoff_new;
@@ -830,6 +841,8 @@ module vqm_bank
   logic [56:0] base_word;
   logic [63:0] base_code;
   logic [63:0] xoff_column;
+  logic [63:0] code_on;
+  logic [63:0] code_off;
   logic [63:0] code_next;
 
   // Second one-cycle loop, from the W register xoff back into the next op's hysteresis
@@ -839,9 +852,9 @@ module vqm_bank
     .depth         (c_word[DEPTH_LSB +: 24]),
     .balance       (c_word[BALANCE_LSB +: 24]),
     .xoff_in       (xoff_in),
-    .off_level     (off_level),
-    .on_level      (on_level),
-    .request_level (request_level),
+    .off_level     (c_off_level),
+    .on_level      (c_on_level),
+    .request_level (c_request_level),
     .xoff_out      (xoff_new),
     .changed       (xoff_changed),
     .eligible      (eligible)
@@ -863,8 +876,20 @@ module vqm_bank
     .code (xoff_column)
   );
 
-  // A raw write stores the configuration data as the codeword
-  assign code_next = c_cfg_raw ? cfg_data : (base_code ^ ({64{xoff_new}} & xoff_column));
+  // Both codewords are ready before xoff, which picks one last. A raw write
+  // stores the configuration data as the codeword.
+  always_comb begin
+    if (c_cfg_raw) begin
+      code_on = cfg_data;
+      code_off = cfg_data;
+    end
+    else begin
+      code_on = base_code;
+      code_off = base_code ^ xoff_column;
+    end
+  end
+
+  assign code_next = xoff_new ? code_off : code_on;
 
   // W register, which also drives the macro write port. During initialization it
   // writes the reset words.
