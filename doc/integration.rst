@@ -64,6 +64,11 @@ and then ``grant_ready`` rise only after that. A fabric reset alone keeps
 the VOQ words and profiles, and the core ports keep running. The sequences
 are given in *DOWNY-VQM interface*, section "Resets".
 
+The fabric scheduler must be reset with the block: it drops every request
+that the block has outstanding when either reset is asserted, and it sends at
+most one grant for each request. A request kept across a core reset would be
+issued again by the block, and two would then be outstanding for one VOQ.
+
 Port timing
 -----------
 

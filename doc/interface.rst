@@ -426,8 +426,8 @@ profile write takes ``enq_data[23:0]``.
 
 VOQ accesses enter the VOQ's bank in order with the enqueues, so a read sees
 every enqueue of that VOQ accepted before it and none accepted after it. Its
-order against dequeues and grants is free. A VOQ access is an op like any
-other, and is evaluated against the thresholds.
+order against dequeues and grants is free. A VOQ access is an op of its own,
+never merged with events, and is evaluated against the thresholds.
 
 - A VOQ read leaves the word's data as it is, apart from a corrected bit and
   a change of ``xoff`` from the evaluation.
@@ -437,7 +437,9 @@ other, and is evaluated against the thresholds.
 - A VOQ raw write stores ``enq_data`` as the codeword, unchanged and
   unchecked. Its bank then starts no op for five cycles, so the next op on
   that VOQ reads the planted codeword through ECC. A raw write sends no
-  flow change and leaves ``eligible`` as it was.
+  flow change and leaves ``eligible`` as it was, so a raw write whose
+  ``xoff`` differs from the live state leaves egress out of step until the
+  next change. Raw writes are meant for tests.
 - A profile write changes the level in both copies and then sweeps every
   word of every bank with an op that carries no event, so that ``eligible``
   and ``xoff`` follow the new level even for idle VOQs. Its reply is sent
@@ -556,13 +558,22 @@ are low, and the fabric side has acknowledged this back to the core, before
 the core logic enters reset. Grants accepted before that are discarded with
 the rest of the core state.
 
-A fabric reset alone marks every grant already inside the core, in its
-bank queue or in a pipeline stage, as stale. A stale grant adds its credits
+A fabric reset alone marks every grant already inside the core, in the
+crossbar, in its bank queue or in a pipeline stage, as stale. That includes a
+grant read from the crossing FIFO in the cycle in which the core side sees
+the reset. While the core side of a fabric reset is in progress, no request
+is issued and every ``pending`` bit is cleared, so the reset's clear wins
+over a request issued in the same cycle. A stale grant adds its credits
 to the balance but does not clear ``pending``, because the request that it
 answers was cleared by the reset and may already have been issued again.
 Grants still in the crossing FIFO and requests not yet sent are discarded.
 Every VOQ that is still eligible is requested again once the fabric side
 is out of reset.
+
+The fabric scheduler must drop every outstanding request of the block when
+either reset is asserted, and must send at most one grant for each request.
+The block cannot see a request that the scheduler keeps across a core reset,
+and after the reset it requests that VOQ again.
 
 Hazards
 -------
