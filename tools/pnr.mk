@@ -1,0 +1,2 @@
+# Place-and-route command for the layout flow
+PNR ?= laypnr
