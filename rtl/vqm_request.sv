@@ -3,7 +3,9 @@
 // bank scans its open VOQs in index order, one 16-bit word per step, and keeps
 // its next candidate in a one-entry slot. A round robin over the bank slots
 // issues at most one request per cycle, after reading the candidate's open bit
-// again.
+// again, into an output register in front of the request FIFO. The pending bit
+// of an issued VOQ is set one cycle after the issue, from the bank's own slot
+// registers, which still point at it.
 module vqm_request #(
   parameter int NUM_BANKS = 8,
   localparam int INDEX_BITS = $clog2(2048 / NUM_BANKS)
@@ -36,6 +38,7 @@ module vqm_request #(
   logic [NUM_BANKS-1:0][INDEX_BITS-1:0] slot_index;
   logic [NUM_BANKS-1:0]                 winner;
   logic [NUM_BANKS-1:0]                 issue_bank;
+  logic [NUM_BANKS-1:0]                 issued_q;
   logic                                 issue;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
@@ -83,7 +86,7 @@ module vqm_request #(
       logic [WORD_WIDTH-1:0] pending_word_q;
 
       assign eligible_write = rst | (elig_valid[b] & (elig_word == WORD_SELECT'(w)));
-      assign pending_set = issue_bank[b] & word_select_q[w] & ~wipe;
+      assign pending_set = issued_q[b] & word_select_q[w];
       assign pending_clear = wipe | (pend_clr_valid[b] & (clear_word == WORD_SELECT'(w)));
 
       // Eligible bits
@@ -104,8 +107,10 @@ module vqm_request #(
       assign eligible_q[w] = eligible_word_q;
 
       // Pending bits
-      // A request issued in the cycle of a clear for the same VOQ keeps it
-      // pending, because that request is now the outstanding one.
+      // The set lands one edge after its issue, so a clear in the issue cycle
+      // is applied first and loses, as the request is now the outstanding
+      // one. A clear in the cycle after the issue wins over the late set, as
+      // it would have over a set made at the issue.
       vqm_clock_gate u_pending_gate (
         .clk         (clk),
         .enable      (pending_set | pending_clear),
@@ -115,7 +120,7 @@ module vqm_request #(
 
       always_ff @(posedge pending_clk) begin
         for (int i = 0; i < WORD_WIDTH; i++) begin
-          pending_word_q[i] <= (pending_set & set_bits[i]) | (pending_word_q[i] & ~(pending_clear & clear_bits[i]));
+          pending_word_q[i] <= ((pending_set & set_bits[i]) | pending_word_q[i]) & ~(pending_clear & clear_bits[i]);
         end
       end
 
@@ -221,7 +226,9 @@ module vqm_request #(
 
     // Candidate slot
     // The scan holds its word while the slot is full, so the issue stage reads
-    // the candidate's open bit again from the same word.
+    // the candidate's open bit again from the same word. After an issue the
+    // slot is empty for one cycle and neither word_select_q nor slot_select_q
+    // moves, which is what the late pending set relies on.
     assign slot_valid[b] = slot_q;
     assign slot_open[b] = ((word_open & slot_select_q) != '0);
     assign slot_index[b] = {word_q, slot_bit_q};
@@ -293,8 +300,11 @@ module vqm_request #(
       pointer_q <= winner_index + 1'b1;
   end
 
-  // Issue into the request FIFO
+  // Issue into the output register
   logic [INDEX_BITS-1:0] issue_index;
+  logic [10:0]           issue_voq;
+  logic                  output_valid_q;
+  logic                  output_free;
 
   always_comb begin
     issue_index = '0;
@@ -304,9 +314,34 @@ module vqm_request #(
     end
   end
 
-  assign req_valid = winner_open & ~fab_flush;
-  assign issue = req_valid & req_ready;
+  assign issue_voq = vqm_pkg::index_voq(9'(issue_index), 3'(winner_index), NUM_BANKS);
+  assign output_free = ~output_valid_q | req_ready;
+  assign issue = winner_open & output_free & ~fab_flush;
   assign issue_bank = issue ? winner : '0;
-  assign req_voq = vqm_pkg::index_voq(9'(issue_index), 3'(winner_index), NUM_BANKS);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      issued_q <= '0;
+    else
+      issued_q <= issue_bank;
+  end
+
+  a_late_set_slot: assert property (@(posedge clk) disable iff (rst)
+    (issued_q & slot_valid) == '0);
+
+  // A flush drops the request held here along with every pending bit
+  always_ff @(posedge clk) begin
+    if (rst | fab_flush)
+      output_valid_q <= 1'b0;
+    else if (output_free)
+      output_valid_q <= issue;
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue)
+      req_voq <= issue_voq;
+  end
+
+  assign req_valid = output_valid_q & ~fab_flush;
 
 endmodule

@@ -1,8 +1,10 @@
 // Status merge. Each bank's flow-change and error records wait in a FIFO of
 // their own, and the single configuration reply waits in one register. A
-// round robin over the FIFO heads and the reply register fills the stat_
-// output register, one record per cycle, and every record that leaves a bank
-// FIFO is returned to its bank as a credit on rec_pop.
+// round robin over the FIFO heads and the reply register fills a two-entry
+// output stage, one record per cycle, and every record that leaves a bank FIFO
+// is returned to its bank as a credit on rec_pop. The stage is the stat_
+// register plus a skid register, so that stat_ready only steers the stage and
+// never reaches the FIFOs or the round robin.
 module vqm_status #(
   parameter int NUM_BANKS = 8
 ) (
@@ -39,13 +41,14 @@ module vqm_status #(
   localparam int SOURCE_BITS = $clog2(SOURCES);
   localparam int REPLY_SOURCE = NUM_BANKS;
 
-  // Output register is free for a new record
+  // Output stage can take a record
   logic load;
+  logic skid_valid_q;
   logic any_source;
   logic [SOURCES-1:0] source_valid;
   logic [SOURCES-1:0] winner;
 
-  assign load = ~stat_valid | stat_ready;
+  assign load = ~skid_valid_q;
 
   // Bank record FIFOs
   logic [NUM_BANKS-1:0][RECORD_BITS-1:0] head;
@@ -91,13 +94,9 @@ module vqm_status #(
       end
     end
 
-`ifndef SYNTHESIS
     // The bank holds back ops while its FIFO could not take their records
-    always_ff @(posedge clk) begin
-      if (!rst && rec_valid[b] && !pop && count_q == (POINTER_BITS+1)'(DEPTH))
-        $error("status FIFO of bank %0d written while full", b);
-    end
-`endif
+    a_no_overrun: assert property (@(posedge clk) disable iff (rst)
+      !(rec_valid[b] && !pop && count_q == (POINTER_BITS+1)'(DEPTH)));
   end
 
   // Reply register
@@ -175,10 +174,9 @@ module vqm_status #(
       pointer_q <= (winner_index == SOURCE_BITS'(SOURCES - 1)) ? '0 : winner_index + 1'b1;
   end
 
-  // Output register
+  // Record from the round robin
   logic [RECORD_BITS-1:0] record_next;
-  logic                   stat_reply_q;
-  logic                   output_clk;
+  logic                   fill;
 
   always_comb begin
     record_next = '0;
@@ -190,9 +188,49 @@ module vqm_status #(
       record_next = {reply_kind_q, cfg_addr, 1'b0};
   end
 
+  assign fill = load & any_source;
+
+  // Skid register
+  // It takes the new record when stat_ holds one that is not taken at this
+  // edge. A reply keeps only its flag here, because reply_data_q cannot be
+  // reloaded before that reply has been sent.
+  logic                   take;
+  logic [RECORD_BITS-1:0] skid_record_q;
+  logic                   skid_reply_q;
+
+  assign take = ~stat_valid | stat_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      skid_valid_q <= 1'b0;
+    else if (take)
+      skid_valid_q <= 1'b0;
+    else if (fill)
+      skid_valid_q <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill & ~take) begin
+      skid_record_q <= record_next;
+      skid_reply_q <= winner[REPLY_SOURCE];
+    end
+  end
+
+  a_reply_held: assert property (@(posedge clk) disable iff (rst)
+    !(reply_load && skid_valid_q && skid_reply_q));
+
+  // Output register
+  logic [RECORD_BITS-1:0] output_record;
+  logic                   output_reply;
+  logic                   stat_reply_q;
+  logic                   output_clk;
+
+  assign output_record = skid_valid_q ? skid_record_q : record_next;
+  assign output_reply = skid_valid_q ? skid_reply_q : winner[REPLY_SOURCE];
+
   vqm_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      ((load & any_source) | rst),
+    .enable      ((take & (skid_valid_q | any_source)) | rst),
     .test_enable (scan_en),
     .gclk        (output_clk)
   );
@@ -205,19 +243,19 @@ module vqm_status #(
       stat_data <= '0;
       stat_reply_q <= 1'b0;
     end else begin
-      stat_kind <= record_next[13:12];
-      stat_voq <= record_next[11:1];
-      stat_on <= record_next[0];
-      stat_data <= winner[REPLY_SOURCE] ? reply_data_q : '0;
-      stat_reply_q <= winner[REPLY_SOURCE];
+      stat_kind <= output_record[13:12];
+      stat_voq <= output_record[11:1];
+      stat_on <= output_record[0];
+      stat_data <= output_reply ? reply_data_q : '0;
+      stat_reply_q <= output_reply;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       stat_valid <= 1'b0;
-    else if (load)
-      stat_valid <= any_source;
+    else if (take)
+      stat_valid <= skid_valid_q | any_source;
   end
 
   // Credit return and reply handshake
