@@ -42,8 +42,13 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # Constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Wire margin
+# The estimate met the clock with nothing to spare and placement then missed it
+# on wires across the L, so the build aims at 90% of the period.
+set_layout_estimate -figures {aim 0.9}
+
 # Build
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 # Reports
 report_results > $out/reports/results.txt

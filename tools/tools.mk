@@ -15,9 +15,10 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 
 # Slow-corner libraries
 # Run-time copies are unpacked under build/, so that every tool reads the same
-# plain Liberty. SLVT is added with SYNTH_VT="RVT LVT SLVT".
+# plain Liberty. SLVT is offered to synthesis too; its share is checked after
+# placement against the specification's limit of 32% of cells.
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SYNTH_VT ?= RVT LVT
+SYNTH_VT ?= RVT LVT SLVT
 LIB_COPY_DIR := $(SYNTH_DIR)/lib
 vt_libs = $(foreach vt,$(1),$(foreach group,SIMPLE INVBUF AO OA SEQ,$(LIB_COPY_DIR)/asap7sc7p5t_$(group)_$(vt)_SS.lib))
 CELL_LIBS := $(call vt_libs,$(SYNTH_VT))
