@@ -79,3 +79,144 @@ proc apply_padding {} {
   set_placement_padding -masters $masters -left $padding_sites -right $padding_sites
   puts "padding: [llength $masters] masters with $padding_min_pins or more signal pins"
 }
+
+# Regions by data flow
+# Each bank takes the channel between its two macros and a band on the side away
+# from the edge, which is below the macros in both groups. The profile copies
+# and, in group L, the status merge sit in a band under the banks, the status
+# merge at the east end beside the stat_ pins. The hub fills the west half of
+# the lower leg above a band for the fabric domain along the south pins.
+proc create_regions {} {
+  global core_margin region_gap macro_master macro_row_halo bank_beside_depth
+  global fabric_band status_width region_net_pins region_rounds
+  set block [ord::get_db_block]
+
+  # Die and macros
+  set die [$block getDieArea]
+  set width [um [$die xMax]]
+  set height [um [$die yMax]]
+  set half [expr {$height / 2.0}]
+  set m $core_margin
+  set gap $region_gap
+
+  set macro_boxes [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} { continue }
+    regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank
+    set box [$inst getBBox]
+    dict lappend macro_boxes $bank [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+
+  set regions [dict create]
+  dict for {bank boxes} $macro_boxes {
+    lassign [lsort -real -index 0 $boxes] west east
+    lassign $west west_left macro_bottom west_right macro_top
+    lassign $east east_left - east_right
+    dict set regions bank_$bank [list "g_bank\[$bank\]." [list \
+      [list [expr {$west_right + $macro_row_halo}] $macro_bottom [expr {$east_left - $macro_row_halo}] $macro_top] \
+      [list [expr {$west_left + $gap}] [expr {$macro_bottom - $bank_beside_depth}] [expr {$east_right - $gap}] [expr {$macro_bottom - $gap}]]]]
+    dict set band_top [expr {$bank < 4 ? "upper" : "lower"}] [expr {$macro_bottom - $bank_beside_depth - $gap}]
+  }
+
+  dict set regions profiles_u [list u_profiles_u. [list \
+    [list [expr {$m + $gap}] [expr {$half + $gap}] [expr {$width / 2 - $gap}] [dict get $band_top upper]]]]
+  set status_left [expr {$width - $m - $status_width}]
+  dict set regions status [list u_status. [list \
+    [list $status_left $m [expr {$width - $m}] [dict get $band_top lower]]]]
+  dict set regions profiles_l [list u_profiles_l. [list \
+    [list [expr {$width / 2 + $gap}] $m [expr {$status_left - $gap}] [dict get $band_top lower]]]]
+  dict set regions hub [list {u_request. u_crossbar. u_config.} [list \
+    [list $m [expr {$m + $fabric_band + $gap}] [expr {$width / 2 - $gap}] [expr {$half - $gap}]]]]
+  dict set regions fabric [list {u_fabric. u_grant_fifo. u_req_fifo.} [list \
+    [list [expr {$m + $gap}] $m [expr {$width / 2 - $gap}] [expr {$m + $fabric_band}]]]]
+
+  # Members
+  # Registers and clock gates keep their module path, so they join by name. The
+  # placer keeps every other cell out of a region, so the logic joins too: each
+  # round, a cell takes the region that most of its neighbours on small nets have.
+  set label [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { continue }
+    set name [string map {\\ ""} [$inst getName]]
+    dict for {region_name spec} $regions {
+      foreach prefix [lindex $spec 0] {
+        if {[string first $prefix $name] == 0} {
+          dict set label [$inst getId] $region_name
+          break
+        }
+      }
+      if {[dict exists $label [$inst getId]]} { break }
+    }
+  }
+
+  array set neighbours {}
+  array set inst_of {}
+  foreach inst [$block getInsts] {
+    set inst_of([$inst getId]) $inst
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} { continue }
+    set iterms [$net getITerms]
+    if {[llength $iterms] > $region_net_pins} { continue }
+    set ids [lsort -unique [lmap iterm $iterms {[$iterm getInst] getId}]]
+    foreach id $ids {
+      lappend neighbours($id) {*}$ids
+    }
+  }
+  set movable {}
+  foreach id [array names neighbours] {
+    set inst $inst_of($id)
+    if {![dict exists $label $id] && ![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} {
+      lappend movable $id
+    }
+  }
+  for {set round 0} {$round < $region_rounds} {incr round} {
+    set found [dict create]
+    foreach id $movable {
+      if {[dict exists $label $id]} { continue }
+      set votes [dict create]
+      foreach other $neighbours($id) {
+        if {[dict exists $label $other]} { dict incr votes [dict get $label $other] }
+      }
+      if {[dict size $votes] == 0} { continue }
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      dict set found $id $best
+    }
+    if {[dict size $found] == 0} { break }
+    set label [dict merge $label $found]
+  }
+
+  set members [dict create]
+  dict for {id region_name} $label {
+    dict lappend members $region_name $inst_of($id)
+  }
+
+  dict for {region_name spec} $regions {
+    set region [odb::dbRegion_create $block $region_name]
+    $region setRegionType INCLUSIVE
+    set area 0.0
+    foreach box [lindex $spec 1] {
+      lassign $box x0 y0 x1 y1
+      odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+      set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set group [odb::dbGroup_create $region $region_name]
+    set cell_area 0.0
+    foreach inst [dict get $members $region_name] {
+      $group addInst $inst
+      set master [$inst getMaster]
+      set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    puts [format "regions: %s, %d cells of %.0f um2 in %.0f um2" \
+      $region_name [llength [dict get $members $region_name]] $cell_area $area]
+  }
+}
+
+proc remove_regions {} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}

@@ -1,4 +1,4 @@
-# Placement: timing-driven global placement, repair, legalization and a timing report
+# Placement: regions by data flow, timing-driven global placement, repair, legalization
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -6,12 +6,21 @@ load_stage scan
 set block [ord::get_db_block]
 apply_padding
 
+create_regions
+
 # scan_en reaches every flop, so the fanout limit makes repair_design build its tree.
 set_max_fanout $place_max_fanout [current_design]
 
-global_placement -timing_driven -density $place_density -skip_io
+# The regions steer global placement only. Cells that the repairs add join no
+# group and would be legalized outside every region, far from their nets, so the
+# placer keeps no buffers of its own and the regions go before repair.
+# The pins are fixed at the floorplan: -skip_io would turn the timing weights off.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+remove_regions
+
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

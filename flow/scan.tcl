@@ -48,7 +48,11 @@ global_connect
 
 # First placement, for the stitch order
 apply_padding
+
+# Under the same regions as the real placement, so chain neighbours stay close
+create_regions
 global_placement -density $place_density -skip_io
+remove_regions
 
 # Flops of each domain
 set scan_enable [$block findNet $scan_enable_port]

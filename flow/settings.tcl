@@ -64,6 +64,14 @@ set place_density 0.62
 set place_max_fanout 24
 set report_paths 10
 
+# Placement regions, in um
+set region_gap 1.08
+set region_net_pins 16
+set region_rounds 12
+set bank_beside_depth 17.0
+set fabric_band 8.0
+set status_width 80.0
+
 # Global route
 set groute_adjust {M1 0.5 M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set groute_cut_layers {M2 M3 M4 M5 M6 M7}
