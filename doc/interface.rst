@@ -500,7 +500,7 @@ Records of one VOQ leave in the order of their ops. The order between banks,
 and between a configuration access's reply and the flow change that its op
 may cause, is free.
 
-Without contention, a flow change is presented on ``stat_`` 8 core cycles
+Without contention, a flow change is presented on ``stat_`` 9 core cycles
 after the handshake of the enqueue that caused it (the bound is 11). When
 ``stat_ready`` is low, records wait in the block. A bank then stops starting
 ops once its record buffer cannot take the records of every op in flight, its

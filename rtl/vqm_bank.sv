@@ -5,9 +5,9 @@
 // cycle. An op is picked and merged in A, read in R, corrected in D, added in C,
 // where its profile's levels are also fetched, and compared and encoded in W, and
 // the macro writes it one edge after W. An op that follows an unwritten op on its
-// VOQ takes that op's word as it will be written from C, W or two history
-// registers, so nothing stalls after A, and an op starts only while the status
-// FIFO can hold a record for every op in flight.
+// VOQ takes that op's word as it will be written, from C, W or a word picked in D
+// from the history register and the macro, so nothing stalls after A, and an op
+// starts only while the status FIFO can hold a record for every op in flight.
 module vqm_bank
   import vqm_pkg::*;
 #(
@@ -644,9 +644,14 @@ module vqm_bank
   assign forward_select[3] = !match_c && !match_w && !match_h1 && match_h2;
   assign forward_select[4] = !match_c && !match_w && !match_h1 && !match_h2;
 
-  // D: ECC check and correction
+  // D: ECC check, correction and the far operand
+  //
+  // H1, H2 and the SRAM word are known one stage ahead of C, so the youngest of
+  // them is picked here and registered as d_far_word. C then only chooses among
+  // its own register, W and d_far_word.
+  logic [56:0] h1_word;
   logic [63:0] sram_code;
-  logic [56:0] sram_data;
+  logic [56:0] sram_error_mask;
   logic        sram_single;
   logic        sram_double;
 
@@ -654,17 +659,45 @@ module vqm_bank
 
   vqm_ecc_decode u_decode (
     .code         (sram_code),
-    .data         (sram_data),
+    .error_mask   (sram_error_mask),
     .single_error (sram_single),
     .double_error (sram_double)
   );
 
+  // H1 in C is W now, and H2 in C is H1 now
+  logic [56:0] far_raw;
+  logic [56:0] far_mask;
+  logic [56:0] far_word;
+
+  always_comb begin
+    if (forward_select[2]) begin
+      far_raw = w_code[56:0];
+    end
+    else if (forward_select[3]) begin
+      far_raw = h1_word;
+    end
+    else begin
+      far_raw = sram_code[56:0];
+    end
+  end
+
+  // The correction is applied after the select because the error mask is the
+  // last signal out of the macro read. A VOQ write keeps only the xoff bit of
+  // the forwarded or corrected word.
+  always_comb begin
+    far_mask = forward_select[4] ? sram_error_mask : '0;
+    far_word = far_raw ^ far_mask;
+    if (r_cfg_write) begin
+      far_word = {cfg_data[56:52], far_word[XOFF_BIT], cfg_data[50:0]};
+    end
+  end
+
   logic                  d_clk;
-  logic [56:0]           d_data;
+  logic [56:0]           d_far_word;
   logic                  d_ecc_single;
   logic                  d_ecc_double;
-  logic [4:0]            d_data_select;
-  logic [4:0]            d_xoff_select;
+  logic [3:0][2:0]       d_word_select;
+  logic [2:0]            d_xoff_select;
   logic signed [14:0]    d_depth_delta;
   logic signed [16:0]    d_balance_delta;
   logic                  d_has_grant;
@@ -673,9 +706,16 @@ module vqm_bank
   logic                  d_cfg_raw;
   logic                  d_sweep_last;
   logic                  sram_used;
+  logic [2:0]            word_select;
+  logic [2:0]            xoff_select;
 
   // ECC is judged only when the SRAM word is the operand. A raw write uses none.
   assign sram_used = forward_select[4] && !r_cfg_raw;
+
+  // One-hot order: C, W, far. A VOQ write takes its data from d_far_word but
+  // its xoff from whichever op is youngest.
+  assign xoff_select = {!forward_select[0] && !forward_select[1], forward_select[1], forward_select[0]};
+  assign word_select = r_cfg_write ? 3'b100 : xoff_select;
 
   vqm_clock_gate u_d_gate (
     .clk         (clk),
@@ -684,19 +724,13 @@ module vqm_bank
     .gclk        (d_clk)
   );
 
-  // A VOQ write takes its fields from the configuration data and keeps the live
-  // xoff bit, which still comes through the forwarding select.
+  // The word select is kept in four copies, one per 16 bits of the C result,
+  // to keep its fan-out off the forwarding loop. The copies must not be merged.
   always_ff @(posedge d_clk) begin
     d_index <= r_index;
-    if (r_cfg_write) begin
-      d_data <= {cfg_data[56:52], sram_data[XOFF_BIT], cfg_data[50:0]};
-      d_data_select <= 5'b10000;
-    end
-    else begin
-      d_data <= sram_data;
-      d_data_select <= forward_select;
-    end
-    d_xoff_select <= forward_select;
+    d_far_word <= far_word;
+    d_word_select <= {4{word_select}};
+    d_xoff_select <= xoff_select;
     d_ecc_single <= sram_used && sram_single;
     d_ecc_double <= sram_used && sram_double;
     d_depth_delta <= r_depth_delta;
@@ -717,41 +751,84 @@ module vqm_bank
     end
   end
 
-  // C: operand select, the two adds and the level select
+  // C: the adds, operand select, clamps and the level select
   //
-  // This is a one-cycle loop, from the C register through the select and the
-  // adders back into the C register. The selects are registered one-hots.
-  // The profile copy's 8:1 select also runs in C, from the operand's profile,
-  // and the levels are registered with the word so that W starts from flops.
-  logic [56:0]        c_word;
-  logic [56:0]        h1_word;
-  logic [56:0]        h2_word;
-  logic [56:0]        operand;
-  logic               operand_xoff;
-  logic [25:0]        depth_sum;
-  logic [25:0]        balance_sum;
-  logic               depth_underflow;
-  logic               depth_overflow;
-  logic               balance_saturated;
-  logic [23:0]        new_depth;
-  logic [23:0]        new_balance;
-  logic [56:0]        c_word_next;
+  // This is a one-cycle loop, from the C register through the adders and the
+  // select back into the C register. Each of the three possible operands gets
+  // its own pair of adders, and the select only picks a finished sum, so the
+  // select registers never wait on the adders. The clamps are taken from the
+  // carry out and the signs. The operand's profile selects its three levels,
+  // which are registered with the sums so that W starts from flops.
+  localparam int PICK_BITS = 59;
+  localparam int PICK_DEPTH_CARRY = 57;
+  localparam int PICK_BALANCE_SIGN = 58;
 
+  logic [56:0]                c_word;
+  logic [23:0]                depth_addend;
+  logic [23:0]                balance_addend;
+  logic [2:0][56:0]           source_word;
+  logic [2:0][PICK_BITS-1:0]  candidate;
+  logic [PICK_BITS-1:0]       picked;
+  logic                       operand_xoff;
+  logic                       depth_negative;
+  logic                       balance_negative;
+  logic                       depth_underflow;
+  logic                       depth_overflow;
+  logic                       balance_saturated;
+  logic [23:0]                new_depth;
+  logic [23:0]                new_balance;
+  logic [56:0]                c_word_next;
+
+  assign depth_addend = 24'(d_depth_delta);
+  assign balance_addend = 24'(d_balance_delta);
+  assign depth_negative = d_depth_delta[14];
+  assign balance_negative = d_balance_delta[16];
+
+  assign source_word[0] = c_word;
+  assign source_word[1] = w_code[56:0];
+  assign source_word[2] = d_far_word;
+
+  // Candidate results, one per source
+  for (genvar s = 0; s < 3; s++) begin : g_source
+    logic [24:0] depth_sum;
+    // The balance saturates on the signs, so its carry out is left unused
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [24:0] balance_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign depth_sum = {1'b0, source_word[s][DEPTH_LSB +: 24]} + {1'b0, depth_addend};
+    assign balance_sum = {1'b0, source_word[s][BALANCE_LSB +: 24]} + {1'b0, balance_addend};
+
+    always_comb begin
+      candidate[s][56:0] = source_word[s];
+      candidate[s][DEPTH_LSB +: 24] = depth_sum[23:0];
+      candidate[s][BALANCE_LSB +: 24] = balance_sum[23:0];
+      candidate[s][PICK_DEPTH_CARRY] = depth_sum[24];
+      candidate[s][PICK_BALANCE_SIGN] = source_word[s][BALANCE_LSB + 23];
+    end
+  end
+
+  // Operand select after the adders
   always_comb begin
-    operand = ({57{d_data_select[0]}} & c_word) | ({57{d_data_select[1]}} & w_code[56:0]) | ({57{d_data_select[2]}} & h1_word) | ({57{d_data_select[3]}} & h2_word) | ({57{d_data_select[4]}} & d_data);
-    operand_xoff = (d_xoff_select[0] && c_word[XOFF_BIT]) || (d_xoff_select[1] && w_code[XOFF_BIT]) || (d_xoff_select[2] && h1_word[XOFF_BIT]) || (d_xoff_select[3] && h2_word[XOFF_BIT]) || (d_xoff_select[4] && d_data[XOFF_BIT]);
+    for (int i = 0; i < PICK_BITS; i++) begin
+      picked[i] = (d_word_select[i / 16][0] && candidate[0][i]) || (d_word_select[i / 16][1] && candidate[1][i]) || (d_word_select[i / 16][2] && candidate[2][i]);
+    end
+    operand_xoff = (d_xoff_select[0] && c_word[XOFF_BIT]) || (d_xoff_select[1] && w_code[XOFF_BIT]) || (d_xoff_select[2] && d_far_word[XOFF_BIT]);
   end
 
   // A word replaced after an uncorrectable error (depth 0, xoff 0) comes out the
   // same against any levels, so the select does not wait for the replacement.
-  assign profile_sel = operand[PROFILE_LSB +: 3];
+  assign profile_sel = picked[PROFILE_LSB +: 3];
 
-  assign depth_sum = {2'b00, operand[DEPTH_LSB +: 24]} + {{11{d_depth_delta[14]}}, d_depth_delta};
-  assign balance_sum = {{2{operand[BALANCE_LSB + 23]}}, operand[BALANCE_LSB +: 24]} + {{9{d_balance_delta[16]}}, d_balance_delta};
-
-  assign depth_underflow = depth_sum[25];
-  assign depth_overflow = !depth_sum[25] && depth_sum[24];
-  assign balance_saturated = (balance_sum[25:23] != 3'b000) && (balance_sum[25:23] != 3'b111);
+  // Clamps
+  //
+  // The depth add is unsigned plus a sign-extended delta, so its carry out means
+  // overflow for a positive delta and no underflow for a negative one. The
+  // balance saturates when both signs agree and the sum's sign differs, and
+  // then the delta's sign gives the direction.
+  assign depth_underflow = depth_negative && !picked[PICK_DEPTH_CARRY];
+  assign depth_overflow = !depth_negative && picked[PICK_DEPTH_CARRY];
+  assign balance_saturated = (picked[PICK_BALANCE_SIGN] == balance_negative) && (picked[BALANCE_LSB + 23] != balance_negative);
 
   always_comb begin
     if (depth_underflow) begin
@@ -761,13 +838,13 @@ module vqm_bank
       new_depth = DEPTH_MAX;
     end
     else begin
-      new_depth = depth_sum[23:0];
+      new_depth = picked[DEPTH_LSB +: 24];
     end
 
     if (!balance_saturated) begin
-      new_balance = balance_sum[23:0];
+      new_balance = picked[BALANCE_LSB +: 24];
     end
-    else if (balance_sum[25]) begin
+    else if (balance_negative) begin
       new_balance = BALANCE_MIN;
     end
     else begin
@@ -777,14 +854,14 @@ module vqm_bank
 
   // An uncorrectable word is replaced and the op's own update is dropped
   always_comb begin
-    c_word_next = operand;
+    c_word_next = picked[56:0];
     c_word_next[DEPTH_LSB +: 24] = new_depth;
     c_word_next[BALANCE_LSB +: 24] = new_balance;
     c_word_next[XOFF_BIT] = operand_xoff;
-    c_word_next[DEPTH_OVERFLOW_BIT] = operand[DEPTH_OVERFLOW_BIT] || depth_overflow;
-    c_word_next[DEPTH_UNDERFLOW_BIT] = operand[DEPTH_UNDERFLOW_BIT] || depth_underflow;
-    c_word_next[BALANCE_SATURATED_BIT] = operand[BALANCE_SATURATED_BIT] || balance_saturated;
-    c_word_next[ECC_CORRECTED_BIT] = operand[ECC_CORRECTED_BIT] || d_ecc_single;
+    c_word_next[DEPTH_OVERFLOW_BIT] = picked[DEPTH_OVERFLOW_BIT] || depth_overflow;
+    c_word_next[DEPTH_UNDERFLOW_BIT] = picked[DEPTH_UNDERFLOW_BIT] || depth_underflow;
+    c_word_next[BALANCE_SATURATED_BIT] = picked[BALANCE_SATURATED_BIT] || balance_saturated;
+    c_word_next[ECC_CORRECTED_BIT] = picked[ECC_CORRECTED_BIT] || d_ecc_single;
     if (d_ecc_double) begin
       c_word_next = UNCORRECTABLE_WORD;
     end
@@ -951,9 +1028,9 @@ module vqm_bank
   assign elig_index = w_index;
   assign pend_clr_index = w_index;
 
-  // H1 and H2: the last two words written, for ops three and four behind
+  // H1: the last word written, for ops three behind. Ops four behind take the
+  // same register one cycle earlier, in D.
   logic h1_clk;
-  logic h2_clk;
 
   vqm_clock_gate u_h1_gate (
     .clk         (clk),
@@ -962,20 +1039,9 @@ module vqm_bank
     .gclk        (h1_clk)
   );
 
-  vqm_clock_gate u_h2_gate (
-    .clk         (clk),
-    .enable      (h1_valid),
-    .test_enable (scan_en),
-    .gclk        (h2_clk)
-  );
-
   always_ff @(posedge h1_clk) begin
     h1_word <= w_code[56:0];
     h1_index <= w_index;
-  end
-
-  always_ff @(posedge h2_clk) begin
-    h2_word <= h1_word;
   end
 
   always_ff @(posedge clk) begin

@@ -51,6 +51,13 @@ module vqm_config #(
   state_t state_q;
   state_t state_next;
 
+  // Local reset copy
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+  end
+
   logic        busy_q;
   logic        reply_valid_q;
   logic [1:0]  reply_kind_q;
@@ -110,7 +117,7 @@ module vqm_config #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (reset_q)
       state_q <= IDLE;
     else
       state_q <= state_next;
@@ -118,7 +125,7 @@ module vqm_config #(
 
   // Busy from the cycle after start until the reply has left
   always_ff @(posedge clk) begin
-    if (rst)
+    if (reset_q)
       busy_q <= 1'b0;
     else if (start)
       busy_q <= 1'b1;
@@ -133,13 +140,13 @@ module vqm_config #(
 
   vqm_clock_gate u_access_gate (
     .clk         (clk),
-    .enable      (start | rst),
+    .enable      (start | reset_q),
     .test_enable (scan_en),
     .gclk        (access_clk)
   );
 
   always_ff @(posedge access_clk) begin
-    if (rst) begin
+    if (reset_q) begin
       op_q <= '0;
       addr_q <= '0;
     end else begin
@@ -193,7 +200,7 @@ module vqm_config #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (reset_q)
       reply_valid_q <= 1'b0;
     else
       reply_valid_q <= reply_load;
@@ -203,19 +210,14 @@ module vqm_config #(
 
   vqm_clock_gate u_reply_gate (
     .clk         (clk),
-    .enable      (reply_load | rst),
+    .enable      (reply_load),
     .test_enable (scan_en),
     .gclk        (reply_clk)
   );
 
   always_ff @(posedge reply_clk) begin
-    if (rst) begin
-      reply_kind_q <= vqm_pkg::KIND_REPLY;
-      reply_value_q <= '0;
-    end else begin
-      reply_kind_q <= reply_kind_next;
-      reply_value_q <= reply_value_next;
-    end
+    reply_kind_q <= reply_kind_next;
+    reply_value_q <= reply_value_next;
   end
 
   assign reply_valid = reply_valid_q;

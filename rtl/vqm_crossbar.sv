@@ -64,6 +64,13 @@ module vqm_crossbar #(
       bank_select[b] = (bank == 3'(b));
   endfunction
 
+  // Local reset copy
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+  end
+
   // Free entries of each bank queue
   logic [NUM_BANKS-1:0][2:0] enq_credit_q;
   logic [NUM_BANKS-1:0][2:0] deq_credit_q;
@@ -85,7 +92,7 @@ module vqm_crossbar #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       enq_credit_q <= {NUM_BANKS{QUEUE_ENTRIES}};
       deq_credit_q <= {NUM_BANKS{QUEUE_ENTRIES}};
       grant_credit_q <= {NUM_BANKS{QUEUE_ENTRIES}};
@@ -180,7 +187,7 @@ module vqm_crossbar #(
   assign enq_ready_next = run & ~(enq_held_q & ~enq_leave) & ~(enq_accept & enq_cfg) & (&enq_bank_room);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       enq_ready_q <= 1'b0;
       enq_held_q <= 1'b0;
     end else begin
@@ -247,7 +254,7 @@ module vqm_crossbar #(
   assign deq_ready_next = run & ((deq_next_bank & deq_credit_empty) == '0);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       deq_ready_q <= 1'b0;
       deq_held_q <= 1'b0;
     end else begin
@@ -287,7 +294,7 @@ module vqm_crossbar #(
   // A grant that sits here during a fabric flush answers a request that the
   // flush has already cleared, so it is marked stale until it leaves.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       grant_held_q <= 1'b0;
       grant_stale_q <= 1'b0;
     end else begin

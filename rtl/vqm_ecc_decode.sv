@@ -1,7 +1,7 @@
-// (64,57) extended Hamming decoder: single-error correction, double-error detection
+// (64,57) extended Hamming check: the data bits to correct and the error flags
 module vqm_ecc_decode (
   input  logic [63:0] code,
-  output logic [56:0] data,
+  output logic [56:0] error_mask,
   output logic        single_error,
   output logic        double_error
 );
@@ -43,7 +43,7 @@ module vqm_ecc_decode (
 
   always_comb begin
     for (int j = 0; j < 57; j++) begin
-      data[j] = code[j] ^ (parity && (syndrome == POSITIONS[j]));
+      error_mask[j] = parity && (syndrome == POSITIONS[j]);
     end
   end
 

@@ -29,6 +29,13 @@ module vqm_profiles #(
 
   logic [PROFILES-1:0][LEVELS-1:0][23:0] level_q;
 
+  // Local reset copy
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+  end
+
   // Level registers
   // Each level of each profile has its own gate, so the write needs no hold mux
   // and the sync reset value is shared by all eight profiles.
@@ -38,7 +45,7 @@ module vqm_profiles #(
       logic        gclk;
       logic [23:0] value_q;
 
-      assign write = rst | (wr_en & (wr_profile == 3'(p)) & (wr_level == 2'(l)));
+      assign write = reset_q | (wr_en & (wr_profile == 3'(p)) & (wr_level == 2'(l)));
 
       vqm_clock_gate u_gate (
         .clk         (clk),
@@ -48,7 +55,7 @@ module vqm_profiles #(
       );
 
       always_ff @(posedge gclk) begin
-        if (rst)
+        if (reset_q)
           value_q <= RESET_VALUE[l];
         else
           value_q <= wr_value;

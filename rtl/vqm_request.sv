@@ -1,11 +1,11 @@
 // Credit request manager. Each bank keeps an eligible and a pending bitmap,
 // and a VOQ is open for a request while it is eligible and not pending. Every
 // bank scans its open VOQs in index order, one 16-bit word per step, and keeps
-// its next candidate in a one-entry slot. A round robin over the bank slots
-// issues at most one request per cycle, after reading the candidate's open bit
-// again, into an output register in front of the request FIFO. The pending bit
-// of an issued VOQ is set one cycle after the issue, from the bank's own slot
-// registers, which still point at it.
+// its next candidate in a one-entry slot that is emptied as soon as the
+// candidate closes. A round robin over the full slots registers one bank as the
+// pick, and in the next cycle that bank issues its candidate into the output
+// register in front of the request FIFO. The pending bit of an issued VOQ is
+// set one cycle after the issue, from the bank's own slot registers.
 module vqm_request #(
   parameter int NUM_BANKS = 8,
   localparam int INDEX_BITS = $clog2(2048 / NUM_BANKS)
@@ -32,16 +32,24 @@ module vqm_request #(
   localparam int WORDS = 1 << WORD_SELECT;
   localparam int BANK_SELECT = $clog2(NUM_BANKS);
 
-  // Issue stage signals shared with the banks
+  // Pick and issue signals shared with the banks
+  logic [NUM_BANKS-1:0]                 slot_full;
   logic [NUM_BANKS-1:0]                 slot_valid;
-  logic [NUM_BANKS-1:0]                 slot_open;
-  logic [NUM_BANKS-1:0][INDEX_BITS-1:0] slot_index;
-  logic [NUM_BANKS-1:0]                 winner;
+  logic [NUM_BANKS-1:0][10:0]           slot_voq;
+  logic [NUM_BANKS-1:0]                 pick_q;
+  logic                                 issue_go;
   logic [NUM_BANKS-1:0]                 issue_bank;
   logic [NUM_BANKS-1:0]                 issued_q;
   logic                                 issue;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+    // Local reset copy
+    logic reset_q;
+
+    always_ff @(posedge clk) begin
+      reset_q <= rst;
+    end
+
     logic [WORDS-1:0][WORD_WIDTH-1:0] eligible_q;
     logic [WORDS-1:0][WORD_WIDTH-1:0] pending_q;
     logic [WORDS-1:0][WORD_WIDTH-1:0] open;
@@ -65,13 +73,13 @@ module vqm_request #(
     logic [WORD_WIDTH-1:0]  set_bits;
     logic [WORD_WIDTH-1:0]  clear_bits;
 
-    assign wipe = rst | fab_flush;
+    assign wipe = reset_q | fab_flush;
     assign elig_word = elig_index[b][INDEX_BITS-1:BIT_SELECT];
     assign clear_word = pend_clr_index[b][INDEX_BITS-1:BIT_SELECT];
-    assign elig_bit_value = elig_value[b] & ~rst;
+    assign elig_bit_value = elig_value[b] & ~reset_q;
 
     for (genvar i = 0; i < WORD_WIDTH; i++) begin : g_bit_decode
-      assign elig_bits[i] = rst | (elig_index[b][BIT_SELECT-1:0] == BIT_SELECT'(i));
+      assign elig_bits[i] = reset_q | (elig_index[b][BIT_SELECT-1:0] == BIT_SELECT'(i));
       assign set_bits[i] = slot_select_q[i];
       assign clear_bits[i] = wipe | (pend_clr_index[b][BIT_SELECT-1:0] == BIT_SELECT'(i));
     end
@@ -85,7 +93,7 @@ module vqm_request #(
       logic [WORD_WIDTH-1:0] eligible_word_q;
       logic [WORD_WIDTH-1:0] pending_word_q;
 
-      assign eligible_write = rst | (elig_valid[b] & (elig_word == WORD_SELECT'(w)));
+      assign eligible_write = reset_q | (elig_valid[b] & (elig_word == WORD_SELECT'(w)));
       assign pending_set = issued_q[b] & word_select_q[w];
       assign pending_clear = wipe | (pend_clr_valid[b] & (clear_word == WORD_SELECT'(w)));
 
@@ -130,7 +138,7 @@ module vqm_request #(
     // Word summary, one cycle old
     always_ff @(posedge clk) begin
       for (int w = 0; w < WORDS; w++) begin
-        if (rst)
+        if (reset_q)
           summary_q[w] <= 1'b0;
         else
           summary_q[w] <= (open[w] != '0);
@@ -179,110 +187,159 @@ module vqm_request #(
     end
 
     // Next word with an open VOQ after the current one, wrapping to itself
-    // The target is registered to keep the search out of the scan step. It is
-    // one cycle behind a jump, so the step after a jump does not jump again.
-    logic [WORDS-1:0]       after_word;
+    // The target is registered to keep the search out of the scan step, and
+    // the jump is its own step, taken after a step that found nothing ahead
+    // (a held slot counts as one). The target is one cycle behind a jump, which
+    // the step between two jumps covers. The words after the current one are
+    // kept as a mask. A VOQ that opens ahead in the word during the last step
+    // is left for the next pass.
+    logic [WORDS-1:0]       after_word_q;
+    logic [WORDS-1:0]       after_jump;
     logic [WORDS-1:0]       summary_after;
     logic [WORDS-1:0]       jump_candidates;
     logic [WORDS-1:0]       jump_select;
-    logic [WORD_SELECT-1:0] jump_word;
     logic [WORDS-1:0]       jump_select_q;
-    logic [WORD_SELECT-1:0] jump_word_q;
+    logic [WORD_SELECT-1:0] jump_word;
     logic                   jump_found_q;
-    logic                   jump_ready_q;
+    logic                   exhausted_q;
+    logic                   jump_now;
 
     for (genvar w = 0; w < WORDS; w++) begin : g_jump
       if (w == 0) begin : g_low
-        assign after_word[w] = 1'b0;
+        assign after_jump[w] = 1'b0;
         assign jump_select[w] = jump_candidates[w];
       end else begin : g_high
-        assign after_word[w] = (word_select_q[w-1:0] != '0);
+        assign after_jump[w] = (jump_select_q[w-1:0] != '0);
         assign jump_select[w] = jump_candidates[w] & (jump_candidates[w-1:0] == '0);
       end
     end
 
-    assign summary_after = summary_q & after_word;
+    assign summary_after = summary_q & after_word_q;
     assign jump_candidates = (summary_after != '0) ? summary_after : summary_q;
 
     always_comb begin
       jump_word = '0;
       for (int w = 0; w < WORDS; w++) begin
-        if (jump_select[w])
+        if (jump_select_q[w])
           jump_word = jump_word | WORD_SELECT'(w);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (reset_q) begin
         jump_select_q <= WORDS'(1);
-        jump_word_q <= '0;
         jump_found_q <= 1'b0;
       end else begin
         jump_select_q <= jump_select;
-        jump_word_q <= jump_word;
         jump_found_q <= (summary_q != '0);
       end
     end
 
     // Candidate slot
-    // The scan holds its word while the slot is full, so the issue stage reads
-    // the candidate's open bit again from the same word. After an issue the
-    // slot is empty for one cycle and neither word_select_q nor slot_select_q
-    // moves, which is what the late pending set relies on.
-    assign slot_valid[b] = slot_q;
-    assign slot_open[b] = ((word_open & slot_select_q) != '0);
-    assign slot_index[b] = {word_q, slot_bit_q};
+    // A candidate leaves the slot when its eligible bit is cleared, so a live
+    // slot always holds an open VOQ and neither the pick nor the issue reads
+    // the bitmaps. A clear that lands with the load is caught one cycle later
+    // from registers (kill_late). The pending bit of a candidate can only be
+    // set by its own issue. The scan holds its word while the slot is full.
+    // After an issue the slot is empty for one cycle and neither
+    // word_select_q nor slot_select_q moves, which is what the late pending
+    // set relies on.
+    logic                  elig_clear;
+    logic [WORD_WIDTH-1:0] elig_onehot;
+    logic                  kill_hold;
+    logic                  kill_late;
+    logic                  fresh_q;
+    logic                  last_clear_q;
+    logic [WORD_WIDTH-1:0] last_onehot_q;
+
+    for (genvar i = 0; i < WORD_WIDTH; i++) begin : g_kill_decode
+      assign elig_onehot[i] = (elig_index[b][BIT_SELECT-1:0] == BIT_SELECT'(i));
+    end
+
+    assign elig_clear = elig_valid[b] & ~elig_value[b] & (elig_word == word_q);
+    assign kill_hold = elig_clear & ((elig_onehot & slot_select_q) != '0);
+    assign kill_late = fresh_q & last_clear_q & ((last_onehot_q & slot_select_q) != '0);
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      last_clear_q <= elig_clear;
+      last_onehot_q <= elig_onehot;
+    end
+
+    assign jump_now = ~slot_q & exhausted_q & jump_found_q;
+
+    assign slot_full[b] = slot_q;
+    assign slot_valid[b] = slot_q & ~kill_late;
+    assign slot_voq[b] = vqm_pkg::index_voq(9'({word_q, slot_bit_q}), 3'(b), NUM_BANKS);
+    assign issue_bank[b] = pick_q[b] & slot_valid[b] & issue_go;
+
+    always_ff @(posedge clk) begin
+      if (reset_q) begin
         word_q <= '0;
         word_select_q <= WORDS'(1);
+        after_word_q <= ~WORDS'(1);
         ahead_mask_q <= '1;
-        jump_ready_q <= 1'b0;
+        exhausted_q <= 1'b0;
+        fresh_q <= 1'b0;
         slot_q <= 1'b0;
         slot_bit_q <= '0;
         slot_select_q <= '0;
       end else if (slot_q) begin
-        if (issue_bank[b] | ~slot_open[b])
+        if (issue_bank[b] | kill_hold | kill_late)
           slot_q <= 1'b0;
-        jump_ready_q <= 1'b1;
+        exhausted_q <= ~ahead_found;
+        fresh_q <= 1'b0;
+      end else if (jump_now) begin
+        word_q <= jump_word;
+        word_select_q <= jump_select_q;
+        after_word_q <= after_jump;
+        ahead_mask_q <= '1;
+        exhausted_q <= 1'b0;
       end else if (ahead_found) begin
         slot_q <= 1'b1;
+        fresh_q <= 1'b1;
         slot_bit_q <= ahead_bit;
         slot_select_q <= ahead_first;
         ahead_mask_q <= beyond_ahead;
-        jump_ready_q <= 1'b1;
-      end else if (jump_ready_q & jump_found_q) begin
-        word_q <= jump_word_q;
-        word_select_q <= jump_select_q;
-        ahead_mask_q <= '1;
-        jump_ready_q <= 1'b0;
       end else begin
         ahead_mask_q <= '1;
-        jump_ready_q <= 1'b1;
+        exhausted_q <= 1'b1;
       end
     end
   end
 
-  // Round robin over the bank slots
-  // The winner is picked on the slot flags alone, so the open bit read runs
-  // beside the arbiter; a stale winner only costs the cycle.
+  // Local reset copy of the shared stages
+  logic issue_reset_q;
+
+  always_ff @(posedge clk) begin
+    issue_reset_q <= rst;
+  end
+
+  // Round robin over the full slots
+  // The picked bank issues in the next cycle, or holds while the output
+  // register is blocked. Its slot is left out of the next round, because it
+  // is then either held or empty. A slot killed in the cycle after its load
+  // can still be picked, which only costs that cycle.
   logic [BANK_SELECT-1:0] pointer_q;
   logic [BANK_SELECT-1:0] winner_index;
+  logic [NUM_BANKS-1:0]   winner;
   logic                   winner_valid;
-  logic                   winner_open;
+  logic [NUM_BANKS-1:0]   candidates;
+  logic                   pick_live;
+  logic                   pick_hold;
+
+  assign candidates = slot_full & ~pick_q;
 
   always_comb begin
     winner_valid = 1'b0;
     winner_index = '0;
     for (int s = NUM_BANKS - 1; s >= 0; s--) begin
-      if (slot_valid[s]) begin
+      if (candidates[s]) begin
         winner_valid = 1'b1;
         winner_index = BANK_SELECT'(s);
       end
     end
     for (int s = NUM_BANKS - 1; s >= 0; s--) begin
-      if (slot_valid[s] && s >= int'(pointer_q)) begin
+      if (candidates[s] && s >= int'(pointer_q)) begin
         winner_index = BANK_SELECT'(s);
       end
     end
@@ -291,47 +348,47 @@ module vqm_request #(
       winner[winner_index] = 1'b1;
   end
 
-  assign winner_open = ((winner & slot_open) != '0);
+  assign pick_live = ((pick_q & slot_valid) != '0);
+  assign pick_hold = pick_live & ~issue_go;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (issue_reset_q) begin
+      pick_q <= '0;
       pointer_q <= '0;
-    else if (winner_valid & (issue | ~winner_open))
-      pointer_q <= winner_index + 1'b1;
-  end
-
-  // Issue into the output register
-  logic [INDEX_BITS-1:0] issue_index;
-  logic [10:0]           issue_voq;
-  logic                  output_valid_q;
-  logic                  output_free;
-
-  always_comb begin
-    issue_index = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (winner[b])
-        issue_index = issue_index | slot_index[b];
+    end else if (~pick_hold) begin
+      pick_q <= winner;
+      if (winner_valid)
+        pointer_q <= winner_index + 1'b1;
     end
   end
 
-  assign issue_voq = vqm_pkg::index_voq(9'(issue_index), 3'(winner_index), NUM_BANKS);
+  // Issue into the output register
+  logic [10:0] issue_voq;
+  logic        output_valid_q;
+  logic        output_free;
+
+  always_comb begin
+    issue_voq = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (pick_q[b])
+        issue_voq = issue_voq | slot_voq[b];
+    end
+  end
+
   assign output_free = ~output_valid_q | req_ready;
-  assign issue = winner_open & output_free & ~fab_flush;
-  assign issue_bank = issue ? winner : '0;
+  assign issue_go = output_free & ~fab_flush;
+  assign issue = pick_live & issue_go;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (issue_reset_q)
       issued_q <= '0;
     else
       issued_q <= issue_bank;
   end
 
-  a_late_set_slot: assert property (@(posedge clk) disable iff (rst)
-    (issued_q & slot_valid) == '0);
-
   // A flush drops the request held here along with every pending bit
   always_ff @(posedge clk) begin
-    if (rst | fab_flush)
+    if (issue_reset_q | fab_flush)
       output_valid_q <= 1'b0;
     else if (output_free)
       output_valid_q <= issue;

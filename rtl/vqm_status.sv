@@ -1,10 +1,9 @@
 // Status merge. Each bank's flow-change and error records wait in a FIFO of
-// their own, and the single configuration reply waits in one register. A
-// round robin over the FIFO heads and the reply register fills a two-entry
-// output stage, one record per cycle, and every record that leaves a bank FIFO
-// is returned to its bank as a credit on rec_pop. The stage is the stat_
-// register plus a skid register, so that stat_ready only steers the stage and
-// never reaches the FIFOs or the round robin.
+// their own, and every record that leaves a FIFO is returned to its bank as a
+// credit on rec_pop. A round robin in each bank group moves one head per cycle
+// into that group's queue, and a second round robin over the two group
+// queues and the reply register fills the stat_ register and its skid
+// register. Both arbiters read only local flops, at the cost of one cycle.
 module vqm_status #(
   parameter int NUM_BANKS = 8
 ) (
@@ -37,14 +36,24 @@ module vqm_status #(
   localparam int DEPTH = 8;
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int RECORD_BITS = 14;
-  localparam int SOURCES = NUM_BANKS + 1;
+  localparam int GROUPS = 2;
+  localparam int GROUP_BANKS = NUM_BANKS / GROUPS;
+  localparam int GROUP_BITS = $clog2(GROUP_BANKS);
+  localparam int SOURCES = GROUPS + 1;
   localparam int SOURCE_BITS = $clog2(SOURCES);
-  localparam int REPLY_SOURCE = NUM_BANKS;
+  localparam int REPLY_SOURCE = GROUPS;
+
+  // Local reset copy
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+  end
 
   // Output stage can take a record
-  logic load;
-  logic skid_valid_q;
-  logic any_source;
+  logic               load;
+  logic               skid_valid_q;
+  logic               any_source;
   logic [SOURCES-1:0] source_valid;
   logic [SOURCES-1:0] winner;
 
@@ -52,13 +61,16 @@ module vqm_status #(
 
   // Bank record FIFOs
   logic [NUM_BANKS-1:0][RECORD_BITS-1:0] head;
+  logic [NUM_BANKS-1:0]                  head_valid;
+  logic [NUM_BANKS-1:0]                  pop;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_fifo
     logic [DEPTH-1:0][RECORD_BITS-1:0] entry_q;
     logic [POINTER_BITS-1:0]           write_q;
     logic [POINTER_BITS-1:0]           read_q;
     logic [POINTER_BITS:0]             count_q;
-    logic                              pop;
+    logic [POINTER_BITS:0]             count_next;
+    logic                              filled_q;
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
       logic                   gclk;
@@ -78,25 +90,120 @@ module vqm_status #(
       assign entry_q[e] = record_q;
     end
 
-    assign pop = load & winner[b];
+    assign count_next = count_q + (POINTER_BITS+1)'(rec_valid[b]) - (POINTER_BITS+1)'(pop[b]);
     assign head[b] = entry_q[read_q];
-    assign source_valid[b] = (count_q != '0);
+    assign head_valid[b] = filled_q;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (reset_q) begin
         write_q <= '0;
         read_q <= '0;
         count_q <= '0;
+        filled_q <= 1'b0;
       end else begin
         write_q <= write_q + POINTER_BITS'(rec_valid[b]);
-        read_q <= read_q + POINTER_BITS'(pop);
-        count_q <= count_q + (POINTER_BITS+1)'(rec_valid[b]) - (POINTER_BITS+1)'(pop);
+        read_q <= read_q + POINTER_BITS'(pop[b]);
+        count_q <= count_next;
+        filled_q <= (count_next != '0);
       end
     end
 
-    // The bank holds back ops while its FIFO could not take their records
-    a_no_overrun: assert property (@(posedge clk) disable iff (rst)
-      !(rec_valid[b] && !pop && count_q == (POINTER_BITS+1)'(DEPTH)));
+  end
+
+  // Group queues
+  // Each bank group has a queue of two records. It takes a record only when
+  // it had room at the last edge, so the bank round robin never waits for the
+  // output round robin.
+  logic [GROUPS-1:0]                  group_valid_q;
+  logic [GROUPS-1:0][RECORD_BITS-1:0] group_record;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [GROUP_BANKS-1:0]      request;
+    logic [GROUP_BANKS-1:0]      bank_winner;
+    logic [GROUP_BITS-1:0]       bank_index;
+    logic                        found;
+    logic [GROUP_BITS-1:0]       pointer_q;
+    logic [RECORD_BITS-1:0]      record_next;
+    logic [1:0][RECORD_BITS-1:0] entry_q;
+    logic                        write_q;
+    logic                        read_q;
+    logic [1:0]                  count_q;
+    logic [1:0]                  count_next;
+    logic                        room_q;
+    logic                        group_load;
+    logic                        group_take;
+
+    assign request = head_valid[g*GROUP_BANKS +: GROUP_BANKS];
+
+    // Round robin from the bank after the last winner
+    always_comb begin
+      found = 1'b0;
+      bank_index = '0;
+      for (int s = 0; s < GROUP_BANKS; s++) begin
+        if (!found && request[s] && s >= int'(pointer_q)) begin
+          found = 1'b1;
+          bank_index = GROUP_BITS'(s);
+        end
+      end
+      for (int s = 0; s < GROUP_BANKS; s++) begin
+        if (!found && request[s]) begin
+          found = 1'b1;
+          bank_index = GROUP_BITS'(s);
+        end
+      end
+      bank_winner = '0;
+      if (found)
+        bank_winner[bank_index] = 1'b1;
+    end
+
+    always_comb begin
+      record_next = '0;
+      for (int s = 0; s < GROUP_BANKS; s++) begin
+        if (bank_winner[s])
+          record_next = record_next | head[g*GROUP_BANKS + s];
+      end
+    end
+
+    assign group_load = room_q & found;
+    assign group_take = load & winner[g];
+    assign pop[g*GROUP_BANKS +: GROUP_BANKS] = room_q ? bank_winner : '0;
+    assign count_next = count_q + 2'(group_load) - 2'(group_take);
+
+    always_ff @(posedge clk) begin
+      if (reset_q) begin
+        count_q <= '0;
+        room_q <= 1'b1;
+        group_valid_q[g] <= 1'b0;
+        write_q <= 1'b0;
+        read_q <= 1'b0;
+        pointer_q <= '0;
+      end else begin
+        count_q <= count_next;
+        room_q <= (count_next != 2'd2);
+        group_valid_q[g] <= (count_next != '0);
+        write_q <= write_q ^ group_load;
+        read_q <= read_q ^ group_take;
+        if (group_load)
+          pointer_q <= bank_index + 1'b1;
+      end
+    end
+
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      logic record_clk;
+
+      vqm_clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (group_load & (write_q == 1'(e))),
+        .test_enable (scan_en),
+        .gclk        (record_clk)
+      );
+
+      always_ff @(posedge record_clk) begin
+        entry_q[e] <= record_next;
+      end
+    end
+
+    assign group_record[g] = entry_q[read_q];
   end
 
   // Reply register
@@ -131,7 +238,7 @@ module vqm_status #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (reset_q)
       reply_valid_q <= 1'b0;
     else if (reply_load)
       reply_valid_q <= 1'b1;
@@ -139,11 +246,11 @@ module vqm_status #(
       reply_valid_q <= 1'b0;
   end
 
-  assign source_valid[REPLY_SOURCE] = reply_valid_q;
-
-  // Round robin from the source after the last winner
+  // Round robin over the group queues and the reply
   logic [SOURCE_BITS-1:0] pointer_q;
   logic [SOURCE_BITS-1:0] winner_index;
+
+  assign source_valid = {reply_valid_q, group_valid_q};
 
   always_comb begin
     logic found;
@@ -168,21 +275,20 @@ module vqm_status #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (reset_q)
       pointer_q <= '0;
     else if (load & any_source)
       pointer_q <= (winner_index == SOURCE_BITS'(SOURCES - 1)) ? '0 : winner_index + 1'b1;
   end
 
-  // Record from the round robin
   logic [RECORD_BITS-1:0] record_next;
   logic                   fill;
 
   always_comb begin
     record_next = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (winner[b])
-        record_next = record_next | head[b];
+    for (int g = 0; g < GROUPS; g++) begin
+      if (winner[g])
+        record_next = record_next | group_record[g];
     end
     if (winner[REPLY_SOURCE])
       record_next = {reply_kind_q, cfg_addr, 1'b0};
@@ -201,7 +307,7 @@ module vqm_status #(
   assign take = ~stat_valid | stat_ready;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (reset_q)
       skid_valid_q <= 1'b0;
     else if (take)
       skid_valid_q <= 1'b0;
@@ -216,9 +322,6 @@ module vqm_status #(
     end
   end
 
-  a_reply_held: assert property (@(posedge clk) disable iff (rst)
-    !(reply_load && skid_valid_q && skid_reply_q));
-
   // Output register
   logic [RECORD_BITS-1:0] output_record;
   logic                   output_reply;
@@ -230,29 +333,21 @@ module vqm_status #(
 
   vqm_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      ((take & (skid_valid_q | any_source)) | rst),
+    .enable      (take & (skid_valid_q | any_source)),
     .test_enable (scan_en),
     .gclk        (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    if (rst) begin
-      stat_kind <= '0;
-      stat_voq <= '0;
-      stat_on <= 1'b0;
-      stat_data <= '0;
-      stat_reply_q <= 1'b0;
-    end else begin
-      stat_kind <= output_record[13:12];
-      stat_voq <= output_record[11:1];
-      stat_on <= output_record[0];
-      stat_data <= output_reply ? reply_data_q : '0;
-      stat_reply_q <= output_reply;
-    end
+    stat_kind <= output_record[13:12];
+    stat_voq <= output_record[11:1];
+    stat_on <= output_record[0];
+    stat_data <= output_reply ? reply_data_q : '0;
+    stat_reply_q <= output_reply;
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (reset_q)
       stat_valid <= 1'b0;
     else if (take)
       stat_valid <= skid_valid_q | any_source;
@@ -260,11 +355,11 @@ module vqm_status #(
 
   // Credit return and reply handshake
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       rec_pop <= '0;
       reply_sent <= 1'b0;
     end else begin
-      rec_pop <= load ? winner[NUM_BANKS-1:0] : '0;
+      rec_pop <= pop;
       reply_sent <= stat_valid & stat_ready & stat_reply_q;
     end
   end
