@@ -28,17 +28,31 @@
   "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "downy_vqm_tb",
-    "files": ["tb/downy_vqm_tb.sv"],
+    "files": ["tb/vqm_ref_pkg.sv", "tb/downy_vqm_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=config",
+      "+test=ecc",
+      "+test=hazard",
+      "+test=deq_chase",
+      "+test=sweep",
+      "+test=backpressure",
+      "+test=reset_core +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_fab +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_both +seed=13 +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=random +seed=7"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/vqm_model.py",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
