@@ -122,8 +122,8 @@ set group_u [list $m [expr {$width / 2 - $m}] [expr {$height - $m - $macro_heigh
 set group_l [list [expr {$width / 2}] [expr {$width - $m}] [expr {$half - $m - $macro_height}]]
 foreach {first group} [list 0 $group_u 4 $group_l] {
   lassign $group left right top_y
-  set y [snap_down $top_y $m $row_height]
-  set channel [expr {($right - $left) / 4.0 - 2 * $macro_width}]
+  set y [snap_down $top_y 0.0 $macro_y_grid]
+  set channel [expr {($right - $left - 3 * $macro_bank_gap) / 4.0 - 2 * $macro_width}]
   if {$channel < $macro_channel_min} {
     error [format "bank channel %.2f um is below %.2f um" $channel $macro_channel_min]
   }
@@ -134,7 +134,7 @@ foreach {first group} [list 0 $group_u 4 $group_l] {
     if {[llength $pair] != 2} {
       error "bank $bank has [llength $pair] macros"
     }
-    set x0 [expr {$left + $i * ($channel + 2 * $macro_width)}]
+    set x0 [expr {$left + $i * ($channel + 2 * $macro_width + $macro_bank_gap)}]
     set x1 [expr {$x0 + $macro_width + $channel}]
     set x0 [snap_down $x0 $m $site_width]
     set x1 [snap_down $x1 $m $site_width]

@@ -20,6 +20,15 @@ set row_height 0.27
 set tap_distance 25
 set macro_row_halo 0.54
 set macro_channel_min 12.0
+
+# The macro's M4 pins sit on the M4 tracks only when its origin is a multiple
+# of 2.16 um, which is also a multiple of the row height. Without that the
+# router finds no access point on 3,150 macro pins (DRT-0073).
+set macro_y_grid 2.16
+
+# Neighbouring banks' macros stand this far apart; 10 nm left spacing markers
+# between their obstructions on M1 to M3.
+set macro_bank_gap 1.08
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set reserved_layers {M6 M7}

@@ -152,7 +152,8 @@ def main():
     bad_orient = [n for n, c in macros.items() if c[3] not in ("N", "FN")]
     check(len(macros) == 16, f"16 macros ({len(macros)} found)")
     check(not bad_orient, f"macros in R0 or MY only ({len(bad_orient)} others)")
-    row = float(settings["row_height"])
+    # Macros stand on the M4 track grid, so within one grid step of their edge
+    step = float(settings["macro_y_grid"])
     misplaced = []
     for name, component in sorted(macros.items()):
         bank = bank_of(name)
@@ -161,9 +162,9 @@ def main():
         if bank is None:
             misplaced.append(f"{name} in no bank")
         elif bank < 4:
-            if not (x1 <= width / 2 + EPS and height - margin - row - EPS <= y1 <= height - margin + EPS):
+            if not (x1 <= width / 2 + EPS and height - margin - step - EPS <= y1 <= height - margin + EPS):
                 misplaced.append(f"bank {bank} macro not against the north edge of the upper leg")
-        elif not (x0 >= width / 2 - EPS and half - margin - row - EPS <= y1 <= half - margin + EPS):
+        elif not (x0 >= width / 2 - EPS and half - margin - step - EPS <= y1 <= half - margin + EPS):
             misplaced.append(f"bank {bank} macro not against the notch's south edge in the lower leg east half")
     for bank in range(8):
         pair = sorted((c[1], c[3]) for n, c in macros.items() if bank_of(n) == bank)
