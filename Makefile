@@ -1,0 +1,35 @@
+# DOWNY-VQM build: RTL checks, models, flow stages and sign-off
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/downy_vqm.toml
+
+include tools/tools.mk
+include tools/pnr.mk
+include flow/flow.mk
+include model/model.mk
+include tb/bench.mk
+include flow/backend.mk
+
+# CI: function checks, the flow through global placement, equivalence,
+# early sign-off on the placed layout and the floorplan check
+CI_TARGETS := model-test function place equivalence early check-floorplan check-floorplan-selftest
+
+.PHONY: help test function early
+help:
+	@echo "make test       everything CI runs (the test command)"
+	@echo "make function   sign-off's lock, design, bench and mutant checks"
+	@echo "make bench      testbench runs in the simulator"
+	@echo "make model      protocol models (outside CI)"
+	@echo "make place      flow through global placement"
+	@echo "make early      early sign-off on the placed layout"
+
+test:
+	scripts/run_tests.sh $(CI_TARGETS)
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/place/downy_vqm.def -j $(THREADS) --out $(BUILD)/signoff/early

@@ -1,0 +1,164 @@
+# Clock trees for core_clk and fab_clk, then timing repair on the propagated clocks
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+
+load_corners $build_dir/place/downy_vqm.odb
+set block [ord::get_db_block]
+set report_dir $build_dir/cts
+file mkdir $report_dir
+
+# SRAM clock pins off the tree
+# The tree builder gives macros a tree of their own, which clocked them well
+# before the registers. Their clock pins are taken off the clock nets here and
+# hung on the register tree once it is built.
+set clock_ports {core_clk fab_clk}
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set found 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getName] in $clock_ports} {
+      dict lappend sram_clock_pins [list $inst [$net getName]] $iterm
+      $iterm disconnect
+      incr found
+    }
+  }
+  if {$found == 0} {
+    error "cts: macro [$inst getName] has no pin on a clock port net"
+  }
+}
+puts "cts: [dict size $sram_clock_pins] macros taken off the clock nets"
+
+# Tree
+# LVT buffers keep the insertion delay short. The skew bound leaves room for
+# routing under the 80 ps that each domain is allowed at every corner.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -max_skew 25 -max_sink_slew 55 -apply_ndr none
+
+# SRAM clock pins onto the register tree
+# Each macro gets a strong buffer of its own beside its two clock pins (50 fF).
+# Its input goes on one of the ungated tree nets nearest the macro, so the
+# macro clock runs free of every clock gate. Of the 16 nearest, the net that
+# brings the macro closest to the registers' mean latency at SS is kept.
+set sram_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+estimate_parasitics -placement
+foreach clock $clock_ports {
+  set tree [clock_tree_nets $clock]
+  set feeds($clock) {}
+  foreach net [concat [dict get $tree trunk] [dict get $tree leaf]] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && $net ni [dict get $tree gated] && [tree_cell_kind [$driver getInst]] eq "buffer"} {
+      lappend feeds($clock) $net
+    }
+  }
+  set latencies {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set latency [clock_pin_latency $pin $clock ss]
+    if {$latency ne ""} { lappend latencies $latency }
+  }
+  set target($clock) [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  puts [format "cts: %s registers' mean latency at SS %.1f ps" $clock $target($clock)]
+}
+
+set sram_buffer_index 0
+dict for {key iterms} $sram_clock_pins {
+  lassign $key macro clock
+  lassign [[lindex $iterms 0] getAvgXY] -> pin_x pin_y
+  set ranked {}
+  foreach net $feeds($clock) {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+  }
+  set candidates [lrange [lsort -integer -index 0 $ranked] 0 15]
+
+  set buffer [odb::dbInst_create $block $sram_clock_master "sram_clock_buffer_$sram_buffer_index"]
+  set net [odb::dbNet_create $block "sram_clock_$sram_buffer_index"]
+  $net setSigType CLOCK
+  [tree_cell_output $buffer] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  set first_pin [lindex $iterms 0]
+  set probe [get_pins "[get_full_name [get_cells [[$first_pin getInst] getName]]]/[[$first_pin getMTerm] getName]"]
+  # Beside the pins, outside the macro, so that the 50 fF hang on a short wire
+  set macro_box [$macro getBBox]
+  if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
+    set x [expr {[$macro_box xMin] - [dbu 3.0]}]
+  } else {
+    set x [expr {[$macro_box xMax] + [dbu 1.0]}]
+  }
+  $buffer setLocation $x [expr {$pin_y - [dbu 1.0]}]
+  $buffer setPlacementStatus PLACED
+
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate distance feed
+    [tree_cell_input $buffer] connect $feed
+    estimate_parasitics -placement
+    set latency [clock_pin_latency $probe $clock ss]
+    if {$latency ne "" && ($best eq "" || abs($latency - $target($clock)) < abs([lindex $best 0] - $target($clock)))} {
+      set best [list $latency $feed $distance]
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no clock arrival at [$macro getName] from any tree net"
+  }
+  lassign $best latency feed distance
+  [tree_cell_input $buffer] connect $feed
+  # Repairs must not resize it away from the latency that was chosen.
+  set_dont_touch [list [get_cells [$buffer getName]] [get_nets [$net getName]]]
+  puts [format "cts: %s %s on %s from %s (%.1f um), %.1f ps at SS against %.1f" [$macro getName] $clock \
+    [$buffer getName] [$feed getName] [um $distance] $latency $target($clock)]
+  incr sram_buffer_index
+}
+
+# Trunk rule
+# Every clock net above the leaves gets double spacing on M6 and M7, the only
+# layers that the route stage leaves it.
+create_ndr -name clock_trunk -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1} -width *1
+foreach clock $clock_ports {
+  set tree [clock_tree_nets $clock]
+  foreach net [dict get $tree trunk] {
+    $net setSigType CLOCK
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  foreach net [dict get $tree leaf] {
+    $net setSigType CLOCK
+  }
+  puts "cts: $clock has [llength [dict get $tree trunk]] trunk nets and [llength [dict get $tree leaf]] leaf nets"
+}
+
+apply_padding
+detailed_placement
+global_connect
+
+# Constraints on the built tree
+# Port delays in the SDC count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_stage_timing $report_dir/timing_before_repair.rpt "after the tree, before repair"
+
+# Timing repair
+# Setup at SS, hold at SS and FF. Hold cells may take at most a tenth of the cells.
+set_dont_use $repair_dont_use
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+
+apply_padding
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_cell_mix $report_dir/cells.rpt
+report_stage_timing $report_dir/timing.rpt "after the tree and repair"
+report_clock_tree $report_dir/clock.rpt
+report_cts -out_file $report_dir/cts.rpt
+
+save_stage cts
