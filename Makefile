@@ -14,9 +14,9 @@ include flow/backend.mk
 
 # CI: function checks, the flow through global placement, equivalence,
 # early sign-off on the placed layout and the floorplan check
-CI_TARGETS := model-test function place equivalence early check-floorplan check-floorplan-selftest
+CI_TARGETS := model-test function place equivalence-placed early check-floorplan check-floorplan-selftest
 
-.PHONY: help test function early
+.PHONY: help test function early equivalence-placed
 help:
 	@echo "make test       everything CI runs (the test command)"
 	@echo "make function   sign-off's lock, design, bench and mutant checks"
@@ -33,3 +33,12 @@ function:
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/place/downy_vqm.def -j $(THREADS) --out $(BUILD)/signoff/early
+
+# The placed, scan-stitched netlist against the RTL
+equivalence-placed: place
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=place
+
+# Small layout picture of the placed design for the README and runs/
+.PHONY: layout-picture
+layout-picture: place
+	python3 scripts/layout_picture.py $(BUILD)/flow/place/downy_vqm.def $(BUILD)/flow/layout_small.png

@@ -23,7 +23,12 @@ repair_design
 repair_timing -setup
 detailed_placement
 optimize_mirroring
+
+# Legal cells and macros, and every supply pin on its net
 check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 set report_dir $build_dir/place
 file mkdir $report_dir
