@@ -5,6 +5,7 @@ BUILD ?= build
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/downy_vqm.toml
 
+include flow/stamps.mk
 include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk

@@ -39,19 +39,23 @@ define backend_stage
 endef
 
 # Clock tree and timing repair
-$(FLOW_BUILD)/cts/downy_vqm.odb: flow/cts.tcl $(BACKEND_SCRIPTS) $(FLOW_SDC) $(FLOW_BUILD)/place/downy_vqm.odb
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/cts.sha,flow/cts.tcl $(BACKEND_SCRIPTS) $(FLOW_SDC) $(FLOW_BUILD)/place/downy_vqm.odb))
+$(FLOW_BUILD)/cts/downy_vqm.odb: $(FLOW_BUILD)/stamps/cts.sha
 	$(call backend_stage,cts,cts,cts)
 
 # Global route, which stops the flow on overflow, then detailed route
-$(FLOW_BUILD)/route/downy_vqm_global.odb: flow/route.tcl $(BACKEND_SCRIPTS) $(FLOW_BUILD)/cts/downy_vqm.odb
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/route_global.sha,flow/route.tcl $(BACKEND_SCRIPTS) $(FLOW_BUILD)/cts/downy_vqm.odb))
+$(FLOW_BUILD)/route/downy_vqm_global.odb: $(FLOW_BUILD)/stamps/route_global.sha
 	$(call backend_stage,route,route,global_route,FLOW_ROUTE_STEP=global)
 
-$(FLOW_BUILD)/route/downy_vqm.odb: $(FLOW_BUILD)/route/downy_vqm_global.odb
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/route_detailed.sha,$(FLOW_BUILD)/route/downy_vqm_global.odb))
+$(FLOW_BUILD)/route/downy_vqm.odb: $(FLOW_BUILD)/stamps/route_detailed.sha
 	$(call backend_stage,route,route,detailed_route,FLOW_ROUTE_STEP=detailed)
 
 # Fill, final database, DEF, netlist and parasitics
 FINAL_DIR := $(FLOW_BUILD)/final
-$(FINAL_DIR)/downy_vqm.odb $(FINAL_DIR)/downy_vqm.def &: flow/finish.tcl $(BACKEND_SCRIPTS) $(FLOW_BUILD)/route/downy_vqm.odb
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/finish.sha,flow/finish.tcl $(BACKEND_SCRIPTS) $(FLOW_BUILD)/route/downy_vqm.odb))
+$(FINAL_DIR)/downy_vqm.odb $(FINAL_DIR)/downy_vqm.def &: $(FLOW_BUILD)/stamps/finish.sha
 	$(call backend_stage,final,finish,finish)
 
 # GDS: the DEF streamed with the cells' layouts and the platform's layer map.
@@ -67,7 +71,8 @@ $(FINAL_DIR)/downy_vqm.lyt: $(BACKEND_PLATFORM)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(BACKEND_LEFS) --reference-dir $(FINAL_DIR)
 
-$(FINAL_DIR)/downy_vqm.gds: $(FINAL_DIR)/downy_vqm.def $(FINAL_DIR)/downy_vqm.lyt
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/gds.sha,$(FINAL_DIR)/downy_vqm.def $(FINAL_DIR)/downy_vqm.lyt))
+$(FINAL_DIR)/downy_vqm.gds: $(FLOW_BUILD)/stamps/gds.sha
 	GDS_ALLOW_EMPTY='fakeregfile_128x64' $(KLAYOUT) -zz -rd design_name=downy_vqm \
 	  -rd in_def=$(FINAL_DIR)/downy_vqm.def -rd in_files="$(BACKEND_GDS)" -rd seal_file= \
 	  -rd out_file=$(FINAL_DIR)/downy_vqm.tmp.gds -rd tech_file=$(FINAL_DIR)/downy_vqm.lyt -rd layer_map= \
@@ -82,14 +87,16 @@ VIEWS_DIR := $(FLOW_BUILD)/views
 VIEW_CORNERS := ss ff tt
 VIEW_FILES := $(VIEWS_DIR)/downy_vqm.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/downy_vqm_$(corner).lib)
 
-$(VIEWS_DIR)/downy_vqm.lef: flow/views.tcl $(BACKEND_SCRIPTS) $(FINAL_DIR)/downy_vqm.odb
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/abstract.sha,flow/views.tcl $(BACKEND_SCRIPTS) $(FINAL_DIR)/downy_vqm.odb))
+$(VIEWS_DIR)/downy_vqm.lef: $(FLOW_BUILD)/stamps/abstract.sha
 	$(call backend_stage,views,views,abstract,FLOW_VIEW=abstract)
 
-$(VIEWS_DIR)/downy_vqm_%.lib: flow/views.tcl $(BACKEND_SCRIPTS) $(FINAL_DIR)/downy_vqm.odb
+$(VIEWS_DIR)/downy_vqm_%.lib: $(FLOW_BUILD)/stamps/abstract.sha
 	$(call backend_stage,views,views,timing_$*,FLOW_VIEW=$*)
 
 # Timing ECO on the final database, written beside it
-$(FLOW_BUILD)/eco/downy_vqm.odb: flow/eco.tcl $(BACKEND_SCRIPTS) $(FINAL_DIR)/downy_vqm.odb
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/eco.sha,flow/eco.tcl $(BACKEND_SCRIPTS) $(FINAL_DIR)/downy_vqm.odb))
+$(FLOW_BUILD)/eco/downy_vqm.odb: $(FLOW_BUILD)/stamps/eco.sha
 	$(call backend_stage,eco,eco,eco)
 
 .PHONY: cts route-global route finish views eco signoff-files

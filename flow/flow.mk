@@ -20,19 +20,24 @@ define run_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(FLOW_BUILD)/$(1)/runtime.txt
 endef
 
-$(FLOW_BUILD)/floorplan/downy_vqm.odb: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC)
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/floorplan.sha,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC)))
+$(FLOW_BUILD)/floorplan/downy_vqm.odb: $(FLOW_BUILD)/stamps/floorplan.sha
 	$(call run_stage,floorplan)
 
-$(FLOW_BUILD)/pdn/downy_vqm.odb: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_BUILD)/floorplan/downy_vqm.odb
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/pdn.sha,flow/pdn.tcl $(FLOW_COMMON) $(FLOW_BUILD)/floorplan/downy_vqm.odb))
+$(FLOW_BUILD)/pdn/downy_vqm.odb: $(FLOW_BUILD)/stamps/pdn.sha
 	$(call run_stage,pdn)
 
-$(FLOW_BUILD)/scan/downy_vqm.odb: flow/scan.tcl $(FLOW_COMMON) $(FLOW_BUILD)/pdn/downy_vqm.odb
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/scan.sha,flow/scan.tcl $(FLOW_COMMON) $(FLOW_BUILD)/pdn/downy_vqm.odb))
+$(FLOW_BUILD)/scan/downy_vqm.odb: $(FLOW_BUILD)/stamps/scan.sha
 	$(call run_stage,scan)
 
-$(FLOW_BUILD)/place/downy_vqm.odb: flow/place.tcl $(FLOW_COMMON) $(FLOW_BUILD)/scan/downy_vqm.odb
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/place.sha,flow/place.tcl $(FLOW_COMMON) $(FLOW_BUILD)/scan/downy_vqm.odb))
+$(FLOW_BUILD)/place/downy_vqm.odb: $(FLOW_BUILD)/stamps/place.sha
 	$(call run_stage,place)
 
-$(FLOW_BUILD)/groute/downy_vqm.odb: flow/groute.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place/downy_vqm.odb
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/groute.sha,flow/groute.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place/downy_vqm.odb))
+$(FLOW_BUILD)/groute/downy_vqm.odb: $(FLOW_BUILD)/stamps/groute.sha
 	$(call run_stage,groute)
 	$(PYTHON) scripts/cut_report.py $(FLOW_BUILD)/place/downy_vqm.def $(FLOW_BUILD)/groute/downy_vqm.guide \
 	  | tee $(FLOW_BUILD)/groute/cut.rpt
