@@ -47,7 +47,8 @@ SYNTH_BANKS4 := $(SYNTH_DIR)/banks4/$(TOP).v
 $(SYNTH_NETLIST): SYNTH_PARAMS :=
 $(SYNTH_BANKS4): SYNTH_PARAMS := NUM_BANKS=4
 
-$(SYNTH_NETLIST) $(SYNTH_BANKS4): $(RTL_FILES) $(SYNTH_SDC) constraints/common.sdc tools/synth.tcl $(SYNTH_LIBS)
+$(eval $(call content_stamp,$(SYNTH_DIR)/stamps/synth.sha,$(RTL_FILES) $(SYNTH_SDC) constraints/common.sdc tools/synth.tcl $(SYNTH_LIBS)))
+$(SYNTH_NETLIST) $(SYNTH_BANKS4): $(SYNTH_DIR)/stamps/synth.sha
 	@mkdir -p $(@D)
 	rm -rf $(@D)/stages $(@D)/reports
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" \
