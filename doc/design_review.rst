@@ -5,9 +5,16 @@ The plan was reviewed by reviewers who had no part in it and were given only
 the requirements and the plan. Each row below is a case that they reported,
 with the fix that *DOWNY-VQM design plan* and *DOWNY-VQM interface* now
 carry, or the reason for none. Cases 1 to 11 come from the first review and
-cases 12 to 17 from a second review of the revised plan. None of the covering
-tests or runs has been made yet. Their results will be recorded with the
-runs.
+cases 12 to 17 from a second review of the revised plan.
+
+Every bench run named below passes on the RTL of commit cd62683 (sign-off's
+bench check, all twelve runs), and both Murphi models pass with every
+variant of the plan's earlier readings failing as it should (*Protocol
+models*). The flow runs are recorded in *Runs*: the first placed run's
+congestion and cut figures in P1 to P3, and the outline and notch in the
+floorplan check of each. The DFM check of both clock trunks is not written
+yet; the routed trial's own trunk report put 98% of the core clock's trunk
+wire on M6 and M7.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Timing is setup at
+the SS corner in ``func`` mode, 5% derates and 3% uncertainty, with ideal
+clocks until the clock tree exists. Overflow is the global router's, in
+tracks. Area is standard cells with taps, without the 16 macros
+(4,494 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - P1
+     - a032d08 (RTL of the working tree, see record)
+     - global route
+     - -217.6
+     - -86,296
+     - not timed
+     - 83
+     - not routed
+     - 9,833
+   * - P2
+     - 2725d43
+     - global route
+     - -427.3
+     - -27,274
+     - not timed
+     - 153
+     - not routed
+     - 10,431
+   * - P3
+     - d7946e6
+     - global route
+     - +69.6
+     - 0
+     - not timed
+     - 125
+     - not routed
+     - 10,351
+
+Each run that decided something has a record of its own, under the run's
+name (*P1: first placement of the full design*, *P2: after the first RTL
+timing fixes*, *P3: unit regions, margin in synthesis, two-level arbitration*).
