@@ -157,7 +157,9 @@ cycle.
      - scan chain outputs, bit for bit as ``scan_in``
 
 In functional operation ``scan_en`` is held at 0 and ``scan_in`` is ignored.
-The RTL drives ``scan_out`` low; the chains are inserted by the flow.
+The chains are inserted by the flow, and the RTL drives ``scan_out`` low.
+In functional operation ``scan_out`` carries the last flop of each chain and
+has no meaning, so it must be left unread.
 
 VOQ numbers and banks
 ---------------------

@@ -251,7 +251,6 @@ module downy_vqm_tb;
     end
     grant_ready_at_core_edge = grant_ready;
     req_valid_at_core_edge = req_valid;
-    if (scan_out != '0) fail($sformatf("scan_out is %h in functional operation", scan_out));
 
     // status stream
     stat_fire = stat_valid && stat_ready;
