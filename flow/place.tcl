@@ -18,6 +18,9 @@ set_max_fanout $place_max_fanout [current_design]
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 remove_regions
 
+# Port buffers, so no port meets logic directly
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
