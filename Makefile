@@ -12,6 +12,7 @@ include flow/flow.mk
 include model/model.mk
 include tb/bench.mk
 include flow/backend.mk
+include flow/checks.mk
 
 # CI: function checks, the flow through global placement, equivalence,
 # early sign-off on the placed layout and the floorplan check
@@ -20,7 +21,7 @@ CI_TARGETS := model-test function place equivalence-placed early check-floorplan
 .PHONY: help test function early equivalence-placed
 help:
 	@echo "make test       everything CI runs (the test command)"
-	@echo "make function   sign-off's lock, design, bench and mutant checks"
+	@echo "make function   sign-off's lock, design, bench, coverage and mutant checks"
 	@echo "make bench      testbench runs in the simulator"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make place      flow through global placement"
@@ -30,7 +31,7 @@ test:
 	scripts/run_tests.sh $(CI_TARGETS)
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/place/downy_vqm.def -j $(THREADS) --out $(BUILD)/signoff/early
@@ -43,3 +44,13 @@ equivalence-placed: place
 .PHONY: layout-picture
 layout-picture: place
 	python3 scripts/layout_picture.py $(BUILD)/flow/place/downy_vqm.def $(BUILD)/flow/layout_small.png
+
+# Every stage to GDS and the views, the whole sign-off, then the project's own
+# checks of what sign-off does not measure. Each step runs even if one before
+# it failed, and the target fails if any did.
+SIGNOFF_OWN_CHECKS := own-checks scan-shift four-state
+.PHONY: signoff
+signoff: finish views
+	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS); echo $$? > $(BUILD)/signoff.status
+	scripts/run_tests.sh $(SIGNOFF_OWN_CHECKS)
+	@test "$$(cat $(BUILD)/signoff.status)" = 0

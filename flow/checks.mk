@@ -1,0 +1,62 @@
+# The project's own checks on the final layout, and their bad cases
+
+CHECK_BUILD ?= $(BUILD)/checks
+CHECK_FINAL ?= $(FLOW_BUILD)/final
+CHECK_THREADS ?= 3
+# Set CHECK_CPUS (such as 0-2) to pin the checks to those cores.
+CHECK_CPUS ?=
+CHECK_PIN := $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS))
+CHECK_MODES := func shift
+
+.PHONY: own-checks own-checks-selftest check-dfm check-implementation check-skew
+
+own-checks: check-dfm check-implementation
+
+check-dfm:
+	@mkdir -p $(CHECK_BUILD)
+	$(CHECK_PIN) $(PYTHON_EXE) scripts/check_dfm.py --def $(CHECK_FINAL)/downy_vqm.def \
+	  --settings flow/settings.tcl > $(CHECK_BUILD)/dfm.log 2>&1; status=$$?; cat $(CHECK_BUILD)/dfm.log; exit $$status
+
+# Skew needs one timing session for each mode on the final database.
+$(CHECK_BUILD)/skew_%.log: $(CHECK_FINAL)/downy_vqm.odb $(CHECK_FINAL)/downy_vqm.spef flow/clock_skew.tcl $(BACKEND_SCRIPTS) constraints/%.sdc
+	@mkdir -p $(CHECK_BUILD)
+	FLOW_SDC=constraints/$*.sdc FLOW_THREADS=$(CHECK_THREADS) CHECK_ODB=$(CHECK_FINAL)/downy_vqm.odb \
+	  CHECK_SPEF=$(CHECK_FINAL)/downy_vqm.spef $(CHECK_PIN) $(PNR) -exit -threads $(CHECK_THREADS) \
+	  flow/clock_skew.tcl > $@.tmp 2>&1 || { tail -n 20 $@.tmp; echo "skew session for $* failed, see $@.tmp"; exit 1; }
+	mv $@.tmp $@
+
+check-implementation: $(foreach mode,$(CHECK_MODES),$(CHECK_BUILD)/skew_$(mode).log)
+	$(CHECK_PIN) $(PYTHON_EXE) scripts/check_implementation.py --def $(CHECK_FINAL)/downy_vqm.def \
+	  --settings flow/settings.tcl $(foreach mode,$(CHECK_MODES),--skew-log $(CHECK_BUILD)/skew_$(mode).log) \
+	  > $(CHECK_BUILD)/implementation.log 2>&1; status=$$?; cat $(CHECK_BUILD)/implementation.log; exit $$status
+
+# Each bad case must be rejected for its own reason: the selftest looks for
+# the FAIL line of the rule that the case breaks, so a parse error or a
+# missing file does not count as a rejection.
+define reject
+	@out=$$($(1) 2>&1); status=$$?; \
+	if [ $$status -eq 0 ]; then echo "$(2) accepted: $(3)"; exit 1; fi; \
+	if ! printf '%s\n' "$$out" | grep -q -- "^FAIL  $(4)"; then \
+	  printf '%s\n' "$$out" | tail -n 5; echo "$(2) rejected $(3) without the expected failure '$(4)'"; exit 1; fi; \
+	echo "$(2) rejected $(3): $$(printf '%s\n' "$$out" | grep -- "^FAIL  $(4)" | head -n 1)"
+endef
+
+DFM_CHECK = $(PYTHON_EXE) scripts/check_dfm.py --settings flow/settings.tcl --def
+IMPLEMENTATION_CHECK = $(PYTHON_EXE) scripts/check_implementation.py --settings flow/settings.tcl
+
+# The good cases, from which the bad ones differ by one fault, must pass.
+own-checks-selftest:
+	$(DFM_CHECK) tests/cases/dfm_good.def > /dev/null || { echo "check_dfm rejected tests/cases/dfm_good.def"; exit 1; }
+	$(IMPLEMENTATION_CHECK) --def tests/cases/implementation_good.def --skew-log tests/cases/skew_good.rpt > /dev/null \
+	  || { echo "check_implementation rejected its good case"; exit 1; }
+	$(call reject,$(DFM_CHECK) tests/cases/dfm_padding_bad.def,check_dfm,tests/cases/dfm_padding_bad.def,padding violations: [1-9])
+	$(call reject,$(DFM_CHECK) tests/cases/dfm_trunk_bad.def,check_dfm,tests/cases/dfm_trunk_bad.def,core_clk: clock-layer violations: [1-9])
+	$(call reject,$(DFM_CHECK) tests/cases/dfm_tracks_bad.def,check_dfm,tests/cases/dfm_tracks_bad.def,M6: reserved-track violations: [1-9])
+	$(call reject,$(DFM_CHECK) tests/cases/dfm_layers_bad.def,check_dfm,tests/cases/dfm_layers_bad.def,signal shapes outside M1-M7: [1-9])
+	$(call reject,$(DFM_CHECK) tests/cases/dfm_missing.def,check_dfm,a missing DEF,missing file)
+	$(call reject,$(IMPLEMENTATION_CHECK) --def tests/cases/implementation_bad.def --skew-log tests/cases/skew_good.rpt,check_implementation,tests/cases/implementation_bad.def,SLVT)
+	$(call reject,$(IMPLEMENTATION_CHECK) --def tests/cases/implementation_bad.def --skew-log tests/cases/skew_good.rpt,check_implementation,tests/cases/implementation_bad.def,hold buffers)
+	$(call reject,$(IMPLEMENTATION_CHECK) --def tests/cases/implementation_bad.def --skew-log tests/cases/skew_good.rpt,check_implementation,tests/cases/implementation_bad.def,outline)
+	$(call reject,$(IMPLEMENTATION_CHECK) --def tests/cases/implementation_good.def --skew-log tests/cases/skew_bad.rpt,check_implementation,tests/cases/skew_bad.rpt,core_clk shift ss: skew 95)
+	$(call reject,$(IMPLEMENTATION_CHECK) --def tests/cases/implementation_good.def --skew-log tests/cases/skew_bad.rpt,check_implementation,tests/cases/skew_bad.rpt,core_clk shift ss: port registers)
+	$(call reject,$(IMPLEMENTATION_CHECK) --def tests/cases/implementation_good.def --skew-log tests/cases/skew_short.rpt,check_implementation,tests/cases/skew_short.rpt,cannot parse)
