@@ -26,9 +26,11 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # Macros: M5 straps across their M4 supply bars
+# Each macro draws its 3 mW through the via stacks where these straps cross
+# M8, so they are as wide as the M6 and M7 pads of those stacks may be.
 define_pdn_grid -macro -cells $macro_master -name macros -voltage_domains CORE \
   -halo [list $macro_row_halo $macro_row_halo $macro_row_halo $macro_row_halo]
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width $macro_m5_strap_width -pitch 2.16 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
 

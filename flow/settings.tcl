@@ -53,6 +53,10 @@ set m5_strap {0.12 5.4 0.5}
 set m8_strap {0.576 7.776 4.0}
 set m9_strap {1.6 21.6 4.0}
 set cut_pitch_m5_m8 {0.34 0.08}
+
+# Macro straps: at 0.12 um the stacks above a macro held too few cuts and the
+# static drop at the macros reached 3.96% on VDD, against 2%.
+set macro_m5_strap_width 0.504
 set cut_pitch_m8_m9 {0.114 0.114}
 
 # Scan
