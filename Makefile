@@ -13,6 +13,8 @@ include model/model.mk
 include tb/bench.mk
 include flow/backend.mk
 include flow/checks.mk
+include tb/scan.mk
+include tools/sim.mk
 
 # CI: function checks, the flow through global placement, equivalence,
 # early sign-off on the placed layout and the floorplan check

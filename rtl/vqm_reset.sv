@@ -19,16 +19,13 @@ module vqm_reset (
   output logic fab_fifo_rst
 );
 
-  // Core states: bit 1 is the request to the fabric side, bit 0 is core_rst
-  typedef enum logic [1:0] {
-    CORE_IDLE    = 2'b00,
-    CORE_REQUEST = 2'b10,
-    CORE_RESET   = 2'b11,
-    CORE_RELEASE = 2'b01
-  } core_state_t;
-
-  core_state_t core_state;
-  core_state_t core_state_next;
+  // Core sequence: idle, request to the fabric side, core in reset, release.
+  // It is kept as two bits, the request and core_rst, each with its own next
+  // value, so that from an unknown start the low pin alone makes both known.
+  logic core_request_q;
+  logic core_rst_q;
+  logic core_request_next;
+  logic core_rst_next;
 
   // Pin synchronizers
   logic core_pin_high;
@@ -56,7 +53,7 @@ module vqm_reset (
   logic core_ready_at_fab;
   logic fab_held_at_core;
 
-  assign core_request = core_state[1];
+  assign core_request = core_request_q;
 
   vqm_sync u_core_request (
     .clk (fab_clk),
@@ -83,45 +80,29 @@ module vqm_reset (
   );
 
   // Core reset sequence
-  always_comb begin
-    core_state_next = core_state;
-    case (core_state)
-      CORE_IDLE: begin
-        if (!core_pin_high)
-          core_state_next = CORE_REQUEST;
-      end
-      CORE_REQUEST: begin
-        if (fab_held_at_core)
-          core_state_next = CORE_RESET;
-      end
-      CORE_RESET: begin
-        if (core_pin_high)
-          core_state_next = CORE_RELEASE;
-      end
-      CORE_RELEASE: begin
-        if (!core_pin_high)
-          core_state_next = CORE_RESET;
-        else if (!fab_held_at_core)
-          core_state_next = CORE_IDLE;
-      end
-    endcase
-  end
+  // A low pin requests, the fabric side's hold moves the request into reset,
+  // a high pin releases, and the end of the hold returns to idle. A pin that
+  // falls again during the release goes straight back into reset.
+  assign core_request_next = !core_pin_high || (core_request_q && !core_rst_q);
+  assign core_rst_next = (core_request_q && (core_rst_q || fab_held_at_core))
+                      || (core_rst_q && (!core_pin_high || fab_held_at_core));
 
   // Core flush and run state
   logic flush_seen;
   logic core_live;
 
   always_ff @(posedge core_clk) begin
-    core_state <= core_state_next;
+    core_request_q <= core_request_next;
+    core_rst_q <= core_rst_next;
     flush_seen <= fab_held_at_core;
     core_flushed <= fab_held_at_core && flush_seen;
-    core_live <= core_state == CORE_IDLE && core_pin_high && core_init_done;
-    core_ready <= core_state == CORE_IDLE && core_pin_high && core_init_done && !fab_flush;
+    core_live <= !core_request_q && !core_rst_q && core_pin_high && core_init_done;
+    core_ready <= !core_request_q && !core_rst_q && core_pin_high && core_init_done && !fab_flush;
   end
 
   // The synchronized fabric hold resets the core halves in the cycle it
   // arrives, because the rewound fabric pointers can arrive in that cycle.
-  assign core_rst = core_state[0];
+  assign core_rst = core_rst_q;
   assign core_fifo_rst = core_rst || fab_held_at_core;
   assign fab_flush = fab_held_at_core || core_flushed;
 

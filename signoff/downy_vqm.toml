@@ -28,7 +28,7 @@ reason = "the flow swaps flops for scan flops and stitches the chains after plac
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_grant_fifo.rd_gray", "u_grant_fifo.wr_gray", "u_req_fifo.rd_gray", "u_req_fifo.wr_gray", "u_reset.core_flushed", "u_reset.core_ready", "u_reset.core_state[1]", "u_reset.fab_held"]
+from = ["u_grant_fifo.rd_gray", "u_grant_fifo.wr_gray", "u_req_fifo.rd_gray", "u_req_fifo.wr_gray", "u_reset.core_flushed", "u_reset.core_ready", "u_reset.core_request_q", "u_reset.fab_held"]
 reason = "Gray pointers of the grant and request FIFOs, and the reset handshake copies between the domains, each through a two-flop vqm_sync"
 
 [[crossing]]
