@@ -50,8 +50,8 @@ set m5_strap {0.12 5.4 0.5}
 # The M5 to M8 via stacks leave pads on M6 and M7 as tall as the M8 strap is
 # wide, and the deck allows M6 shapes 640 nm wide at most (M6.W.2), so M8
 # carries narrow straps at a closer pitch, the same share of the layer.
-set m8_strap {0.576 7.776 4.0}
-set m9_strap {1.6 21.6 4.0}
+set m8_strap {0.576 5.184 4.0}
+set m9_strap {1.6 10.8 4.0}
 set cut_pitch_m5_m8 {0.34 0.08}
 
 # Macro straps: at 0.12 um the stacks above a macro held too few cuts and the
