@@ -14,7 +14,10 @@ set threads 6
 # Floorplan
 # Utilization counts cells with their scan twins, taps and macros over the L core.
 set floor_utilization 0.50
-set floor_height ""
+# The outline was fixed at RTL freeze (commit 30d1a90): the L's die height
+# that 50% utilization gave on the frozen netlist. An empty value derives it
+# from the netlist again.
+set floor_height 141.48
 set core_margin 1.08
 set row_height 0.27
 set tap_distance 25
