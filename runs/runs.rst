@@ -46,7 +46,37 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 125
      - not routed
      - 10,351
+   * - S1
+     - d7946e6 (RTL a3f9f27)
+     - routed, whole sign-off
+     - +128.5
+     - 0
+     - +0.8
+     - not read
+     - 0 router, 161 M6.W.2 in the deck
+     - 10,749
+   * - S2
+     - af05daf
+     - routed, whole sign-off
+     - +89.3
+     - 0
+     - +8.1
+     - not read
+     - 0
+     - 10,831
+   * - S3
+     - b602b3f
+     - routed, whole sign-off
+     - +51.6
+     - 0
+     - +8.4
+     - 145
+     - 0
+     - 10,854
 
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
-timing fixes*, *P3: unit regions, margin in synthesis, two-level arbitration*).
+timing fixes*, *P3: unit regions, margin in synthesis, two-level arbitration*, *S1 and S2:
+the first whole sign-offs*, *S3: whole sign-off of the routed layout at RTL
+freeze*). Rows S1 to S3 give sign-off's own slacks over every mode and
+corner.
