@@ -161,6 +161,11 @@ module downy_vqm_tb;
   longint last_reply_cycle;
   longint last_cfg_cycle;
 
+  // acceptance cycles of one VOQ's enqueue and dequeue, for same-cycle pairs
+  int pair_voq;
+  longint pair_enq_cycle;
+  longint pair_deq_cycle;
+
   // reset bookkeeping
   bit core_seq;
   bit core_rose;
@@ -290,6 +295,7 @@ module downy_vqm_tb;
     if (deq_valid && deq_ready) begin
       if (core_in_reset) fail("dequeue port accepted a transfer while the core is in reset");
       model.accept_dequeue(deq_cur.voq, deq_cur.len);
+      if (int'(deq_cur.voq) == pair_voq) pair_deq_cycle = core_cycle;
       deq_count++;
       if (measuring) meas_deq++;
       deq_have = 0;
@@ -357,6 +363,7 @@ module downy_vqm_tb;
     end else begin
       if (model.cfg_q.size() > 1) fail("enqueue accepted while a configuration beat waits at the port");
       model.accept_enqueue(int'(enq_cur.voq), enq_cur.len);
+      if (int'(enq_cur.voq) == pair_voq) pair_enq_cycle = core_cycle;
       if (!avail.exists(int'(enq_cur.voq))) avail[int'(enq_cur.voq)] = 0;
       avail[int'(enq_cur.voq)] += enq_cur.len;
       enq_count++;
@@ -965,17 +972,20 @@ module downy_vqm_tb;
     sched_on = 0;
     set_profile(1, 10000, 4000, 1);
 
-    // every single-bit position, read back through a configuration read
-    for (int b = 0; b < 64; b++) begin
-      v = fresh(b % NUM_BANKS);
-      base = make_word(1000 + b, 20000 + b, 1, 0, 0);
-      cw = ecc_encode(base);
-      cw[b] = ~cw[b];
-      put_cfg(OP_RAW, v, cw);
-      put_cfg(OP_READ, v, 0);
-      if (b % 8 == 7) drain();
+    // every single-bit position in every bank, read back through a
+    // configuration read: each bank has a decoder of its own, and each data
+    // position is matched against the syndrome on its own
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int b = 0; b < 64; b++) begin
+        v = fresh(bank);
+        base = make_word(1000 + b, 20000 + b + 64 * bank, 1, 0, 0);
+        cw = ecc_encode(base);
+        cw[b] = ~cw[b];
+        put_cfg(OP_RAW, v, cw);
+        put_cfg(OP_READ, v, 0);
+      end
+      drain();
     end
-    drain();
 
     // each kind of error, then two enqueues at distances 1 to 6
     for (int d = 1; d <= 6; d++)
@@ -1106,7 +1116,98 @@ module downy_vqm_tb;
       drain();
       expect_word(v, make_word(0, -15000, 1, 0, 0));
     end
+    same_cycle_pairs();
+    waiting_dequeue_on_error();
     read_all();
+    drain();
+  endtask
+
+  // A dequeue that waits for its enqueue behind other entries of the bank
+  // queue takes no part in any op before that enqueue reaches the head: it
+  // neither issues nor starts an op of its own on its VOQ. The VOQ holds a
+  // planted double error, so the first op on it is the one that meets the
+  // error, discards its own update and sends the error record. That op is
+  // the enqueue, alone or merged with the dequeue; an op started early for
+  // the dequeue would take the error instead and let the enqueue through.
+  task automatic waiting_dequeue_on_error();
+    int v[NUM_BANKS];
+    int f[NUM_BANKS][2];
+    logic [63:0] cw;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      v[bank] = fresh(bank);
+      f[bank][0] = fresh(bank);
+      f[bank][1] = fresh(bank);
+      cw = ecc_encode(make_word(5000, 0, 0, 0, 0));
+      cw[3 + bank] ^= 1'b1;
+      cw[30 + bank] ^= 1'b1;
+      wait_config();
+      wait_ports();
+      wait_core(20);
+      // the raw write's quiet cycles hold the bank while the rest arrives
+      put_cfg(OP_RAW, v[bank], cw);
+      put_enq(f[bank][0], 100);
+      put_enq(f[bank][1], 100);
+      put_enq(v[bank], 700);
+      put_deq(v[bank], 700, 4);
+    end
+    drain();
+    // the scoreboard holds each reply to the orders above
+    for (int bank = 0; bank < NUM_BANKS; bank++) read_word(v[bank]);
+    drain();
+  endtask
+
+  // An enqueue and a dequeue of one VOQ accepted in the same cycle, while the
+  // enqueue is not at the head of its bank queue. A raw write to another VOQ
+  // of the bank keeps the bank from issuing for five cycles, so one other
+  // enqueue and then the pair arrive behind it and the dequeue reaches the
+  // head of its own queue before its enqueue does. It must still wait for
+  // that enqueue. Each round puts three entries into the bank queue, so four
+  // rounds move the enqueue through every queue position; the VOQ's index
+  // and its complement give every index bit both values. The words carry a
+  // high balance, so that no request or grant touches them.
+  task automatic same_cycle_pairs();
+    int w[NUM_BANKS];
+    int f[NUM_BANKS];
+    int v[NUM_BANKS][2];
+    int index;
+    int len;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      w[bank] = fresh(bank);
+      f[bank] = fresh(bank);
+      write_word(f[bank], make_word(0, 1000000, 0, 0, 0));
+      for (int half = 0; half < 2; half++) begin
+        index = half == 0 ? (8'hEF ^ bank) : (8'h10 ^ bank);
+        while (model.tracked(int'(voq_in_bank(bank, index)))) index = (index + 32) % 256;
+        v[bank][half] = int'(voq_in_bank(bank, index));
+        write_word(v[bank][half], make_word(0, 1000000, 0, 0, 0));
+      end
+    end
+    drain();
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      for (int half = 0; half < 2; half++)
+        for (int round = 0; round < 4; round++) begin
+          len = 300 + 10 * round + 100 * half + bank;
+          wait_config();
+          wait_ports();
+          wait_core(20);
+          pair_voq = v[bank][half];
+          pair_enq_cycle = -1;
+          pair_deq_cycle = -1;
+          put_cfg(OP_RAW, w[bank], ecc_encode(make_word(0, 1000000, 0, 0, 0)));
+          put_enq(f[bank], 100);
+          put_enq(v[bank][half], len);
+          put_deq(v[bank][half], len, 3);
+          wait_ports();
+          if (pair_enq_cycle < 0 || pair_enq_cycle != pair_deq_cycle)
+            fail($sformatf("bench error: enqueue and dequeue of VOQ 0x%03h accepted in cycles %0d and %0d, not in one",
+                           pair_voq, pair_enq_cycle, pair_deq_cycle));
+          pair_voq = -1;
+        end
+    drain();
+    // the scoreboard holds each reply to the orders that keep every dequeue
+    // behind its enqueue
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      for (int half = 0; half < 2; half++) read_word(v[bank][half]);
     drain();
   endtask
 
@@ -1167,11 +1268,14 @@ module downy_vqm_tb;
       if (worst > 64) fail($sformatf("a dequeue of VOQ 0x%03h waited %0d cycles behind later enqueues", v, worst));
     end
 
-    // a dequeue chasing its own enqueue in a stalled bank
+    // a dequeue chasing its own enqueue in a stalled bank. Records wait in the
+    // bank's buffer and in the shared stages behind it, so only a count past
+    // all of them leaves the chased enqueue behind another one in the bank
+    // queue when its dequeue arrives; 16 also fills the queue itself.
     set_profile(0, 500, 200, 1);
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       chase.delete();
-      for (int k = 1; k <= 12; k++) begin
+      for (int k = 1; k <= 16; k++) begin
         stat_mode = 1;
         stall_records(bank, k);
         v = fresh(bank);
@@ -1295,6 +1399,33 @@ module downy_vqm_tb;
     drain();
   endtask
 
+  // A VOQ that becomes eligible while the request path is blocked waits as
+  // its bank's next candidate. If an op then makes it ineligible before the
+  // path opens, it must never be requested: the block requests only VOQs
+  // whose eligible bit is set. The path is first filled from the other
+  // banks, so the VOQ cannot have been issued before its dequeue.
+  task automatic held_candidate(int bank);
+    int fill[$];
+    int v;
+    sched_on = 0;
+    req_mode = 1;
+    for (int n = 0; n < 14; n++) fill.push_back(fresh((bank + 1 + n % (NUM_BANKS - 1)) % NUM_BANKS));
+    foreach (fill[n]) put_enq(fill[n], 100);
+    wait_ports_enq();
+    wait_core(150);
+    v = fresh(bank);
+    put_enq(v, 700);
+    wait_ports_enq();
+    wait_core(40);
+    put_deq(v, 700);
+    wait_ports();
+    wait_core(40);
+    req_mode = 0;
+    drain();
+    if (model.request_count(v) != 0)
+      fail($sformatf("VOQ 0x%03h requested after an op made it ineligible while the request path was blocked", v));
+  endtask
+
   // Long backpressure on stat_ready and req_ready. Every record comes from a
   // VOQ that sees one enqueue, so the scoreboard has no order to guess.
   task automatic test_backpressure();
@@ -1302,7 +1433,11 @@ module downy_vqm_tb;
     int z[$];
     int d[$];
     bit traffic_on;
+    for (int bank = 0; bank < NUM_BANKS; bank++) held_candidate(bank);
+    // answer the requests of the fill before the profile changes
     sched_on = 1;
+    wait_core(300);
+    drain();
     set_profile(0, 2000, 1000, 1);
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       e.push_back(fresh(bank));
@@ -1689,6 +1824,9 @@ module downy_vqm_tb;
     req_hold = 0;
     bg_on = 0;
     workload_on = 0;
+    pair_voq = -1;
+    pair_enq_cycle = -1;
+    pair_deq_cycle = -1;
     foreach (next_index[b]) next_index[b] = 0;
     if (!$value$plusargs("test=%s", test)) test = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
