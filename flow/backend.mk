@@ -1,4 +1,4 @@
-# Layout flow after placement: clock tree, routing, fill and GDS, hand-off views, ECO
+# Layout flow after placement: clock tree, routing, fill and GDS, hand-off views
 
 FLOW_BUILD ?= $(BUILD)/flow
 FLOW_SDC ?= constraints/func.sdc
@@ -94,16 +94,10 @@ $(VIEWS_DIR)/downy_vqm.lef: $(FLOW_BUILD)/stamps/abstract.sha
 $(VIEWS_DIR)/downy_vqm_%.lib: $(FLOW_BUILD)/stamps/abstract.sha
 	$(call backend_stage,views,views,timing_$*,FLOW_VIEW=$*)
 
-# Timing ECO on the final database, written beside it
-$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/eco.sha,flow/eco.tcl $(BACKEND_SCRIPTS) $(FINAL_DIR)/downy_vqm.odb))
-$(FLOW_BUILD)/eco/downy_vqm.odb: $(FLOW_BUILD)/stamps/eco.sha
-	$(call backend_stage,eco,eco,eco)
-
-.PHONY: cts route-global route finish views eco signoff-files
+.PHONY: cts route-global route finish views signoff-files
 cts: $(FLOW_BUILD)/cts/downy_vqm.odb
 route-global: $(FLOW_BUILD)/route/downy_vqm_global.odb
 route: $(FLOW_BUILD)/route/downy_vqm.odb
 finish: $(FINAL_DIR)/downy_vqm.odb $(FINAL_DIR)/downy_vqm.gds
 views: $(VIEW_FILES)
-eco: $(FLOW_BUILD)/eco/downy_vqm.odb
 signoff-files: $(FINAL_DIR)/downy_vqm.def $(FINAL_DIR)/downy_vqm.gds

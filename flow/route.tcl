@@ -30,7 +30,11 @@ if {$step eq "global"} {
   foreach round {1 2} {
     global_route -start_incremental
     if {$round == 1} {
+      # The functional constraints hold scan_en at 0, which hides the slew of
+      # its tree from repair (run S3: 13 pins over the limit at sign-off).
+      unset_case_analysis [get_ports $scan_enable_port]
       repair_design
+      set_case_analysis 0 [get_ports $scan_enable_port]
     }
     repair_timing -setup -setup_margin 5
     repair_timing -hold -hold_margin 5 -max_buffer_percent 10
