@@ -50,9 +50,11 @@ layout-picture: place
 # Every stage to GDS and the views, the whole sign-off, then the project's own
 # checks of what sign-off does not measure. Each step runs even if one before
 # it failed, and the target fails if any did.
+# SIGNOFF_FLAGS=--record also writes the run's figures to runs/signoff.csv.
 SIGNOFF_OWN_CHECKS := own-checks scan-shift four-state
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: finish views
-	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS); echo $$? > $(BUILD)/signoff.status
+	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff.status
 	scripts/run_tests.sh $(SIGNOFF_OWN_CHECKS)
 	@test "$$(cat $(BUILD)/signoff.status)" = 0
