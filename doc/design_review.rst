@@ -12,9 +12,9 @@ bench check, all twelve runs), and both Murphi models pass with every
 variant of the plan's earlier readings failing as it should (*Protocol
 models*). The flow runs are recorded in *Runs*: the first placed run's
 congestion and cut figures in P1 to P3, and the outline and notch in the
-floorplan check of each. The DFM check covers both clock trunks; on the
-layout of run S3 it passes for ``fab_clk`` and finds 6.1 um of the core
-clock's trunk below M6, which stands as an open item.
+floorplan check of each. The DFM check covers both clock trunks, and on the
+signed-off layout of run S4 it finds no trunk wire of either clock below
+M6.
 
 .. list-table::
    :header-rows: 1

@@ -73,10 +73,19 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 145
      - 0
      - 10,854
+   * - S4
+     - a43c0dc
+     - clean checkout to GDS, whole sign-off passed
+     - +123.7
+     - 0
+     - +8.9
+     - 144
+     - 0
+     - 10,852
 
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
 timing fixes*, *P3: unit regions, margin in synthesis, two-level arbitration*, *S1 and S2:
 the first whole sign-offs*, *S3: whole sign-off of the routed layout at RTL
-freeze*). Rows S1 to S3 give sign-off's own slacks over every mode and
-corner.
+freeze*, *S4: signed off from a clean checkout*). Rows S1 to S4 give
+sign-off's own slacks over every mode and corner.
