@@ -72,31 +72,67 @@ The global router still ends at 144 tracks over its derated capacity (0.0%
 of the die above 100%), all in gcells with free tracks, and detailed routing
 then closes with no violation in under a minute. The overflow lies at the
 cut between the hub and bank group L, at x 140 to 150 um and y 25 to 72 um,
-where bank 4's west macro leaves only M6 for horizontal wires. Four global
-routes from S3's clock tree and the floorplan did not clear it:
+where bank 4's west macro leaves only M6 for horizontal wires. Global
+routes from S3's clock tree, and from the floorplan where the try changes
+it, did not clear it:
 
 .. list-table::
    :header-rows: 1
 
    * - try
      - overflow (tracks)
+     - where it went
    * - as S3 (M6 adjusted by 20%)
      - 145
+     - the cut, beside bank 4's west macro
    * - M6 adjusted by 10%
      - 23
+     - the same cut
    * - M6 by 10%, M4 by 15%, M2 by 25%
      - 21
+     - the same cut
    * - no adjustment on M6 over the macros (region adjustment)
      - 1,393
-   * - macro straps at twice the pitch (4.32 um), from the floorplan on
+     - everywhere; the command takes capacity away
+   * - macro straps at twice the pitch (4.32 um)
      - 163
+     - the same cut
+   * - group L's macros 4.32 um below the notch edge
+     - 47
+     - scattered, most in group L's south rows
+   * - the same, 6.48 um below
+     - 35
+     - group L's south rows (x 155 to 200 um, y 5 to 20 um)
+   * - the same, 8.64 um below
+     - not routed
+     - the status region overfills at placement
+   * - 6.48 um below, group L's bank logic also above the macros
+     - 139
+     - back at the cut
+   * - 4.32 um below, group L's bank logic also above the macros
+     - 208
+     - back at the cut
+   * - 6.48 um below, group L's bank logic only beside the macros
+     - 94
+     - group L's south rows
+   * - 4.32 um below, group L's bank logic only beside the macros
+     - 66
+     - group L's south rows
+   * - 6.48 um below, placement density 0.56 instead of 0.62
+     - 41
+     - group L's south rows
+   * - placement density 0.56 alone
+     - 124
+     - the cut
 
-A lower adjustment only moves the overflow to other gcells at the same cut,
-and the region command takes capacity away rather than giving it. The
-crossing volume (914 nets where the plan counted about 377) is the cause,
-and it is not broken down further. The rule that detailed routing starts
-only without overflow is therefore not met, and the flow keeps the 20%
-adjustment.
+A lower adjustment only moves the overflow to other gcells at the same cut.
+Rows left empty above group L's macros give the crossing wires a lane on
+every layer, which takes most of the overflow away, but the logic that the
+lane displaces then crowds group L's south rows. The crossing volume (914
+nets where the plan counted about 377) is the cause, and it is not broken
+down further. No try reached zero, so the flow keeps S3's floorplan and
+adjustments, and the rule that detailed routing starts only without
+overflow is not met.
 
 Figures
 -------
@@ -150,7 +186,9 @@ Figures
 Not checked or not met
 ----------------------
 
-- DRC ran on 87 of the die's 435 windows, as sign-off draws them; the
+- DRC ran on 87 of the die's 435 windows, as sign-off draws them. Four more
+  draws on the same GDS (``--only drc --seed`` 2 to 5, 87 windows each)
+  passed too; the draws may overlap, and their union was not counted. The
   macros are black boxes taken as their LEF pins.
 - Equivalence covers functional mode only (``scan_en`` at 0), and 528 of
   48,492 compare points of the RTL check rest on random cycles.
