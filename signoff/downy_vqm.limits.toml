@@ -112,3 +112,11 @@ min = 1.0
 [[goal]]
 figure = "bench_status_latency_cycles"
 max = 11
+
+# Outline, fixed at RTL freeze from the 50% starting utilization: an L whose
+# die is 282.96 um by 141.48 um, with the northeast quarter (141.48 um by
+# 70.74 um) removed. The figure is the bounding box of the L, 40,033.2 um2.
+[[goal]]
+figure = "die_area_um2"
+min = 40032
+max = 40034
