@@ -12,6 +12,7 @@ include flow/flow.mk
 include model/model.mk
 include tb/bench.mk
 include flow/backend.mk
+include flow/views.mk
 include flow/checks.mk
 include tb/scan.mk
 include tools/sim.mk

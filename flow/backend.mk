@@ -39,22 +39,22 @@ define backend_stage
 endef
 
 # Clock tree and timing repair
-$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/cts.sha,flow/cts.tcl $(BACKEND_SCRIPTS) $(FLOW_SDC) $(FLOW_BUILD)/place/downy_vqm.odb))
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/cts.sha,flow/cts.tcl $(BACKEND_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/place/downy_vqm.odb))
 $(FLOW_BUILD)/cts/downy_vqm.odb: $(FLOW_BUILD)/stamps/cts.sha
 	$(call backend_stage,cts,cts,cts)
 
 # Global route, which stops the flow on overflow, then detailed route
-$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/route_global.sha,flow/route.tcl $(BACKEND_SCRIPTS) $(FLOW_BUILD)/cts/downy_vqm.odb))
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/route_global.sha,flow/route.tcl $(BACKEND_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_ROUTE_HOOK) $(FLOW_BUILD)/cts/downy_vqm.odb))
 $(FLOW_BUILD)/route/downy_vqm_global.odb: $(FLOW_BUILD)/stamps/route_global.sha
 	$(call backend_stage,route,route,global_route,FLOW_ROUTE_STEP=global)
 
-$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/route_detailed.sha,$(FLOW_BUILD)/route/downy_vqm_global.odb))
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/route_detailed.sha,flow/route.tcl $(BACKEND_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_ROUTE_HOOK) $(FLOW_BUILD)/route/downy_vqm_global.odb))
 $(FLOW_BUILD)/route/downy_vqm.odb: $(FLOW_BUILD)/stamps/route_detailed.sha
 	$(call backend_stage,route,route,detailed_route,FLOW_ROUTE_STEP=detailed)
 
 # Fill, final database, DEF, netlist and parasitics
 FINAL_DIR := $(FLOW_BUILD)/final
-$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/finish.sha,flow/finish.tcl $(BACKEND_SCRIPTS) $(FLOW_BUILD)/route/downy_vqm.odb))
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/finish.sha,flow/finish.tcl $(BACKEND_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/route/downy_vqm.odb))
 $(FINAL_DIR)/downy_vqm.odb $(FINAL_DIR)/downy_vqm.def &: $(FLOW_BUILD)/stamps/finish.sha
 	$(call backend_stage,final,finish,finish)
 
@@ -81,23 +81,9 @@ $(FINAL_DIR)/downy_vqm.gds: $(FLOW_BUILD)/stamps/gds.sha
 	@if grep -q "\[ERROR\]" $(FINAL_DIR)/gds.log; then grep "\[ERROR\]" $(FINAL_DIR)/gds.log; exit 1; fi
 	mv $(FINAL_DIR)/downy_vqm.tmp.gds $@
 
-# Hand-off views: an abstract, and a timing view from one session per corner
-# (with several corners loaded, every view gets the slow clock-to-output)
-VIEWS_DIR := $(FLOW_BUILD)/views
-VIEW_CORNERS := ss ff tt
-VIEW_FILES := $(VIEWS_DIR)/downy_vqm.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/downy_vqm_$(corner).lib)
-
-$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/abstract.sha,flow/views.tcl $(BACKEND_SCRIPTS) $(FINAL_DIR)/downy_vqm.odb))
-$(VIEWS_DIR)/downy_vqm.lef: $(FLOW_BUILD)/stamps/abstract.sha
-	$(call backend_stage,views,views,abstract,FLOW_VIEW=abstract)
-
-$(VIEWS_DIR)/downy_vqm_%.lib: $(FLOW_BUILD)/stamps/abstract.sha
-	$(call backend_stage,views,views,timing_$*,FLOW_VIEW=$*)
-
-.PHONY: cts route-global route finish views signoff-files
+.PHONY: cts route-global route finish signoff-files
 cts: $(FLOW_BUILD)/cts/downy_vqm.odb
 route-global: $(FLOW_BUILD)/route/downy_vqm_global.odb
 route: $(FLOW_BUILD)/route/downy_vqm.odb
 finish: $(FINAL_DIR)/downy_vqm.odb $(FINAL_DIR)/downy_vqm.gds
-views: $(VIEW_FILES)
 signoff-files: $(FINAL_DIR)/downy_vqm.def $(FINAL_DIR)/downy_vqm.gds

@@ -8,7 +8,7 @@ CHECK_CPUS ?=
 CHECK_PIN := $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS))
 CHECK_MODES := func shift
 
-.PHONY: own-checks own-checks-selftest check-dfm check-implementation check-skew
+.PHONY: own-checks own-checks-selftest check-dfm check-implementation
 
 own-checks: check-dfm check-implementation
 

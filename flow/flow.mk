@@ -6,6 +6,8 @@ FLOW_BUILD ?= $(BUILD)/flow
 FLOW_NETLIST ?= $(FLOW_BUILD)/synth/downy_vqm.v
 FLOW_SDC ?= constraints/func.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
+# Every stage reads the constraints, and they source the shared settings.
+FLOW_SDC_FILES = $(FLOW_SDC) constraints/common.sdc
 OPENROAD ?= openroad
 PYTHON ?= python3
 
@@ -20,23 +22,23 @@ define run_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(FLOW_BUILD)/$(1)/runtime.txt
 endef
 
-$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/floorplan.sha,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC)))
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/floorplan.sha,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC_FILES)))
 $(FLOW_BUILD)/floorplan/downy_vqm.odb: $(FLOW_BUILD)/stamps/floorplan.sha
 	$(call run_stage,floorplan)
 
-$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/pdn.sha,flow/pdn.tcl $(FLOW_COMMON) $(FLOW_BUILD)/floorplan/downy_vqm.odb))
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/pdn.sha,flow/pdn.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(FLOW_BUILD)/floorplan/downy_vqm.odb))
 $(FLOW_BUILD)/pdn/downy_vqm.odb: $(FLOW_BUILD)/stamps/pdn.sha
 	$(call run_stage,pdn)
 
-$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/scan.sha,flow/scan.tcl $(FLOW_COMMON) $(FLOW_BUILD)/pdn/downy_vqm.odb))
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/scan.sha,flow/scan.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(FLOW_BUILD)/pdn/downy_vqm.odb))
 $(FLOW_BUILD)/scan/downy_vqm.odb: $(FLOW_BUILD)/stamps/scan.sha
 	$(call run_stage,scan)
 
-$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/place.sha,flow/place.tcl $(FLOW_COMMON) $(FLOW_BUILD)/scan/downy_vqm.odb))
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/place.sha,flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(FLOW_BUILD)/scan/downy_vqm.odb))
 $(FLOW_BUILD)/place/downy_vqm.odb: $(FLOW_BUILD)/stamps/place.sha
 	$(call run_stage,place)
 
-$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/groute.sha,flow/groute.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place/downy_vqm.odb))
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/groute.sha,flow/groute.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(FLOW_BUILD)/place/downy_vqm.odb))
 $(FLOW_BUILD)/groute/downy_vqm.odb: $(FLOW_BUILD)/stamps/groute.sha
 	$(call run_stage,groute)
 	$(PYTHON) scripts/cut_report.py $(FLOW_BUILD)/place/downy_vqm.def $(FLOW_BUILD)/groute/downy_vqm.guide \
