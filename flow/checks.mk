@@ -44,14 +44,19 @@ endef
 DFM_CHECK = $(PYTHON_EXE) scripts/check_dfm.py --settings flow/settings.tcl --def
 IMPLEMENTATION_CHECK = $(PYTHON_EXE) scripts/check_implementation.py --settings flow/settings.tcl
 
-# The good cases, from which the bad ones differ by one fault, must pass.
+# The good cases, from which the bad ones differ by one fault, must pass. The
+# DFM bad cases are written from dfm_good.def, so they must be up to date.
 own-checks-selftest:
+	$(PYTHON_EXE) tests/cases/make_dfm_cases.py --check
 	$(DFM_CHECK) tests/cases/dfm_good.def > /dev/null || { echo "check_dfm rejected tests/cases/dfm_good.def"; exit 1; }
 	$(IMPLEMENTATION_CHECK) --def tests/cases/implementation_good.def --skew-log tests/cases/skew_good.rpt > /dev/null \
 	  || { echo "check_implementation rejected its good case"; exit 1; }
 	$(call reject,$(DFM_CHECK) tests/cases/dfm_padding_bad.def,check_dfm,tests/cases/dfm_padding_bad.def,padding violations: [1-9])
 	$(call reject,$(DFM_CHECK) tests/cases/dfm_trunk_bad.def,check_dfm,tests/cases/dfm_trunk_bad.def,core_clk: clock-layer violations: [1-9])
-	$(call reject,$(DFM_CHECK) tests/cases/dfm_tracks_bad.def,check_dfm,tests/cases/dfm_tracks_bad.def,M6: reserved-track violations: [1-9])
+	$(call reject,$(DFM_CHECK) tests/cases/dfm_tracks_bad.def,check_dfm,tests/cases/dfm_tracks_bad.def,M6: reserved-track violations by signal shapes: [1-9])
+	$(call reject,$(DFM_CHECK) tests/cases/dfm_tracks_m7_bad.def,check_dfm,tests/cases/dfm_tracks_m7_bad.def,M7: reserved-track violations by signal shapes: [1-9])
+	$(call reject,$(DFM_CHECK) tests/cases/dfm_supply_tracks_bad.def,check_dfm,tests/cases/dfm_supply_tracks_bad.def,M6: reserved-track violations by supply shapes: [1-9])
+	$(call reject,$(DFM_CHECK) tests/cases/dfm_grid_bad.def,check_dfm,tests/cases/dfm_grid_bad.def,M6: track grid leaves out exactly one track in 4)
 	$(call reject,$(DFM_CHECK) tests/cases/dfm_layers_bad.def,check_dfm,tests/cases/dfm_layers_bad.def,signal shapes outside M1-M7: [1-9])
 	$(call reject,$(DFM_CHECK) tests/cases/dfm_missing.def,check_dfm,a missing DEF,missing file)
 	$(call reject,$(IMPLEMENTATION_CHECK) --def tests/cases/implementation_bad.def --skew-log tests/cases/skew_good.rpt,check_implementation,tests/cases/implementation_bad.def,SLVT)

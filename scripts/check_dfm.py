@@ -3,16 +3,24 @@
 
 import argparse
 import bisect
+import math
 import os
 import sys
 from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from defread import ParseError, platform_dir, read_lef_cells, read_settings  # noqa: E402
-from defwires import RoutedDef, read_lef_layers, read_lef_vias  # noqa: E402
+from defwires import RoutedDef, orient_box, read_lef_layers, read_lef_vias  # noqa: E402
 
 CLOCK_PORTS = ("core_clk", "fab_clk")
-TRUNK_LAYERS = ("M6", "M7")
+
+# Rules of the specification, section Technology rules
+TRUNK_LAYERS = (6, 7)
+PADDING_MIN_PINS = 5
+PADDING_SITES = 1
+RESERVED_LAYERS = ("M6", "M7")
+RESERVED_PERIOD = 4
+SIGNAL_LAYERS = (1, 7)
 
 # A trunk shape below M6 is pin access when it lies inside the box of a cell
 # (or block pin) on its own net, grown by this much. 0.27 um is one row, enough
@@ -46,12 +54,22 @@ def shape_boxes(shape, vias, widths):
         return [(shape.layer, (shape.x0, shape.y0, shape.x1, shape.y1))]
     if shape.kind == "wire":
         half = (shape.width if shape.width else widths[shape.layer]) / 2
-        return [(shape.layer, (min(shape.x0, shape.x1) - half, min(shape.y0, shape.y1) - half,
-                               max(shape.x0, shape.x1) + half, max(shape.y0, shape.y1) + half))]
+        start, end = (half if ext is None else ext for ext in shape.ext)
+        if shape.x0 != shape.x1 and shape.y0 != shape.y1:
+            raise ParseError(f"diagonal {shape.layer} wire at ({shape.x0} {shape.y0})")
+        if shape.y0 == shape.y1:
+            (x0, ext0), (x1, ext1) = sorted([(shape.x0, start), (shape.x1, end)])
+            return [(shape.layer, (x0 - ext0, shape.y0 - half, x1 + ext1, shape.y0 + half))]
+        (y0, ext0), (y1, ext1) = sorted([(shape.y0, start), (shape.y1, end)])
+        return [(shape.layer, (shape.x0 - half, y0 - ext0, shape.x0 + half, y1 + ext1))]
     if shape.via not in vias:
         raise ParseError(f"via {shape.via} defined neither in the DEF nor in the technology LEF")
-    return [(layer, (shape.x0 + x0, shape.y0 + y0, shape.x0 + x1, shape.y0 + y1))
-            for layer, rects in vias[shape.via].items() for x0, y0, x1, y1 in rects]
+    boxes = []
+    for layer, rects in vias[shape.via].items():
+        for rect in rects:
+            x0, y0, x1, y1 = orient_box(*rect, shape.orient)
+            boxes.append((layer, (shape.x0 + x0, shape.y0 + y0, shape.x0 + x1, shape.y0 + y1)))
+    return boxes
 
 
 def via_layers(shape, vias):
@@ -112,10 +130,10 @@ def main():
         return 1
 
     try:
-        check_padding(layout, cells, settings, round(site_width * units))
+        check_padding(layout, cells, round(site_width * units))
         check_trunks(layout, cells, vias, widths)
-        check_reserved(layout, layers, vias, widths, settings)
-        check_signal_layers(layout, vias, settings)
+        check_reserved(layout, layers, vias, widths, upper_masters(lef_paths))
+        check_signal_layers(layout, vias)
     except (ParseError, KeyError, ValueError) as error:
         print(f"FAIL  cannot parse: {error}")
         return 1
@@ -139,9 +157,9 @@ def read_site_width(path, site):
 # A cell with enough signal pins must have no other cell but filler within one
 # site of its left and right edges in its own row. Macros, taps and decaps
 # count as other cells.
-def check_padding(layout, cells, settings, site):
-    min_pins = int(settings["padding_min_pins"])
-    sites = int(settings["padding_sites"])
+def check_padding(layout, cells, site):
+    min_pins = PADDING_MIN_PINS
+    sites = PADDING_SITES
     reach = sites * site
     units = layout.units
 
@@ -265,9 +283,7 @@ def check_trunks(layout, cells, vias, widths):
             pin_boxes = []
             for inst, pin in layout.nets[net]:
                 if inst == "PIN":
-                    _, boxes, place = layout.pins[pin]
-                    for _, x0, y0, x1, y1 in boxes:
-                        pin_boxes.append((place[0] + x0, place[1] + y0, place[0] + x1, place[1] + y1))
+                    pin_boxes += [tuple(box) for _, *box in layout.pin_shapes[pin]]
                 else:
                     pin_boxes.append(cell_box(layout.components[inst], cells, units))
             pin_boxes = [(x0 - reach, y0 - reach, x1 + reach, y1 + reach) for x0, y0, x1, y1 in pin_boxes]
@@ -281,9 +297,9 @@ def check_trunks(layout, cells, vias, widths):
                     label = shape.layer
                     run = abs(shape.x1 - shape.x0) + abs(shape.y1 - shape.y0) if shape.kind == "wire" else 0
                     length[shape.layer] += run
-                if low >= 6 and high <= 7:
+                if low >= TRUNK_LAYERS[0] and high <= TRUNK_LAYERS[-1]:
                     continue
-                near_pin = high <= 7 and all(
+                near_pin = high <= TRUNK_LAYERS[-1] and all(
                     any(b[0] >= p[0] and b[1] >= p[1] and b[2] <= p[2] and b[3] <= p[3] for p in pin_boxes)
                     for layer, b in shape_boxes(shape, vias, widths))
                 if near_pin:
@@ -315,80 +331,158 @@ def check_trunks(layout, cells, vias, widths):
 
 
 # Reserved tracks
-# The blocked track is the one that the DEF's grid leaves out on each layer.
-# A routed shape of a signal or clock net that reaches across the band of a
-# minimum-width wire on that track counts, vias included. Supply shapes there
-# are counted and shown but not judged.
-def reserved_track(layout, layer_name, layers, settings):
+# The grid's own gap gives the reserved track on each layer. Every shape on
+# that layer, supply included, is judged against a minimum-width wire on the
+# track: it must keep the spacing that the technology LEF asks between the
+# two, from the parallel-run table at length 0 and the wider shape's width.
+def reserved_track(layout, name, layer):
     units = layout.units
-    pitch = round(layers[layer_name]["pitch"] * units)
-    horizontal = layers[layer_name]["direction"] == "HORIZONTAL"
+    pitch = round(layer["pitch"] * units)
+    horizontal = layer["direction"] == "HORIZONTAL"
     axis = "Y" if horizontal else "X"
-    period = int(settings["reserved_period"]) * pitch
-    patterns = [t for t in layout.tracks if t[0] == layer_name and t[1] == axis]
-    if len(patterns) != int(settings["reserved_period"]) - 1 or {t[4] for t in patterns} != {period}:
-        raise ParseError(f"{layer_name}: {len(patterns)} track patterns on {axis}, "
-                         f"expected {int(settings['reserved_period']) - 1} with step {period}")
-    first = min(t[2] for t in patterns)
-    taken = {(t[2] - first) % period for t in patterns}
-    free = [k * pitch for k in range(int(settings["reserved_period"])) if k * pitch not in taken]
-    if len(free) != 1:
-        raise ParseError(f"{layer_name}: no single free track in the grid")
-    return horizontal, first + free[0], period
+    period = RESERVED_PERIOD * pitch
+    patterns = [t for t in layout.tracks if t[0] == name and t[1] == axis]
+    base = min((t[2] for t in patterns), default=0)
+    taken = {(t[2] - base) % period for t in patterns}
+    free = [k * pitch for k in range(RESERVED_PERIOD) if k * pitch not in taken]
+    grid_ok = (len(patterns) == RESERVED_PERIOD - 1 and {t[4] for t in patterns} == {period}
+               and len(taken) == len(patterns) and all(offset % pitch == 0 for offset in taken)
+               and len(free) == 1)
+    print(f"      {name} preferred tracks ({axis}): " + ", ".join(
+        f"{t[2] / units:.3f} um step {t[4] / units:.3f} um" for t in patterns[:6]))
+    check(grid_ok, f"{name}: track grid leaves out exactly one track in {RESERVED_PERIOD} "
+          f"({len(patterns)} patterns at pitch {pitch / units:.3f} um)")
+    return (horizontal, base + free[0], period) if grid_ok else None
 
 
-def check_reserved(layout, layers, vias, widths, settings):
+def spacing_rule(layer, units):
+    """Spacing by the wider shape's width at parallel run 0, in database units."""
+    table = layer.get("spacing_table")
+    if not table or 0.0 not in table[0]:
+        raise ParseError("no SPACINGTABLE PARALLELRUNLENGTH with a 0 column")
+    column = table[0].index(0.0)
+    rows = [(round(width * units), round(spacings[column] * units)) for width, spacings in table[1]]
+
+    # A row holds for shapes wider than its own width.
+    def spacing(width):
+        return [value for row_width, value in rows if width > row_width or row_width == 0][-1]
+
+    return rows, spacing
+
+
+def upper_masters(paths):
+    """Masters with pins or obstructions on a reserved layer, which this check does not place."""
+    found = set()
+    master = None
+    for path in paths:
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if words[:1] == ["MACRO"]:
+                master = words[1]
+            elif master and words[:1] == ["LAYER"] and len(words) > 1 and words[1] in RESERVED_LAYERS:
+                found.add(master)
+    return found
+
+
+def check_reserved(layout, layers, vias, widths, upper):
     units = layout.units
-    for layer_name in settings["reserved_layers"].split():
-        horizontal, origin, period = reserved_track(layout, layer_name, layers, settings)
-        half = widths[layer_name] / 2
+    placed = {c[0] for c in layout.components.values()}
+    drawn = sorted(upper & placed)
+    check(not drawn, f"placed masters drawing on {' or '.join(RESERVED_LAYERS)}: {len(drawn)}"
+          + (f" ({' '.join(drawn[:3])})" if drawn else ""))
+    check(not layout.net_rule, f"nets on non-default rules, whose widths this check does not read: "
+          f"{len(layout.net_rule)}")
+    supply_pins = {pin for pin, (net, _, _) in layout.pins.items() if net in layout.special_wires}
 
-        def hits(shapes):
-            found = 0
+    for name in RESERVED_LAYERS:
+        grid = reserved_track(layout, name, layers[name])
+        if grid is None:
+            continue
+        horizontal, origin, period = grid
+        min_width = widths[name]
+        half = min_width / 2
+        rows, spacing = spacing_rule(layers[name], units)
+        axis = "y" if horizontal else "x"
+        print(f"      {name}: reserved track at {axis} = {origin / units:.3f} um + k x {period / units:.3f} um; "
+              f"a {min_width / units:.3f} um wire there needs " + ", ".join(
+                  f"{value / units:.3f} um" + (f" to shapes wider than {width / units:.3f} um" if width else "")
+                  for width, value in rows))
+
+        def blocking(box):
+            width = min(box[2] - box[0], box[3] - box[1])
+            need = spacing(max(width, min_width))
+            low, high = (box[1], box[3]) if horizontal else (box[0], box[2])
+            reach = half + need
+            centre = origin + (math.floor((low - reach - origin) / period) + 1) * period
+            if centre >= high + reach:
+                return None
+            return centre, max(low - (centre + half), (centre - half) - high), need
+
+        found = {"supply": [], "signal": []}
+        judged = Counter()
+        via_cache = {}
+
+        def judge(kind, net, shapes):
             for shape in shapes:
-                if shape.kind == "via" and layer_name not in vias.get(shape.via, {layer_name: 0}):
-                    continue
-                if shape.kind != "via" and shape.layer != layer_name:
-                    continue
-                for layer, box in shape_boxes(shape, vias, widths):
-                    if layer != layer_name:
+                if shape.kind == "via":
+                    if shape.via not in via_cache:
+                        via_cache[shape.via] = shape.via not in vias or name in vias[shape.via]
+                    if not via_cache[shape.via]:
                         continue
-                    low, high = (box[1], box[3]) if horizontal else (box[0], box[2])
-                    # nearest reserved centre line at or above low - half
-                    k = -(-(low - half - origin) // period)
-                    centre = origin + k * period
-                    if centre - half < high and centre + half > low:
-                        found += 1
+                elif shape.layer != name:
+                    continue
+                judged[kind] += 1
+                for layer, box in shape_boxes(shape, vias, widths):
+                    hit = blocking(box) if layer == name else None
+                    if hit:
+                        label = shape.via if shape.kind == "via" else (
+                            f"{name} wire {(shape.width or min_width) / units:.3f} um wide"
+                            if shape.kind == "wire" else f"{name} patch")
+                        found[kind].append((net, label, box, hit))
                         break
-            return found
 
-        signal_hits = {}
+        for net, shapes in layout.special_wires.items():
+            judge("supply", net, shapes)
         for net, shapes in layout.wires.items():
-            count = hits(shapes)
-            if count:
-                signal_hits[net] = count
-        supply_hits = sum(hits(shapes) for shapes in layout.special_wires.values())
-        print(f"      {layer_name}: reserved track at {origin / units:.3f} um every {period / units:.3f} um "
-              f"({'horizontal' if horizontal else 'vertical'}); supply shapes on it {supply_hits} (not judged)")
-        for net in list(signal_hits)[:10]:
-            print(f"      {net}: {signal_hits[net]} shapes on the {layer_name} reserved track")
-        check(not signal_hits, f"{layer_name}: reserved-track violations: "
-              f"{sum(signal_hits.values())} shapes of {len(signal_hits)} nets")
+            judge("signal", net, shapes)
+        for pin, shapes in layout.pin_shapes.items():
+            for layer, *box in shapes:
+                judged["supply" if pin in supply_pins else "signal"] += layer == name
+                hit = blocking(box) if layer == name else None
+                if hit:
+                    found["supply" if pin in supply_pins else "signal"].append((pin, f"pin {pin}", box, hit))
+
+        for kind in ("supply", "signal"):
+            records = found[kind]
+            nets = Counter(record[0] for record in records)
+            labels = Counter(record[1] for record in records)
+            if records:
+                print(f"      {name} {kind} shapes on the reserved track by net: "
+                      + ", ".join(f"{net} {count}" for net, count in nets.most_common(6)))
+                print(f"      {name} {kind} shapes on the reserved track by kind: "
+                      + ", ".join(f"{label} {count}" for label, count in labels.most_common(6)))
+            for net, label, box, (centre, gap, need) in records[:5]:
+                where = "overlaps the track's wire" if gap < 0 else \
+                    f"{gap / units:.3f} um from the track's wire, {need / units:.3f} um needed"
+                print(f"      {name} {kind}: {net} {label} at ({box[0] / units:.3f} {box[1] / units:.3f}) "
+                      f"({box[2] / units:.3f} {box[3] / units:.3f}), track {axis} = {centre / units:.3f}: {where}")
+            check(not records, f"{name}: reserved-track violations by {kind} shapes: "
+                  f"{len(records)} shapes of {len(nets)} nets (of {judged[kind]} {kind} shapes on {name})")
 
 
 # Signal layers
-def check_signal_layers(layout, vias, settings):
-    bottom, top = (int(layer[1:]) for layer in settings["signal_layers"].split())
+def check_signal_layers(layout, vias):
+    bottom, top = SIGNAL_LAYERS
     outside = []
     for net, shapes in layout.wires.items():
         for shape in shapes:
             numbers = via_layers(shape, vias) if shape.kind == "via" else [layer_number(shape.layer)]
             if None in numbers or numbers[0] < bottom or numbers[-1] > top:
                 outside.append(f"{net}: {shape.via or shape.layer}")
-    for pin, (_, boxes, _) in layout.pins.items():
+    for pin, (net, boxes, _) in layout.pins.items():
         for layer, *_ in boxes:
             number = layer_number(layer)
-            if layout.pins[pin][0] not in ("VDD", "VSS") and (number is None or not bottom <= number <= top):
+            if net not in layout.special_wires and (number is None or not bottom <= number <= top):
                 outside.append(f"pin {pin}: {layer}")
     for line in outside[:10]:
         print("      " + line)

@@ -29,7 +29,7 @@ PINS 3 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 2304 ) N ;
+        + PLACED ( 42 2320 ) N ;
     - fab_clk + NET fab_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
@@ -39,18 +39,22 @@ PINS 3 ;
         + LAYER M4 ( -42 -12 ) ( 42 12 )
         + PLACED ( 42 2880 ) N ;
 END PINS
-SPECIALNETS 0 ;
+SPECIALNETS 1 ;
+    - VDD + USE POWER
+      + ROUTED M6 64 + SHAPE STRIPE ( 1000 4688 ) ( 9900 4688 )
+      NEW M7 32 + SHAPE STRIPE ( 9616 1000 ) ( 9616 9000 )
+      NEW M6 0 + SHAPE STRIPE ( 9616 4688 ) VIA67 ;
 END SPECIALNETS
 NETS 6 ;
     - core_clk ( PIN core_clk ) ( clkroot A ) + USE CLOCK
-      + ROUTED M6 ( 42 2304 ) ( 2200 * )
-      NEW M4 ( 42 2304 ) VIA45
-      NEW M5 ( 42 2304 ) VIA56
-      NEW M5 ( 2200 2304 ) VIA56
-      NEW M4 ( 2200 2304 ) VIA45
-      NEW M3 ( 2200 2304 ) VIA34
-      NEW M2 ( 2200 2304 ) VIA23
-      NEW M1 ( 2200 2304 ) VIA12 ;
+      + ROUTED M6 ( 42 2320 ) ( 2200 * )
+      NEW M4 ( 42 2320 ) VIA45
+      NEW M5 ( 42 2320 ) VIA56
+      NEW M5 ( 2200 2320 ) VIA56
+      NEW M4 ( 2200 2320 ) VIA45
+      NEW M3 ( 2200 2320 ) VIA34
+      NEW M2 ( 2200 2320 ) VIA23
+      NEW M1 ( 2200 2320 ) VIA12 ;
     - clk0 ( clkroot Y ) ( flop0 CLK ) + USE CLOCK
       + ROUTED M2 ( 2400 2300 ) ( 5500 * ) ;
     - fab_clk ( PIN fab_clk ) ( fabroot A ) + USE CLOCK
