@@ -64,9 +64,13 @@ check-floorplan: $(FLOW_BUILD)/place/downy_vqm.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/place/downy_vqm.def \
 	  --settings flow/settings.tcl --scan-log $(FLOW_BUILD)/scan/scan.log
 
-# The bad case must fail: the selftest passes only when the check rejects it.
+# Each bad case must be rejected with the FAIL line of each rule it breaks.
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --def
 check-floorplan-selftest:
-	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
-	  --settings flow/settings.tcl; then \
-	  echo "check_floorplan accepted tests/cases/floorplan_bad.def"; exit 1; \
-	else echo "check_floorplan rejected tests/cases/floorplan_bad.def, as it must"; fi
+	$(call reject,$(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def,check_floorplan,tests/cases/floorplan_bad.def,die is the six-vertex L)
+	$(call reject,$(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def,check_floorplan,tests/cases/floorplan_bad.def,no component in the notch)
+	$(call reject,$(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def,check_floorplan,tests/cases/floorplan_bad.def,every pin on its edge at M1-M7 .*scan_out\[0\] unplaced or on M9)
+	$(call reject,$(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def,check_floorplan,tests/cases/floorplan_bad.def,macros in R0 or MY only)
+	$(call reject,$(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def,check_floorplan,tests/cases/floorplan_bad.def,M6 tracks leave out exactly one in 4)
+	$(call reject,$(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def,check_floorplan,tests/cases/floorplan_bad.def,chain 0 ends on a synchronizer)
+	$(call reject,$(FLOORPLAN_CHECK) tests/cases/floorplan_pins_bad.def,check_floorplan,tests/cases/floorplan_pins_bad.def,every pin on its edge at M1-M7 .3 wrong: deq_valid.*enq_valid.*stat_valid)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed DEF against the layout flow's settings."""
+"""Floorplan and scan check of a placed DEF against the specification and the design plan."""
 
 import argparse
 import fnmatch
@@ -10,9 +10,30 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from defread import Def, ParseError, platform_dir, read_lef_cells, read_settings  # noqa: E402
+from defwires import read_lef_layers  # noqa: E402
 
 EPS = 0.002
 PIN_REACH = 0.5
+
+# Rules of the specification, sections Floorplan and Technology rules
+START_UTILIZATION = 0.50
+SIGNAL_LAYERS = (1, 7)
+RESERVED_LAYERS = ("M6", "M7")
+RESERVED_PERIOD = 4
+
+# Pin edges of the specification, section Floorplan, with the pins and counts
+# of the design plan, section Pins. The notch edges, the upper leg's north edge
+# and the east half of the south edge hold no pins.
+PIN_EDGES = {
+    "west": (("enq_*", "scan_*", "core_clk", "core_rst_n"), 130),
+    "south": (("deq_*", "grant_*", "req_*", "fab_clk", "fab_rst_n"), 71),
+    "east": (("stat_*",), 80),
+}
+
+# Chains by domain, from the design plan, section Scan
+SCAN_CHAINS_CORE = 15
+SCAN_CHAINS_FABRIC = 1
+
 failures = []
 
 
@@ -25,6 +46,10 @@ def check(condition, message):
 def bank_of(name):
     match = re.search(r'g_bank\\?\[(\d+)\\?\]', name)
     return int(match.group(1)) if match else None
+
+
+def layer_number(layer):
+    return int(layer[1:]) if layer and layer[:1] == "M" and layer[1:].isdigit() else None
 
 
 def cell_box(component, cells):
@@ -54,14 +79,20 @@ def main():
         return 1
 
     platform = platform_dir(settings)
+    tech_lef = os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")
     lef_paths = [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef")
                  for vt in settings["vt_tags"].split()]
     lef_paths.append(os.path.join(platform, "lef", settings["macro_master"] + ".lef"))
-    for path in lef_paths:
+    for path in [tech_lef] + lef_paths:
         if not os.path.exists(path):
             print(f"FAIL  missing file {path}")
             return 1
-    cells = read_lef_cells(lef_paths)
+    try:
+        cells = read_lef_cells(lef_paths)
+        layers = read_lef_layers(tech_lef)
+    except (ParseError, ValueError, IndexError) as error:
+        print(f"FAIL  cannot parse: {error}")
+        return 1
     print(f"read  {args.def_path}: {len(layout.components)} components, {len(layout.pins)} pins, "
           f"{len(layout.nets)} nets, {len(layout.blockages)} blockages")
     print(f"read  {args.settings}: {len(settings)} settings; cells from {len(lef_paths)} LEF files")
@@ -112,40 +143,41 @@ def main():
     # Utilization
     utilization = (cell_area + macro_area) / core_area
     print(f"      L core {core_area:.0f} um2, cells and taps {cell_area:.0f} um2, macros {macro_area:.0f} um2")
-    print(f"      utilization {100 * utilization:.1f}% (target {100 * float(settings['floor_utilization']):.0f}% at the floorplan)")
-    target = float(settings["floor_utilization"])
+    target = START_UTILIZATION
+    print(f"      utilization {100 * utilization:.1f}% (target {100 * target:.0f}% at the floorplan)")
     check(target - 0.05 <= utilization <= target + 0.10,
           f"utilization within {100 * (target - 0.05):.0f}% to {100 * (target + 0.10):.0f}%")
 
-    # Pins by side
-    sides = {}
-    for side, patterns in re.findall(r'(\w+)\s+\{([^}]*)\}', settings["pin_sides"]):
-        sides[side] = patterns.split()
-    top_layer = int(settings["signal_layers"].split()[-1][1:])
+    # Pins by edge
+    bottom_layer, top_layer = SIGNAL_LAYERS
     wrong = []
     unmatched = []
+    counts = {edge: 0 for edge in PIN_EDGES}
     for pin, (layer, x, y) in sorted(layout.pins.items()):
         if pin in ("VDD", "VSS"):
             continue
-        side = next((s for s, patterns in sides.items()
-                     if any(fnmatch.fnmatchcase(pin.replace("\\", ""), p) for p in patterns)), None)
-        if side is None:
+        name = pin.replace("\\", "")
+        edge = next((e for e, (patterns, _) in PIN_EDGES.items()
+                     if any(fnmatch.fnmatchcase(name, p) for p in patterns)), None)
+        if edge is None:
             unmatched.append(pin)
             continue
-        if x is None or layer is None or int(layer[1:]) > top_layer:
+        counts[edge] += 1
+        number = layer_number(layer)
+        if x is None or number is None or not bottom_layer <= number <= top_layer:
             wrong.append(f"{pin} unplaced or on {layer}")
             continue
-        on_side = {
-            "left": x < PIN_REACH,
-            "bottom": y < PIN_REACH and x <= width / 2,
-            "right": x > width - PIN_REACH and y <= half,
-        }[side]
-        if not on_side:
-            wrong.append(f"{pin} at {x:.3f} {y:.3f}, not {side}")
-    counts = {side: sum(1 for p in layout.pins if any(fnmatch.fnmatchcase(p, q) for q in pats)) for side, pats in sides.items()}
-    print("      pins by side: " + ", ".join(f"{s} {n}" for s, n in counts.items()))
-    check(not unmatched, f"every signal pin has a side ({len(unmatched)} without{': ' + ' '.join(unmatched[:3]) if unmatched else ''})")
-    check(not wrong, f"every pin on its side at M1-M{top_layer} ({len(wrong)} wrong{': ' + '; '.join(wrong[:3]) if wrong else ''})")
+        on_edge = {
+            "west": x < PIN_REACH and -EPS <= y <= height + EPS,
+            "south": y < PIN_REACH and -EPS <= x <= width / 2 + EPS,
+            "east": x > width - PIN_REACH and -EPS <= y <= half + EPS,
+        }[edge]
+        if not on_edge:
+            wrong.append(f"{pin} at {x:.3f} {y:.3f}, not on the {edge} edge")
+    print("      pins by edge: " + ", ".join(f"{e} {n} (plan {PIN_EDGES[e][1]})" for e, n in counts.items()))
+    check(not unmatched, f"every signal pin has an edge ({len(unmatched)} without{': ' + ' '.join(unmatched[:3]) if unmatched else ''})")
+    check(not wrong, f"every pin on its edge at M{bottom_layer}-M{top_layer} ({len(wrong)} wrong{': ' + '; '.join(wrong[:3]) if wrong else ''})")
+    check(all(n == PIN_EDGES[e][1] for e, n in counts.items()), "pin count of each edge as in the plan")
 
     # Macros
     macros = {n: c for n, c in layout.components.items() if c[0] == settings["macro_master"]}
@@ -173,19 +205,22 @@ def main():
     check(not misplaced, f"macros by group, facing their bank's channel ({len(misplaced)} wrong{': ' + '; '.join(misplaced[:3]) if misplaced else ''})")
 
     # Routing layers and reserved tracks
-    reserved_layers = settings["reserved_layers"].split()
-    period = int(settings["reserved_period"])
-    for layer in reserved_layers:
-        preferred = [t for t in layout.tracks if t[0] == layer and t[4] > 0]
-        axis = "Y" if layer == "M6" else "X"
-        patterns = [t for t in preferred if t[1] == axis]
+    for layer in RESERVED_LAYERS:
+        pitch = layers[layer]["pitch"]
+        axis = "Y" if layers[layer]["direction"] == "HORIZONTAL" else "X"
+        patterns = [t for t in layout.tracks if t[0] == layer and t[1] == axis]
         steps = {round(t[4], 4) for t in patterns}
-        pitch = min(steps) / period if steps else 0
-        check(len(patterns) == period - 1 and len(steps) == 1,
-              f"{layer} tracks leave out one in {period} ({len(patterns)} patterns, step {min(steps) if steps else 0:.3f} um)")
-    bad_layers = [r for r in layout.routes if not (1 <= int(r[1][1:]) <= top_layer)] if layout.routes else []
+        base = min((t[2] for t in patterns), default=0)
+        slots = {round(((t[2] - base) / pitch) % RESERVED_PERIOD, 3) for t in patterns}
+        free = set(range(RESERVED_PERIOD)) - slots
+        check(len(patterns) == RESERVED_PERIOD - 1 and steps == {round(RESERVED_PERIOD * pitch, 4)}
+              and len(slots) == len(patterns) and slots <= set(range(RESERVED_PERIOD)) and len(free) == 1,
+              f"{layer} tracks leave out exactly one in {RESERVED_PERIOD} ({len(patterns)} patterns, "
+              f"steps {' '.join(f'{v:.3f}' for v in sorted(steps)) or 'none'} um, pitch {pitch:.3f} um)")
+    bad_layers = [r for r in layout.routes
+                  if not bottom_layer <= (layer_number(r[1]) or 0) <= top_layer] if layout.routes else []
     print(f"      {len(layout.routes)} routed signal segments in this DEF")
-    check(not bad_layers, f"signal wiring on M1-M{top_layer} only ({len(bad_layers)} outside)")
+    check(not bad_layers, f"signal wiring on M{bottom_layer}-M{top_layer} only ({len(bad_layers)} outside)")
 
     # Scan chains
     scan_failures = check_scan(layout, cells, settings)
@@ -258,7 +293,7 @@ def check_scan(layout, cells, settings):
     pattern = settings["scan_sync_pattern"]
     chains = []
     on_chain = set()
-    for index in range(int(settings["scan_chains_core"]) + int(settings["scan_chains_fabric"])):
+    for index in range(SCAN_CHAINS_CORE + SCAN_CHAINS_FABRIC):
         start = first.get(f"scan_in[{index}]")
         chain = []
         flop = start
@@ -277,15 +312,17 @@ def check_scan(layout, cells, settings):
             messages.append(f"chain {index} mixes clocks")
         if chain and fnmatch.fnmatchcase(chain[-1].replace("\\", ""), pattern):
             messages.append(f"chain {index} ends on a synchronizer's first stage")
-    core = [len(c) for c in chains[:int(settings["scan_chains_core"])]]
-    fabric_clocks = {clock_of[f] for f in chains[-1]} if chains and chains[-1] else set()
+    core = [len(c) for c in chains[:SCAN_CHAINS_CORE]]
+    core_clocks = {clock_of[f] for c in chains[:SCAN_CHAINS_CORE] for f in c}
+    fabric_clocks = {clock_of[f] for c in chains[SCAN_CHAINS_CORE:] for f in c}
     print(f"      {len(flops)} scan flops, {len(on_chain)} on chains, {len(plain)} plain flops")
     for message in [
-            (len(chains) == 16 and all(chains), "16 chains, none empty"),
+            (all(chains), f"{len(chains)} chains, none empty"),
             (len(on_chain) == len(flops) and flops, "every scan flop on one chain"),
             (not plain, f"no flop left without scan ({len(plain)} left)"),
             (core and max(core) - min(core) <= 1, f"core chains balanced ({min(core) if core else 0} to {max(core) if core else 0})"),
-            (fabric_clocks == {"fab_clk"}, "chain 15 is the fabric domain's")]:
+            (core_clocks == {"core_clk"} and fabric_clocks == {"fab_clk"},
+             f"chains 0 to {SCAN_CHAINS_CORE - 1} on core_clk, the fabric's {SCAN_CHAINS_FABRIC} on fab_clk")]:
         check(bool(message[0]), message[1])
         if not message[0]:
             messages.append(message[1])
