@@ -1,5 +1,4 @@
-# Hand-off views for the top level: abstract, netlist, parasitics, SDC and pin
-# order in one session, and a timing view in a session of its own per corner
+# Hand-off views of the routed block for the top level
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
@@ -10,66 +9,116 @@ set views_dir $build_dir/views
 file mkdir $views_dir
 set ::clock_tree_built 1
 
-# One corner only
-# With several corners loaded, every view gets the slow corner's clock-to-output.
-set corner [expr {$view eq "abstract" ? "ss" : $view}]
-foreach lib $::env(FLOW_LIBS_[string toupper $corner]) {
-  read_liberty $lib
-}
-read_db $final_dir/downy_vqm.odb
-
-# Constraints without the neighbour's driving cell
-# A timing view would otherwise count the clock port's driver into every arc,
-# which makes hold at the top look better than it is.
-rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} {}
-read_sdc $::env(FLOW_SDC)
-rename set_driving_cell {}
-rename set_driving_cell_kept set_driving_cell
-set_wire_values
-read_spef $final_dir/downy_vqm.spef
-
-set block [ord::get_db_block]
-set unit [$block getDbUnitsPerMicron]
-
-if {$view ne "abstract"} {
-  write_timing_model -library_name downy_vqm_$corner -cell_name downy_vqm $views_dir/downy_vqm_$corner.lib
-
-  # Clock edge at every pin of both trees, for the typical-corner slew limit of 60 ps
-  set report [open $views_dir/clock_slew_$corner.rpt w]
-  set worst 0.0
-  set worst_pin ""
-  set over 0
-  set count 0
-  foreach clock {core_clk fab_clk} {
-    set tree [clock_tree_nets $clock]
-    foreach net [concat [dict get $tree trunk] [dict get $tree leaf]] {
-      foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-        set slew [get_property $pin slew_max]
-        incr count
-        if {$slew > 60.0} { incr over }
-        if {$slew > $worst} {
-          set worst $slew
-          set worst_pin [get_full_name $pin]
-        }
-      }
+# Constraints of one mode
+# The top level gets the constraints as sign-off reads them, driving cells and
+# loads included. Both flow corners are loaded, so that the port budgets refer
+# to the register nearest the mean clock arrival at SS and at FF, and the
+# parasitics come first, since they move that choice.
+if {$view eq "constraints"} {
+  set mode $::env(FLOW_VIEW_MODE)
+  define_corners ss ff
+  foreach corner {ss ff} {
+    foreach lib $::env(FLOW_LIBS_[string toupper $corner]) {
+      read_liberty -corner $corner $lib
     }
   }
-  puts $report [format "corner %s" $corner]
-  puts $report [format "clock_pins %d" $count]
-  puts $report [format "max_slew_ps %.1f" $worst]
-  puts $report [format "pins_over_60ps %d" $over]
-  puts $report "slowest $worst_pin"
-  close $report
-  puts [format "views: %s clock slew at most %.1f ps over %d clock pins (%s), %d over 60 ps" \
-    $corner $worst $count $worst_pin $over]
+  read_db $final_dir/downy_vqm.odb
+  foreach corner {ss ff} {
+    read_spef -corner $corner $views_dir/downy_vqm.spef
+  }
+  read_sdc $::env(FLOW_SDC)
+
+  # With several corners loaded, write_sdc names the SS library of the driving
+  # cell, which a session at another corner cannot find. The name is dropped,
+  # and the macro's derates, written once for each corner, are kept once.
+  set sdc $views_dir/downy_vqm_$mode.sdc
+  write_sdc $sdc.tmp
+  set source [open $sdc.tmp r]
+  set target [open $sdc w]
+  puts $target "# downy_vqm $mode mode, written from $::env(FLOW_SDC) on the final layout"
+  puts $target "# Times in ps and capacitances in fF, the units of the ASAP7 cell libraries."
+  puts $target "set_units -time ps -capacitance fF"
+  set derates {}
+  while {[gets $source line] >= 0} {
+    regsub { -library \S+} $line {} line
+    if {[string match {set_timing_derate *} $line]} {
+      if {$line in $derates} { continue }
+      lappend derates $line
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  file delete $sdc.tmp
+  puts "views: $mode constraints in $sdc"
   exit 0
 }
 
-# Netlist, parasitics and constraints as the layout has them
-write_verilog -remove_cells [get_lib_cells {*/FILLER* */TAPCELL*}] $views_dir/downy_vqm.v
-file copy -force $final_dir/downy_vqm.spef $views_dir/downy_vqm.spef
-write_sdc $views_dir/downy_vqm.sdc
+# Timing model of one corner
+# One corner a session: with several loaded, every corner's model gets the slow
+# clock-to-output. The driving cell is left out because the model would count
+# the clock port's driver into every arc, which makes hold at the top look
+# better than it is.
+if {$view eq "timing"} {
+  set corner $::env(FLOW_VIEW_CORNER)
+  set mode $::env(FLOW_VIEW_MODE)
+  foreach lib $::env(FLOW_LIBS_[string toupper $corner]) {
+    read_liberty $lib
+  }
+  read_db $final_dir/downy_vqm.odb
+  read_spef $views_dir/downy_vqm.spef
+
+  rename set_driving_cell set_driving_cell_kept
+  proc set_driving_cell {args} {}
+  read_sdc $views_dir/downy_vqm_$mode.sdc
+  rename set_driving_cell {}
+  rename set_driving_cell_kept set_driving_cell
+
+  set lib $views_dir/downy_vqm_$corner.lib
+  write_timing_model -library_name downy_vqm_$corner -cell_name downy_vqm $lib.tmp
+  set source [open $lib.tmp r]
+  set target [open $lib w]
+  puts $target [format "/* downy_vqm %s model, %s mode, no input driving cell. The SRAM %s has a typical-only view, so its timing at %s is an estimate. */" \
+    [string toupper $corner] $mode $macro_master [string toupper $corner]]
+  fcopy $source $target
+  close $source
+  close $target
+  file delete $lib.tmp
+  puts "views: $corner timing model in $lib"
+  exit 0
+}
+
+if {$view ne "layout"} {
+  error "views: no view named $view"
+}
+read_db $final_dir/downy_vqm.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set unit [$block getDbUnitsPerMicron]
+
+# Netlist
+# Filler and taps have no Liberty view, so write_verilog -remove_cells cannot
+# name them. They are removed from this session's copy of the database instead,
+# which is never written back.
+set physical 0
+foreach inst [$block getInsts] {
+  if {[string match {FILLER*} [[$inst getMaster] getName]] || [string match {TAPCELL*} [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr physical
+  }
+}
+write_verilog $views_dir/downy_vqm.v
+puts "views: netlist without $physical filler and tap cells"
+
+# Parasitics
+# The extraction rules hold one RC corner, which sign-off uses at SS, TT and FF
+# alike, so one file serves every corner.
+set spef [open $views_dir/downy_vqm.spef w]
+puts $spef "// downy_vqm parasitics for every corner (SS, TT, FF): the extraction rules' only RC corner"
+set extracted [open $final_dir/downy_vqm.spef r]
+fcopy $extracted $spef
+close $extracted
+close $spef
 
 # Pin order
 # One line per pin, by edge and then along it, in microns from the die origin.
@@ -119,15 +168,41 @@ puts "views: [llength $rows] pin shapes in the pin order, $stray off the west, s
 # that the kit's technology LEF leaves its OVERLAP layer commented out, so a
 # reader needs a technology LEF that defines it.
 lassign [l_outline [um $height] 0.0] die_polygon
-set half_width [expr {[um $width] / 2.0}]
-set half_height [expr {[um $height] / 2.0}]
 set pin_layers {}
 foreach row $rows {
   if {[lindex $row 4] ni $pin_layers} { lappend pin_layers [lindex $row 4] }
 }
+set legs [list [list 0 0 $width [expr {$height / 2}]] [list 0 [expr {$height / 2}] [expr {$width / 2}] $height]]
 
 proc lef_rect {box} {
-  return [format "RECT %.3f %.3f %.3f %.3f ;" {*}$box]
+  return [format "RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $box {um $value}]]
+}
+
+# Strips of one leg between the openings on a reserved layer
+# Each opening is centred on a reserved track and as wide as a minimum wire
+# with minimum spacing on both sides. An opening that reaches into the leg
+# from a track just outside it is cut as well, which leaves the top a legal
+# wire on that track along the block's edge.
+proc reserved_strips {leg horizontal origin period half} {
+  lassign $leg x0 y0 x1 y1
+  lassign [expr {$horizontal ? [list $y0 $y1] : [list $x0 $x1]}] low high
+  set strips {}
+  set cursor $low
+  set k [expr {-((-($low - $half - $origin)) / $period)}]
+  for {set centre [expr {$origin + $k * $period}]} {$centre - $half < $high} {incr centre $period} {
+    if {$centre + $half <= $low} { continue }
+    if {$centre - $half > $cursor} {
+      lappend strips [list $cursor [expr {$centre - $half}]]
+    }
+    set cursor [expr {$centre + $half}]
+  }
+  if {$cursor < $high} {
+    lappend strips [list $cursor $high]
+  }
+  return [lmap strip $strips {
+    lassign $strip from to
+    expr {$horizontal ? [list $x0 $from $x1 $to] : [list $from $y0 $to $y1]}
+  }]
 }
 
 set lef [open $views_dir/downy_vqm.lef w]
@@ -151,7 +226,7 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     puts $lef "    PORT"
     foreach box [$bpin getBoxes] {
       puts $lef "      LAYER [[$box getTechLayer] getName] ;"
-      puts $lef "        [lef_rect [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]]"
+      puts $lef "        [lef_rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]"
     }
     puts $lef "    END"
   }
@@ -160,13 +235,42 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 puts $lef "  OBS"
 puts $lef "    LAYER OVERLAP ;"
 puts $lef "      POLYGON [join [lmap value $die_polygon {format %.3f $value}] { }] ;"
+
+# The strips on M6 and M7 are 0.16 um wide, for which the spacing table asks
+# 0.072 um, so at their true width they would close every opening. They carry
+# DESIGNRULEWIDTH of a minimum wire, which holds the top's router to the
+# minimum spacing that the openings are cut for.
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7 M8} {
-  set inset [expr {$layer_name in $pin_layers ? 0.1 : 0.0}]
-  set lower [list $inset $inset [expr {[um $width] - $inset}] [expr {$half_height - $inset}]]
-  set upper [list $inset [expr {$half_height - $inset}] [expr {$half_width - $inset}] [expr {[um $height] - $inset}]]
-  puts $lef "    LAYER $layer_name ;"
-  puts $lef "      [lef_rect $lower]"
-  puts $lef "      [lef_rect $upper]"
+  set inset [expr {$layer_name in $pin_layers ? [dbu 0.1] : 0}]
+  set boxes [lmap leg $legs {
+    lassign $leg x0 y0 x1 y1
+    list [expr {$x0 + $inset}] [expr {$y0 + $inset}] [expr {$x1 - $inset}] [expr {$y1 - $inset}]
+  }]
+  if {$layer_name in $reserved_layers} {
+    set reserved [reserved_track_grid $layer_name]
+    if {$reserved eq ""} {
+      error "views: no reserved track in the $layer_name grid"
+    }
+    lassign $reserved horizontal origin period
+    set layer [$tech findLayer $layer_name]
+    set wire [$layer getWidth]
+    set half [expr {$wire / 2 + [$layer getSpacing]}]
+    set strips {}
+    foreach box $boxes {
+      lappend strips {*}[reserved_strips $box $horizontal $origin $period $half]
+    }
+    puts $lef [format "    LAYER %s DESIGNRULEWIDTH %.3f ;" $layer_name [um $wire]]
+    foreach strip $strips {
+      puts $lef "      [lef_rect $strip]"
+    }
+    puts [format "views: %s blocked in %d strips, openings %.3f um wide on the reserved tracks at %.3f um every %.3f um" \
+      $layer_name [llength $strips] [um [expr {2 * $half}]] [um $origin] [um $period]]
+  } else {
+    puts $lef "    LAYER $layer_name ;"
+    foreach box $boxes {
+      puts $lef "      [lef_rect $box]"
+    }
+  }
 }
 puts $lef "  END"
 puts $lef "END downy_vqm\n"
