@@ -381,6 +381,25 @@ request wins and ``pending`` stays set. The order in which eligible VOQs are
 requested is free. A grant for a VOQ without a pending request is applied
 like any other.
 
+Without contention, that is with every other eligible VOQ already requested,
+``req_ready`` high and no request on its way to ``req_``, a request is
+written into the request crossing at core edge 14, counting the handshake of
+the event that made the VOQ eligible as edge 0. Each bank scans for eligible
+VOQs in groups of 16 consecutive word indices (with 8 banks, the VOQs whose
+destinations share bits 7:4), and the write comes at edge 11 instead when the
+bank's last request was for a VOQ of the same group, or the VOQ is in group 0
+and its bank has made no request since a core reset. ``req_valid`` then
+rises, with ``req_voq`` naming the VOQ, at the third rising edge of
+``fab_clk`` after that core edge. In silicon the synchronizer can add one
+fabric cycle when the two edges come close.
+
+These figures follow from the pipeline. An enqueue's op writes ``eligible``
+at edge 7, one edge after its W stage. The scan loads a VOQ of its current
+group one edge later and needs four edges to move to another group, and the
+pick, the output register and the write into the crossing take one edge
+each. On the fabric side, two edges pass the write through the synchronizer
+and the third loads the ``req_`` register.
+
 Configuration
 -------------
 

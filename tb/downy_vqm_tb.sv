@@ -155,7 +155,23 @@ module downy_vqm_tb;
   longint probe_edge;
   int probe_latency;
   int latency_worst;
+  int latency_best;
   int latency_samples;
+
+  // request timing probe
+  bit req_probe_armed;
+  bit req_probe_started;
+  bit req_probe_written;
+  bit req_probe_telling;
+  logic [10:0] req_probe_voq;
+  longint req_probe_edge;
+  int req_probe_offset;
+  realtime req_write_time;
+  longint req_first_fab;
+  int req_seen_edges;
+  realtime last_core_time;
+  realtime last_fab_time;
+  int scan_group[NUM_BANKS];
 
   // reply capture for directed checks
   longint last_reply_cycle;
@@ -276,6 +292,12 @@ module downy_vqm_tb;
       probe_started = 0;
       latency_samples++;
       if (probe_latency > latency_worst) latency_worst = probe_latency;
+      if (probe_latency < latency_best) latency_best = probe_latency;
+    end
+    if (req_probe_started && !req_probe_written && core_cycle == req_probe_edge + req_probe_offset) begin
+      req_probe_written = 1;
+      req_write_time = $realtime;
+      req_probe_telling = last_fab_time > last_core_time;
     end
     if (trace && stat_valid)
       $display("%0d core: stat kind %0d voq %03h on %0d data %h ready %0d", core_cycle, stat_kind, stat_voq, stat_on,
@@ -326,6 +348,7 @@ module downy_vqm_tb;
     end
 
     if (core_cycle % 64 == 0) model.tick();
+    last_core_time = $realtime;
   endtask
 
   task automatic enter_core_reset();
@@ -338,6 +361,8 @@ module downy_vqm_tb;
     deq_q.delete();
     grant_q.delete();
     probe_started = 0;
+    req_probe_started = 0;
+    foreach (scan_group[b]) scan_group[b] = 0;
   endtask
 
   task automatic take_stat();
@@ -372,6 +397,11 @@ module downy_vqm_tb;
         probe_armed = 0;
         probe_started = 1;
         probe_edge = core_cycle;
+      end
+      if (req_probe_armed && enq_cur.voq == req_probe_voq) begin
+        req_probe_armed = 0;
+        req_probe_started = 1;
+        req_probe_edge = core_cycle;
       end
     end
     enq_have = 0;
@@ -465,6 +495,14 @@ module downy_vqm_tb;
       end
     end
 
+    // request timing probe
+    if (req_probe_written && req_first_fab < 0 && $realtime > req_write_time) req_first_fab = fab_cycle;
+    if (req_probe_started && req_valid && req_voq == req_probe_voq) begin
+      req_seen_edges = req_first_fab < 0 ? 0 : int'(fab_cycle - req_first_fab);
+      req_probe_started = 0;
+    end
+    last_fab_time = $realtime;
+
     // request stream
     if (req_hold && !fab_seq && !core_seq) begin
       if (!req_valid) fail("req_valid dropped before its request was accepted");
@@ -476,6 +514,7 @@ module downy_vqm_tb;
     if (trace && grant_valid)
       $display("%0d fab: grant voq %03h credits %0d ready %0d", fab_cycle, grant_voq, grant_credits, grant_ready);
     if (req_valid && req_ready) begin
+      scan_group[bank_of(req_voq)] = int'(req_voq[10:7]);
       if (!model.request(int'(req_voq))) begin
         owed[int'(req_voq)] = owed.exists(int'(req_voq)) ? owed[int'(req_voq)] + 1 : 1;
         answers.push_back('{voq: req_voq, due: fab_cycle + $urandom_range(sched_delay_max, sched_delay_min)});
@@ -805,9 +844,12 @@ module downy_vqm_tb;
     drain();
   endtask
 
-  // isolated enqueues that each cause a flow change
+  // Isolated enqueues that each cause a flow change, after the request
+  // timing probes. Without contention every flow change takes exactly 9
+  // core cycles, and the specification's bound is 11.
   task automatic test_latency();
     int v;
+    request_timing();
     set_profile(1, 1000, 500, -8388608);
     for (int n = 0; n < 16; n++) begin
       v = fresh(n % NUM_BANKS);
@@ -818,6 +860,9 @@ module downy_vqm_tb;
       put_enq(v, 1500 + n);
       wait_core(40);
       if (probe_started || probe_armed) fail($sformatf("no flow change seen for latency probe on VOQ 0x%03h", v));
+      else if (probe_latency != 9)
+        fail($sformatf("flow change of VOQ 0x%03h after %0d core cycles without contention, specified 9", v,
+                       probe_latency));
       probe_armed = 0;
       probe_started = 0;
       void'(deq_available(v, 1500 + n));
@@ -827,9 +872,91 @@ module downy_vqm_tb;
     read_all();
     drain();
     $display("FIGURE status_latency_cycles %0d", latency_worst);
+    $display("flow-change latency over %0d probes: %0d to %0d core cycles", latency_samples, latency_best,
+             latency_worst);
     if (latency_samples != 16) fail($sformatf("only %0d of 16 latency probes completed", latency_samples));
+    if (latency_worst != 9) fail($sformatf("worst flow-change latency %0d core cycles, specified 9", latency_worst));
     if (latency_worst > 11) fail($sformatf("flow-change latency %0d core cycles, bound 11", latency_worst));
-    if (latency_worst != 8) $display("note: worst flow-change latency %0d core cycles, specified 8", latency_worst);
+  endtask
+
+  // One VOQ at a time is made eligible by an enqueue, and its request must
+  // reach req_valid on the fabric edge that the specification gives. The
+  // block scans for requests in groups of 16, so every group of every bank
+  // is first entered from another group and then probed again from inside.
+  // A request one core cycle early shows on the fabric side only when a
+  // fabric edge falls in the core cycle before the write into the crossing,
+  // so a group is probed until one probe has had such an edge.
+  task automatic request_timing();
+    int group;
+    int probes;
+    int voq;
+    int told_probes;
+    int count;
+    bit told;
+    sched_on = 0;
+    count = 0;
+    told_probes = 0;
+    for (int step = 1; step <= 16; step++)
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        group = step % 16;
+        told = 0;
+        probes = 0;
+        while (probes < 2 || (!told && probes < 6)) begin
+          voq = int'(voq_in_bank(bank, group * 16 + (bank * 5 + step * 3 + probes * 7) % 16));
+          request_probe(voq);
+          if (req_probe_telling) begin
+            told = 1;
+            told_probes++;
+          end
+          probes++;
+          count++;
+          wait_core(probes);
+        end
+        if (!told)
+          fail($sformatf("bench error: no probe of bank %0d group %0d had a fabric edge in the cycle before its write",
+                         bank, group));
+      end
+    $display("request timing: %0d probes, %0d of them would show a request one core cycle early", count,
+             told_probes);
+
+    // answer every request before the flow-change probes
+    sched_on = 1;
+    wait_fab(40);
+    while (answers.size() != 0 || grant_have) @(posedge fab_clk);
+    drain();
+  endtask
+
+  // Without contention a request enters the crossing 14 core edges after
+  // the handshake of the enqueue that made its VOQ eligible, or 11 when the
+  // bank's last request came from the same group, and req_valid rises at
+  // the third fabric edge after that.
+  task automatic request_probe(int voq);
+    int bank;
+    int group;
+    int guard;
+    bank = bank_of(11'(voq));
+    group = voq >> 7;
+    req_probe_voq = 11'(voq);
+    req_probe_offset = scan_group[bank] == group ? 11 : 14;
+    req_probe_written = 0;
+    req_probe_telling = 0;
+    req_first_fab = -1;
+    req_seen_edges = -1;
+    req_probe_armed = 1;
+    put_enq(voq, 100);
+    guard = 0;
+    while ((req_probe_armed || req_probe_started) && guard < 80) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    if (req_probe_armed || req_probe_started)
+      fail($sformatf("no request for VOQ 0x%03h within 80 core cycles of its enqueue", voq));
+    else if (req_seen_edges != 3)
+      fail($sformatf("request for VOQ 0x%03h rose at fabric edge %0d after core edge %0d of its enqueue, specified 3",
+                     voq, req_seen_edges, req_probe_offset));
+    req_probe_armed = 0;
+    req_probe_started = 0;
+    req_probe_written = 0;
   endtask
 
   // profiles, word accesses, replies, rejects and clamps
@@ -1800,7 +1927,15 @@ module downy_vqm_tb;
     probe_armed = 0;
     probe_started = 0;
     latency_worst = 0;
+    latency_best = 1000;
     latency_samples = 0;
+    req_probe_armed = 0;
+    req_probe_started = 0;
+    req_probe_written = 0;
+    req_probe_telling = 0;
+    last_core_time = 0;
+    last_fab_time = 0;
+    foreach (scan_group[b]) scan_group[b] = 0;
     enq_count = 0;
     deq_count = 0;
     grant_count = 0;
