@@ -1,0 +1,3 @@
+// Port list of the kit clock gate, read as a box; the proof cuts it
+module ICGx1_ASAP7_75t_R (output wire GCLK, input wire CLK, input wire ENA, input wire SE);
+endmodule
