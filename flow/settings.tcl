@@ -48,19 +48,24 @@ set pin_sides {
 }
 
 # Power grid
+# The M5 to M8 via stacks are the only supply shapes on M6 and M7. Each one
+# sits on the middle one of the three free tracks between two reserved tracks,
+# with single cuts and pads of minimum width, so that a reserved track keeps
+# its spacing to every pad (0.072 um to the 54 nm square fill on M6). M5
+# straps are centred on that M7 track and M8 straps on that M6 track, and both
+# pitches are multiples of two reserved periods, so that VDD and VSS line up.
+# Offsets are rounded up to the next such track.
 set rail_width 0.018
-set m5_strap {0.12 5.4 0.5}
-# The M5 to M8 via stacks leave pads on M6 and M7 as tall as the M8 strap is
-# wide, and the deck allows M6 shapes 640 nm wide at most (M6.W.2), so M8
-# carries narrow straps at a closer pitch, the same share of the layer.
-set m8_strap {0.576 5.184 4.0}
+set m5_strap {0.12 2.56 0.5}
+set m8_strap {0.288 5.12 4.0}
 set m9_strap {1.6 10.8 4.0}
 set cut_pitch_m5_m8 {0.34 0.08}
-
-# Macro straps: at 0.12 um the stacks above a macro held too few cuts and the
-# static drop at the macros reached 3.96% on VDD, against 2%.
-set macro_m5_strap_width 0.504
 set cut_pitch_m8_m9 {0.114 0.114}
+
+# Macro straps
+# A strap every 0.256 um, VDD and VSS in turn, crosses every M4 supply bar of
+# the macro, so that the 3 mW of each macro spread over many single-cut stacks.
+set macro_m5_strap {0.12 0.512}
 
 # Scan
 set scan_twins {
