@@ -390,8 +390,13 @@ def check_reserved(layout, layers, vias, widths, upper):
     drawn = sorted(upper & placed)
     check(not drawn, f"placed masters drawing on {' or '.join(RESERVED_LAYERS)}: {len(drawn)}"
           + (f" ({' '.join(drawn[:3])})" if drawn else ""))
-    check(not layout.net_rule, f"nets on non-default rules, whose widths this check does not read: "
-          f"{len(layout.net_rule)}")
+    unknown_rules = sorted({rule for rule in layout.net_rule.values() if rule not in layout.rules})
+    check(not unknown_rules, f"non-default rules that the DEF does not define: {len(unknown_rules)}"
+          + (f" ({' '.join(unknown_rules[:3])})" if unknown_rules else ""))
+    for net, rule in layout.net_rule.items():
+        for shape in layout.wires.get(net, []):
+            if shape.kind == "wire" and not shape.width and shape.layer in layout.rules.get(rule, {}):
+                shape.width = layout.rules[rule][shape.layer]
     supply_pins = {pin for pin, (net, _, _) in layout.pins.items() if net in layout.special_wires}
 
     for name in RESERVED_LAYERS:

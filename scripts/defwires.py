@@ -143,6 +143,7 @@ class RoutedDef:
         self.nets = {}
         self.net_use = {}
         self.net_rule = {}
+        self.rules = {}
         self.wires = {}
         self.special_wires = {}
         self.counts = {}
@@ -170,6 +171,12 @@ class RoutedDef:
                                       int(words[7]), int(words[11])))
                 elif head == "TRACKS":
                     self.tracks.append((words[8], words[1], int(words[2]), int(words[4]), int(words[6])))
+                elif head == "NONDEFAULTRULES" and len(words) >= 2:
+                    count = int(words[1])
+                    for entry in _entries(handle, "END NONDEFAULTRULES"):
+                        self._rule(entry)
+                    if len(self.rules) != count:
+                        raise ParseError(f"NONDEFAULTRULES says {count}, read {len(self.rules)}")
                 elif head in ("VIAS", "COMPONENTS", "PINS", "NETS", "SPECIALNETS") and len(words) >= 2:
                     self.counts[head] = int(words[1])
                     read = 0
@@ -188,6 +195,14 @@ class RoutedDef:
         if len(self.die) == 2:
             (x0, y0), (x1, y1) = self.die
             self.die = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+
+    def _rule(self, entry):
+        words = TOKEN.findall(entry)
+        widths = {}
+        for k, word in enumerate(words):
+            if word == "LAYER" and k + 3 < len(words) and words[k + 2] == "WIDTH":
+                widths[words[k + 1]] = int(words[k + 3])
+        self.rules[words[1]] = widths
 
     def _vias(self, entry):
         words = TOKEN.findall(entry)
