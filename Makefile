@@ -16,10 +16,11 @@ include flow/views.mk
 include flow/checks.mk
 include tb/scan.mk
 include tools/sim.mk
+include tests/proofs/proofs.mk
 
 # CI: function checks, the flow through global placement, equivalence,
 # early sign-off on the placed layout and the floorplan check
-CI_TARGETS := model-test function place equivalence-placed early check-floorplan check-floorplan-selftest own-checks-selftest four-state-selftest
+CI_TARGETS := model-test function place equivalence-placed early check-floorplan check-floorplan-selftest own-checks-selftest four-state-selftest proof-fab-flush proof-fab-flush-selftest
 
 .PHONY: help test function early equivalence-placed
 help:
@@ -52,7 +53,7 @@ layout-picture: place
 # checks of what sign-off does not measure. Each step runs even if one before
 # it failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--record also writes the run's figures to runs/signoff.csv.
-SIGNOFF_OWN_CHECKS := own-checks scan-shift four-state own-checks-selftest scan-shift-selftest four-state-selftest
+SIGNOFF_OWN_CHECKS := own-checks scan-shift four-state proof-fab-flush check-abstract own-checks-selftest scan-shift-selftest four-state-selftest proof-fab-flush-selftest check-abstract-selftest
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: finish views
