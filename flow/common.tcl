@@ -78,6 +78,16 @@ proc apply_padding {} {
   }
   set_placement_padding -masters $masters -left $padding_sites -right $padding_sites
   puts "padding: [llength $masters] masters with $padding_min_pins or more signal pins"
+
+  global gate_padding_pattern gate_padding_sites
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $gate_padding_pattern [string map {\\ ""} [$inst getName]]]} { lappend gates $inst }
+  }
+  if {[llength $gates] > 0} {
+    set_placement_padding -instances $gates -left $gate_padding_sites -right $gate_padding_sites
+  }
+  puts "padding: [llength $gates] clock gates with $gate_padding_sites sites"
 }
 
 # Regions by data flow
@@ -149,6 +159,31 @@ proc create_regions {} {
     }
   }
 
+  # Logic that fans a narrow bus out joins its sinks, and logic that merges a
+  # wide one joins its sources, so that the narrow side crosses the cut (run
+  # S5). The bitmap writes of the request manager are decoded in the hub.
+  foreach id [exclusive_cone {^u_request\.g_bank\[\d+\]\.g_word\[}] {
+    if {![dict exists $label $id]} { dict set label $id hub }
+  }
+  # A merge cell of one bank stays with its bank. One of several banks of the
+  # upper group joins the last of them, nearest the cut, so that the group's
+  # merged reply crosses once. Any other merge cell joins the status merge.
+  set group_banks [expr {[dict size $macro_boxes] / 2}]
+  set reply_cone [exclusive_cone {^u_status\.reply_data_q\[}]
+  foreach id $reply_cone {
+    set banks [source_banks $id]
+    if {[dict exists $label $id] || "other" in $banks || [llength $banks] == 0} { continue }
+    set last [tcl::mathfunc::max {*}$banks]
+    if {[llength $banks] == 1} {
+      dict set label $id bank_$banks
+    } elseif {$last < $group_banks} {
+      dict set label $id bank_$last
+    } else {
+      dict set label $id status
+    }
+  }
+  puts "regions: [llength $reply_cone] cells merge the bank replies"
+
   array set neighbours {}
   array set inst_of {}
   foreach inst [$block getInsts] {
@@ -210,6 +245,90 @@ proc create_regions {} {
     puts [format "regions: %s, %d cells of %.0f um2 in %.0f um2" \
       $region_name [llength [dict get $members $region_name]] $cell_area $area]
   }
+}
+
+# Combinational cells whose every load lies, through other such cells, on the
+# data and enable pins of the registers and clock gates whose names match pattern
+proc exclusive_cone {pattern} {
+  set block [ord::get_db_block]
+  set cone [dict create]
+  set targets [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [string map {\\ ""} [$inst getName]]] && [[$inst getMaster] isSequential]} {
+      dict set targets [$inst getId] 1
+    }
+  }
+  if {[dict size $targets] == 0} {
+    error "regions: no register matches $pattern"
+  }
+  set frontier [dict keys $targets]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach id $frontier {
+      set inst [odb::dbInst_getInst $block $id]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} { continue }
+          set cell [$driver getInst]
+          set cell_id [$cell getId]
+          if {[dict exists $cone $cell_id] || [dict exists $targets $cell_id]} { continue }
+          set master [$cell getMaster]
+          if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"} { continue }
+          set inside 1
+          foreach output [$cell getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} { continue }
+            foreach load [[$output getNet] getITerms] {
+              if {![$load isInputSignal]} { continue }
+              set load_id [[$load getInst] getId]
+              if {![dict exists $cone $load_id] && ![dict exists $targets $load_id]} { set inside 0 }
+            }
+            if {[llength [[$output getNet] getBTerms]] > 0} { set inside 0 }
+          }
+          if {$inside} {
+            dict set cone $cell_id 1
+            lappend next $cell_id
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict keys $cone]
+}
+
+# Banks of the registers behind a combinational cell, with "other" for any
+# source outside the banks
+proc source_banks {id} {
+  global source_bank_memo
+  if {[info exists source_bank_memo($id)]} { return $source_bank_memo($id) }
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_getInst $block $id]
+  set banks {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    if {[llength [$net getBTerms]] > 0} { lappend banks other }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} { continue }
+      set cell [$driver getInst]
+      set master [$cell getMaster]
+      if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"} {
+        if {[regexp {^g_bank\\?\[(\d+)\\?\]} [$cell getName] -> bank]} {
+          lappend banks $bank
+        } else {
+          lappend banks other
+        }
+      } else {
+        lappend banks {*}[source_banks [$cell getId]]
+      }
+    }
+  }
+  set source_bank_memo($id) [lsort -unique $banks]
+  return $source_bank_memo($id)
 }
 
 proc remove_regions {} {

@@ -43,6 +43,11 @@ module vqm_status #(
   localparam int SOURCE_BITS = $clog2(SOURCES);
   localparam int REPLY_SOURCE = GROUPS;
 
+  // Records and replies are split into two equal bank groups.
+  if (NUM_BANKS % GROUPS != 0) begin : g_bank_count
+    $error("vqm_status: NUM_BANKS must be even, not %0d", NUM_BANKS);
+  end
+
   // Local reset copy
   logic reset_q;
 
@@ -213,11 +218,25 @@ module vqm_status #(
   logic        reply_load;
   logic [63:0] bank_reply_merged;
 
+  // Bank replies are merged within their bank group first, and the kept group
+  // results meet only here. Group U's part of the tree then stays in the upper
+  // leg, so one merged reply crosses to the status merge instead of one per bank.
+  (* keep *) logic [GROUPS-1:0][56:0] group_reply;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_reply
+    always_comb begin
+      group_reply[g] = '0;
+      for (int b = g * GROUP_BANKS; b < (g + 1) * GROUP_BANKS; b++) begin
+        if (bank_reply_valid[b])
+          group_reply[g] = group_reply[g] | bank_reply_data[b];
+      end
+    end
+  end
+
   always_comb begin
     bank_reply_merged = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (bank_reply_valid[b])
-        bank_reply_merged = bank_reply_merged | {7'd0, bank_reply_data[b]};
+    for (int g = 0; g < GROUPS; g++) begin
+      bank_reply_merged = bank_reply_merged | {7'd0, group_reply[g]};
     end
   end
 
