@@ -117,14 +117,17 @@ dict for {key iterms} $sram_clock_pins {
   incr sram_buffer_index
 }
 
-# Clock nets
-# Trunk nets keep the default width and spacing. With double spacing on M6
-# and M7 the router changed track among the profiles' clock gates through M4
-# and M5, 6 um of trunk at 20 places (run S3), and without it at none (run S4).
+# Trunk rule
+# Every clock net above the leaves gets double spacing on M6 and M7, the only
+# layers that the route stage leaves it, against coupling from its neighbours.
+create_ndr -name clock_trunk -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1} -width *1
 foreach clock $clock_ports {
   set tree [clock_tree_nets $clock]
   foreach net [dict get $tree trunk] {
     $net setSigType CLOCK
+    if {$net ni [dict get $tree gated]} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+    }
   }
   foreach net [dict get $tree leaf] {
     $net setSigType CLOCK

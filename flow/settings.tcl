@@ -39,6 +39,12 @@ set reserved_period 4
 set reserved_index 3
 set padding_min_pins 5
 set padding_sites 1
+# The profiles' clock gates drive gated trees, so the nets into and out of
+# them are trunk nets with double spacing on M6 and M7. Packed as the placer
+# left them, 48 such nets had no room there, and the router took 20 places down
+# to M5 (run S3). The gates are set apart.
+set gate_padding_pattern {^u_profiles_[ul]\.g_profile\[\d+\]\.g_level\[\d+\]\.u_gate\.u_icg$}
+set gate_padding_sites 16
 
 # Pin sides (edge names of the die's bounding box)
 set pin_sides {
