@@ -6,9 +6,8 @@ create_clock -name fab_clk -period 10000 [get_ports fab_clk]
 set_clock_uncertainty -setup 300 [get_clocks {core_clk fab_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fab_clk}]
 
-# Scan enable is held high while shifting, which opens every clock gate
-# and selects the scan input of every scan flop.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is left free and timed as a core-clock input with the shift
+# budget, so that its tree to every scan flop and clock gate is checked.
 
 source [file join [file dirname [info script]] common.sdc]
 

@@ -73,4 +73,22 @@ foreach clock {core_clk fab_clk} {
     puts "skew port_worst $mode $corner $clock $port_worst"
   }
 }
+# Scan enable
+# Shift mode leaves scan_en free, so its tree to every scan flop and clock gate
+# is timed there. The worst setup and hold path of each corner goes to a report.
+if {$mode eq "shift" && [info exists ::env(CHECK_REPORT_DIR)]} {
+  set report_file $::env(CHECK_REPORT_DIR)/scan_enable_shift.rpt
+  set report [open $report_file w]
+  close $report
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    foreach {check delay} {setup max hold min} {
+      set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -corner $corner -group_path_count 1]
+      if {[llength $paths] == 0} { error "clock skew: no $check path from scan_en at $corner" }
+      set slack [expr {[get_property [lindex $paths 0] slack] * 1.0}]
+      puts [format "scan_en %s %s worst slack %.1f ps to %s" $corner $check $slack \
+        [get_full_name [get_property [lindex $paths 0] endpoint]]]
+      report_checks -from [get_ports scan_en] -path_delay $delay -corner $corner -digits 1 >> $report_file
+    }
+  }
+}
 puts "skew done $mode"

@@ -38,6 +38,17 @@ if {$step eq "global"} {
     }
     repair_timing -setup -setup_margin 5
     repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+    if {$round == 1} {
+      # Shift mode times scan_en to every scan flop and clock gate, and its
+      # short branches missed hold at FF by 1 ps there (trial T5). Hold is the
+      # same in both modes, so it is repaired here with scan_en free and its
+      # setup, a shift-mode path, left out.
+      unset_case_analysis [get_ports $scan_enable_port]
+      set_false_path -setup -from [get_ports $scan_enable_port]
+      repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+      unset_path_exceptions -setup -from [get_ports $scan_enable_port]
+      set_case_analysis 0 [get_ports $scan_enable_port]
+    }
     apply_padding
     detailed_placement
     global_connect

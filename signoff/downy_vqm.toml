@@ -36,10 +36,9 @@ scheme = "qualified"
 from = ["u_grant_fifo.store", "u_req_fifo.store"]
 reason = "FIFO entries, read through the read pointer only once the synchronized write pointer shows them written"
 
-# Shift mode has no reset entry of its own. Sign-off does not search a mode
-# that only shifts the stitched chains, so such an entry would match nothing.
+# Shift mode leaves scan_en free, so its paths are searched as well.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "reset pins, asynchronous at the pin, each synchronized by a vqm_sync in its own domain"
