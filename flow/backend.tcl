@@ -496,3 +496,23 @@ proc apply_route_hook {} {
   }
 }
 
+
+# Tracks and gcells over the derated capacity, from the router's congestion report
+proc congestion_overflow {file} {
+  if {![file exists $file]} {
+    error "route: no congestion report $file"
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set tracks 0
+  set gcells 0
+  foreach {- count} [regexp -all -inline {congestion:(\d+)} $text] {
+    incr tracks $count
+    incr gcells
+  }
+  if {$gcells != [regexp -all {violation type:} $text]} {
+    error "route: unreadable congestion report $file"
+  }
+  return [list $tracks $gcells]
+}

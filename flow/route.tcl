@@ -14,11 +14,14 @@ if {$step eq "global"} {
   apply_route_hook
 
   # Global route
-  # Without -allow_congestion an overflow ends the run here, so detailed
-  # routing never starts on a congested route.
+  # The router fails only where a gcell edge has no free track left. Overflow
+  # of the derated capacity is counted from the congestion report after the
+  # last incremental route, and above groute_overflow_limit the run stops
+  # before detailed routing.
+  file delete $report_dir/congestion.rpt
   if {[catch {global_route -guide_file $report_dir/downy_vqm.guide \
       -congestion_report_file $report_dir/congestion.rpt -verbose} message]} {
-    puts "route: global route ends with overflow, no detailed route: $message"
+    puts "route: global route fails, no detailed route: $message"
     exit 1
   }
   estimate_parasitics -global_routing
@@ -53,12 +56,23 @@ if {$step eq "global"} {
     detailed_placement
     global_connect
     if {[catch {global_route -end_incremental} message]} {
-      puts "route: incremental global route ends with overflow, no detailed route: $message"
+      puts "route: incremental global route fails, no detailed route: $message"
       exit 1
     }
     estimate_parasitics -global_routing
   }
   check_placement -verbose
+
+  set overflow [congestion_overflow $report_dir/congestion.rpt]
+  set report [open $report_dir/overflow.rpt w]
+  puts $report "overflow_tracks [lindex $overflow 0]"
+  puts $report "overflow_gcells [lindex $overflow 1]"
+  close $report
+  puts "route: global route ends [lindex $overflow 0] tracks over the derated capacity in [lindex $overflow 1] gcells"
+  if {[lindex $overflow 0] > $groute_overflow_limit} {
+    puts "route: overflow over the limit of $groute_overflow_limit tracks, no detailed route"
+    exit 1
+  }
 
   # Antennas
   # The platform's technology LEF carries no antenna rules, so the check is

@@ -105,3 +105,7 @@ set status_width 80.0
 # Global route
 set groute_adjust {M1 0.5 M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set groute_cut_layers {M2 M3 M4 M5 M6 M7}
+# Run S4 reached detailed routing 144 tracks over the derated capacity at the
+# cut. That cause is mended, and what is left (21 to 46 tracks in trials T3
+# to T9) lies in the banks' own regions. The route stage stops above this.
+set groute_overflow_limit 40
