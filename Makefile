@@ -53,7 +53,7 @@ layout-picture: place
 # checks of what sign-off does not measure. Each step runs even if one before
 # it failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--record also writes the run's figures to runs/signoff.csv.
-SIGNOFF_OWN_CHECKS := own-checks scan-shift four-state proof-fab-flush check-abstract own-checks-selftest scan-shift-selftest four-state-selftest proof-fab-flush-selftest check-abstract-selftest
+SIGNOFF_OWN_CHECKS := own-checks scan-shift four-state proof-fab-flush check-abstract trunk-coupling own-checks-selftest scan-shift-selftest four-state-selftest proof-fab-flush-selftest check-abstract-selftest
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: finish views

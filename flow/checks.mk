@@ -65,3 +65,12 @@ own-checks-selftest:
 	$(call reject,$(IMPLEMENTATION_CHECK) --def tests/cases/implementation_good.def --skew-log tests/cases/skew_bad.rpt,check_implementation,tests/cases/skew_bad.rpt,core_clk shift ss: skew 95)
 	$(call reject,$(IMPLEMENTATION_CHECK) --def tests/cases/implementation_good.def --skew-log tests/cases/skew_bad.rpt,check_implementation,tests/cases/skew_bad.rpt,core_clk shift ss: port registers)
 	$(call reject,$(IMPLEMENTATION_CHECK) --def tests/cases/implementation_good.def --skew-log tests/cases/skew_short.rpt,check_implementation,tests/cases/skew_short.rpt,cannot parse)
+
+# Coupling of each clock trunk net, from the final SPEF: the nets behind clock
+# gates keep the default spacing, so their share is recorded, not judged.
+.PHONY: trunk-coupling
+trunk-coupling:
+	@mkdir -p $(CHECK_BUILD)
+	$(CHECK_PIN) $(PYTHON_EXE) scripts/trunk_coupling.py --def $(CHECK_FINAL)/downy_vqm.def \
+	  --spef $(CHECK_FINAL)/downy_vqm.spef --settings flow/settings.tcl > $(CHECK_BUILD)/trunk_coupling.rpt 2>&1; \
+	  status=$$?; cat $(CHECK_BUILD)/trunk_coupling.rpt; exit $$status
