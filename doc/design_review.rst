@@ -5,16 +5,24 @@ The plan was reviewed by reviewers who had no part in it and were given only
 the requirements and the plan. Each row below is a case that they reported,
 with the fix that *DOWNY-VQM design plan* and *DOWNY-VQM interface* now
 carry, or the reason for none. Cases 1 to 11 come from the first review and
-cases 12 to 17 from a second review of the revised plan.
+cases 12 to 17 from a second review of the revised plan. Case 18 comes from
+a review of a change made after RTL freeze, which merges the replies of
+each bank group on their own (commit 38bb52a: the status merge and the
+placement rule for its merge cells), by one reviewer who had no part in the
+change. Its four
+findings are rows 18a to 18d. The reviewer also proved the new status merge
+equivalent to the old one at 8, 4 and 6 banks.
 
 Every bench run named below passes on the RTL of commit cd62683 (sign-off's
 bench check, all twelve runs), and both Murphi models pass with every
 variant of the plan's earlier readings failing as it should (*Protocol
-models*). The flow runs are recorded in *Runs*: the first placed run's
-congestion and cut figures in P1 to P3, and the outline and notch in the
-floorplan check of each. The DFM check covers both clock trunks, and on the
-signed-off layout of run S4 it finds no trunk wire of either clock below
-M6.
+models*). No bench run on the RTL of case 18 is recorded here. The flow
+runs are recorded in *Runs*: the first placed run's congestion and cut
+figures in P1 to P3, and the outline and notch in the floorplan check of
+each. The DFM check covers both clock trunks. On the signed-off layout of
+run S4 it finds no trunk wire of either clock below M6, and neither in
+trials T5 and T9, where the trunk above the clock gates has double spacing
+again.
 
 .. list-table::
    :header-rows: 1
@@ -97,13 +105,16 @@ M6.
      - serious
      - Each profile copy is written from the configuration bus and selects
        locally, events are broadcast to the bank queues, and status records
-       are narrow with one shared reply path. About 380 wires cross.
+       are narrow with one shared reply path. About 380 wires cross (395
+       with the replies of case 18a).
      - Congestion map and overflow of the first placed run, with its
-       layout picture.
+       layout picture. Crossing nets by bus from the route guides: 883 in
+       run S4, 585 in trial T2.
    * - 8
      - A rectangular die with the notch as an internal keep-out gives a
-       266 x 133 um DEF, GDS and LEF, and the header buffer in the notch
-       then overlaps the block by 8,800 um\ :sup:`2` at the top level.
+       282.96 x 141.48 um DEF, GDS and LEF, and the header buffer in the
+       notch then overlaps the block by 10,008 um\ :sup:`2` at the top
+       level.
      - serious
      - The die is the six-vertex L where the tools take it, and the
        abstract shows the L as the footprint with nothing in the notch.
@@ -183,3 +194,45 @@ M6.
        and the core logic enters reset only after the fabric side has
        acknowledged it.
      - Bench run reset_core.
+   * - 18a
+     - The plan's cut count assumes that group U's replies are merged into
+       the shared reply path inside the upper leg. The change merges them
+       into a reply of their own, 57 data bits and a valid, which crosses
+       the cut beside the configuration reply, so the plan's table no longer
+       counts what crosses.
+     - medium
+     - The plan's routing cut table splits the replies into the
+       configuration reply (about 38 wires) and group U's merged reply (58),
+       gives the measured counts of S4 and T2, and states the assumption
+       again: group U's replies are merged in the upper leg into one 57-bit
+       reply, which meets the configuration reply only at the status merge.
+     - Crossing nets by bus from the route guides of trial T2: 40 for the
+       configuration reply, 60 for group U's merged reply, 585 in all.
+   * - 18b
+     - The rule that places the request manager's bitmap write decode in the
+       hub takes only logic whose every load is a bitmap register or clock
+       gate. Decode that the request manager shares with other registers
+       (``last_onehot_q``, ``last_clear_q``) stays east of the cut, so
+       bitmap traffic stays at about 98 nets against the planned 48.
+     - medium
+     - None. A broader cone over every ``u_request.g_bank`` register was
+       tried and raised the remaining global-route overflow from 27 to 46
+       tracks, in group L's south band. The excess is listed as open in the
+       plan.
+     - Trials T2 (98 bitmap nets) and T8 (the broader cone).
+   * - 18c
+     - The placement rule for the reply merge cells was changing while the
+       review was under way, so the rule reviewed was not settled.
+     - medium
+     - The rule is frozen: a merge cell of one bank stays with its bank, one
+       of several banks of group U joins the last of them, and any other
+       joins the status merge.
+     - Trials T3 and T9 with the frozen rule.
+   * - 18d
+     - At an odd bank count the group merge dropped the last bank's reply.
+     - minor
+     - The design supports only even bank counts (8 built, 4 also taken).
+       ``vqm_status`` now stops elaboration with an error unless
+       ``NUM_BANKS`` is even.
+     - Equivalence of the old and new status merge at 8, 4 and 6 banks.
+       No run at an odd count is recorded.

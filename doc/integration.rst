@@ -1,5 +1,5 @@
-Integration notes
-=================
+DOWNY-VQM integration notes
+===========================
 
 DOWNY-VQM is delivered as one hard block, flat inside, with 16 SRAM macros
 and every port registered at its pin. The chip places one instance in each of
@@ -8,19 +8,38 @@ place, connect, route over and time it. The behaviour at the ports is
 specified in *DOWNY-VQM interface* and the structure in *DOWNY-VQM design
 plan*.
 
-None of the hand-off views exists yet. They come with the first routed
-database, and the figures below are the targets that the block is built to.
+The outline is frozen. Measured figures below name the run that
+gave them. The hand-off views were last written from the layout of run S4,
+which still has the earlier power grid (see "Routing over the block"), so
+the set to integrate is the one written from the final layout.
 
 Footprint
 ---------
 
-The block is an L, a 266 x 133 um rectangle with its northeast quarter
-(133 x 66.5 um) removed. With the origin at the southwest corner its
-vertices are (0, 0), (266, 0), (266, 66.5), (133, 66.5), (133, 133) and
-(0, 133). The notch is left free for the ingress header buffer. The block
-puts no rows, cells, wires, power grid or pins in it, and the abstract gives
-the L as the footprint (an ``OVERLAP`` obstruction) with nothing in the
-notch. The outline is fixed at RTL freeze from the first synthesis.
+The block is an L, a 282.96 x 141.48 um rectangle with its northeast quarter
+(141.48 x 70.74 um) removed. With the origin at the southwest corner its
+vertices are (0, 0), (282.96, 0), (282.96, 70.74), (141.48, 70.74),
+(141.48, 141.48) and (0, 141.48).
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - um\ :sup:`2`
+   * - bounding box
+     - 40,033.2
+   * - L die
+     - 30,024.9
+   * - L core, 1.08 um inside the die edge
+     - 29,112.8
+
+The notch is left free for the ingress header buffer. The block puts no rows,
+cells, wires, power grid or pins in it, and the abstract gives the L as the
+footprint (an ``OVERLAP`` polygon) with nothing in the notch. The kit's
+technology LEF leaves its ``OVERLAP`` layer commented out, so the top must
+read the abstract with a technology LEF that defines it. The outline was
+fixed at RTL freeze (commit 30d1a90) from the frozen netlist at 50% starting
+utilization, and later netlists keep it.
 
 Pins
 ----
@@ -30,17 +49,34 @@ Pins
 
    * - edge
      - pins
+     - count
+     - layer
+     - span in the S4 layout
    * - west, full height
      - ``enq_``, ``scan_``, ``core_clk``, ``core_rst_n``
+     - 130
+     - M4
+     - y 0.78 to 140.65 um
    * - south, west half
      - ``deq_``, ``grant_``, ``req_``, ``fab_clk``, ``fab_rst_n``
+     - 71
+     - M5
+     - x 62.70 to 79.88 um
    * - east, lower leg
      - ``stat_``
+     - 80
+     - M4
+     - y 56.17 to 69.71 um
    * - north, both notch edges, south east half
      - none
+     - 0
+     -
+     -
 
-The pin order and pin layers are written by the flow when it places the
-pins, and are handed over with the abstract.
+The pins are placed by the flow. Their order is handed over in
+``downy_vqm_pins.txt``, one line per pin with its edge, name, direction,
+layer and the x and y of its centre in um from the die origin. The abstract
+carries the same pins.
 
 Clocks and resets
 -----------------
@@ -51,31 +87,35 @@ Clocks and resets
    * - pin
      - requirement
    * - ``core_clk``
-     - 1,111 ps (900 MHz)
+     - 1,111 ps (900 MHz), 10 ns in scan shift
    * - ``fab_clk``
-     - 1,250 ps (800 MHz), asynchronous to ``core_clk``
+     - 1,250 ps (800 MHz), asynchronous to ``core_clk``, 10 ns in scan
+       shift
    * - ``core_rst_n``, ``fab_rst_n``
      - active low, asynchronous at the pin, held low for at least 20 ns
+       (18 core cycles, 16 fabric cycles)
 
 Both clocks must run while either reset is low. Each reset is synchronized
-inside the block in its own domain. After ``core_rst_n`` rises the block
-writes its 2,048 words in 128 core cycles, and ``enq_ready``, ``deq_ready``
-and then ``grant_ready`` rise only after that. A fabric reset alone keeps
-the VOQ words and profiles, and the core ports keep running. The sequences
-are given in *DOWNY-VQM interface*, section "Resets".
+inside the block in its own domain, so the top needs no reset timing beyond
+the minimum length. After ``core_rst_n`` rises the block writes its 2,048
+words in 128 core cycles, and ``enq_ready``, ``deq_ready`` and then
+``grant_ready`` rise only after that. A fabric reset alone keeps the VOQ
+words and profiles, and the core ports keep running. The sequences are given
+in *DOWNY-VQM interface*, section "Resets".
 
-The fabric scheduler must be reset with the block: it drops every request
-that the block has outstanding when either reset is asserted, and it sends at
-most one grant for each request. A request kept across a core reset would be
-issued again by the block, and two would then be outstanding for one VOQ.
+The fabric scheduler must be reset with the block. It must drop every
+request that the block has outstanding when either reset is asserted, and
+send at most one grant for each request. A request kept across a core reset
+would be issued again by the block, and two would then be outstanding for
+one VOQ.
 
 Port timing
 -----------
 
 Each budget below is the time taken outside the block, counted from the mean
 clock arrival at the block's port registers. Those registers are held within
-30 ps of their domain's mean, so the block's insertion delay does not enter
-the top-level budget.
+30 ps of their domain's mean (10.7 ps in run S4), so the block's insertion
+delay does not enter the top-level budget.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +123,7 @@ the top-level budget.
    * - ports
      - clock
      - budget outside the block
-   * - ``enq_`` inputs, ``stat_ready``
+   * - ``enq_`` inputs, ``stat_ready``, ``scan_en``, ``scan_in[14:0]``
      - core
      - input 400 ps
    * - ``deq_`` inputs
@@ -92,31 +132,82 @@ the top-level budget.
    * - ``grant_`` inputs, ``req_ready``
      - fabric
      - input 550 ps
-   * - ``stat_`` outputs, ``enq_ready``, ``deq_ready``
+   * - ``scan_in[15]``
+     - fabric
+     - input 400 ps
+   * - ``stat_`` outputs, ``enq_ready``, ``deq_ready``, ``scan_out[14:0]``
      - core
      - output 600 ps
-   * - ``req_`` outputs, ``grant_ready``
+   * - ``req_`` outputs, ``grant_ready``, ``scan_out[15]``
      - fabric
      - output 600 ps
 
-Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every
-output to drive 10 fF. A port that the top level drives more weakly or loads
-more heavily needs its budget checked again.
+In scan shift every port, ``scan_en`` included, has a budget of 4,000 ps
+of the 10 ns period on its own clock. Every input is assumed to be driven by
+a ``BUFx4_ASAP7_75t_R`` and every output to drive 10 fF. A port that the top
+level drives more weakly or loads more heavily needs its budget checked
+again.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are on M9, on the block's mesh on M8 and
-M9. The block keeps its static drop within 2% of each rail, assuming 3 mW in
-each macro (an estimate). The top level's drop to the M9 pins adds to this,
-so the chip's budget must leave the block its 2%.
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide,
+``VDD`` every 10.8 um and ``VSS`` between, 26 pin shapes for each net in the
+S4 layout. The block keeps its static drop within 2% of each rail from these
+pins, assuming 3 mW in each macro (an estimate). The top level's drop to the
+M9 pins adds to this, so the chip's budget must leave the block its 2%.
+Sign-off measured 1.23% on ``VDD`` and 0.77% on ``VSS`` in run S4, on the
+earlier grid. The current grid and the drop estimates for both grids are
+given in *DOWNY-VQM design plan*, section "Power grid".
 
 Routing over the block
 ----------------------
 
-The block routes its signals on M1 to M7 and its power on M8 and M9. One
-track in four on M6 and M7 is left empty across the whole block for the
-chip's own routing. No other signal track over the block is free.
+The block routes its signals on M1 to M7 and its power on M1, M2, M5, M8
+and M9. The abstract blocks M1 to M8 over the L. M9 holds only the supply
+straps, which are the pins, and nothing else of the block.
+
+One track in four on M6 and M7 is reserved for the chip's routing across the
+whole block. The reserved tracks lie at 0.208 um + k x 0.256 um from the die
+origin on both layers, at y on M6 (horizontal) and at x on M7 (vertical),
+in the kit's 0.064 um track grid. The block puts no shape of any net on or
+near them, supply included: every M6 and M7 shape keeps the kit's spacing to
+a minimum-width wire (0.032 um) on the track, which is 0.032 um, or 0.072 um
+to a shape wider than 0.033 um. The power grid's only shapes on M6 and M7
+are minimum-width via pads on the middle one of the three free tracks
+between two reserved tracks. The DFM check judges every M6 and M7 shape of
+the final layout against this rule. No other signal track over the block is
+free.
+
+The earlier grid of run S4 put via pads on reserved tracks at every M5 to M8
+crossing, and the DFM check of that run judged signal shapes only. The
+current grid leaves every reserved track free (trial T1). Views written from
+the S4 layout therefore show open tracks that its layout blocks, and must
+not be integrated.
+
+In the abstract the M6 and M7 obstructions are strips that leave an opening
+0.096 um wide centred on every reserved track (a minimum wire with minimum
+spacing on each side). The strips are 0.16 um wide, and at that width the
+kit's spacing table would ask 0.072 um of each strip and close every
+opening, so they carry ``DESIGNRULEWIDTH 0.032``. The top's router must honour
+that attribute. On the S4 views ``make check-abstract`` found all 552
+reserved tracks on M6 and all 1,105 on M7 open, every other track over the L
+closed and no shape outside the L. ``make check-abstract-selftest`` shows
+that it rejects abstracts with solid strips, strips without the attribute,
+a bridged or narrowed opening, a missing strip and a strip across the notch.
+
+Macros
+------
+
+The 16 macros are ``fakeregfile_128x64`` of the ASAP7 kit, placed inside the
+block. The kit has no layout for them, so the block's GDS holds each one as
+an empty cell. The top level must bring the macro's LEF and Liberty from the
+kit and a layout for the macro, which the kit does not ship. The macro's
+Liberty is typical only (0.7 V, 25 C), so every figure that involves a macro
+is an estimate: the block's internal timing around the macros at SS and FF
+(with a derate of 10% instead of 5% on the macro), and the 3 mW per macro
+taken for power and drop. The ports are not affected, because every port is
+registered.
 
 Scan
 ----
@@ -134,33 +225,101 @@ Scan
      - one chain clocked by ``fab_clk``
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also opens
-every clock gate in the block. The chains are stitched by location, so their
+every clock gate in the block. The shift constraints leave ``scan_en`` free
+and time it as a core-clock input, so its tree to every scan flop and clock
+gate is timed at 100 MHz. The chains are stitched by location, so their
 order and length are known only after placement and come with the netlist.
 
 Views
 -----
 
-The Makefile hands over these views, built from a clean checkout. None of
-them exists yet, and the first set comes with the routed milestone.
+Every view is written by ``make views`` from the final layout into
+``build/flow/views``.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the routed block with its macros merged
-   * - LEF
-     - the abstract with the L footprint, pins and routing obstructions
-   * - Liberty
-     - one for the slow corner and one for the fast corner
-   * - netlist
-     - the final Verilog netlist with the scan chains
-   * - SPEF
-     - parasitics extracted from the final layout
-   * - SDC
-     - the constraints of the functional and the scan shift mode
+     - make target
+     - written by
+   * - ``downy_vqm.lef``
+     - abstract: L footprint as an ``OVERLAP`` polygon, signal pins on M4 and
+       M5, ``VDD`` and ``VSS`` pins on M9, obstructions on M1 to M8 over the
+       L with openings on the reserved tracks of M6 and M7
+     - ``views``
+     - the project's script, from the layout database
+   * - ``downy_vqm_pins.txt``
+     - pin order: edge, pin, direction, layer, x, y
+     - ``views``
+     - the project's script, from the layout database
+   * - ``downy_vqm_func.sdc``, ``downy_vqm_shift.sdc``
+     - constraints of the functional and the scan shift mode, standalone
+     - ``views``
+     - the router's ``write_sdc``, edited by the project's script
+   * - ``downy_vqm_ss.lib``, ``downy_vqm_tt.lib``, ``downy_vqm_ff.lib``
+     - timing models of the functional mode at SS, TT and FF
+     - ``views``
+     - the router's ``write_timing_model``, one session per corner
+   * - ``downy_vqm.v``
+     - netlist with the scan chains, without filler and tap cells
+     - ``views``
+     - the router's ``write_verilog``
+   * - ``downy_vqm.spef``
+     - parasitics of the final layout, one file for every corner
+     - ``views``
+     - the flow's extraction, copied with a header line
+   * - ``downy_vqm.gds``
+     - the routed block with the standard cells merged, macros as empty
+       cells
+     - ``views``
+     - the flow's GDS merge, copied
 
-The SRAM macro has a typical-only timing model, so the block's internal
-timing around the macros is an estimate in every corner. The ports are not
-affected, because every port is registered.
+The SDC files are the constraints as sign-off reads them, written out by the
+timing engine, so the top needs none of the block's own scripts. The port
+budgets in the block's constraints refer to the mean clock arrival through a
+helper of sign-off. In the views the helper is replaced by its result, a
+fixed reference pin per clock (the clock pin of the register nearest the
+mean at SS and FF), so a top-level session at one corner may differ from
+the block's own budgets by a few ps. Wildcards are expanded into explicit
+lists, ``-library`` is removed from ``set_driving_cell`` so that a session
+at any corner finds the cell, and ``set_units`` (ps, fF) is added.
+
+The Liberty models are written without ``set_driving_cell``, because the
+model would otherwise count the clock port's driver into every arc, which
+makes hold at the top look better than it is. Their header line notes that
+the SRAM's typical-only view makes the macro timing an estimate. The timing
+engine leaves path exceptions with ``-through`` or ``-to`` out of the model,
+so the model may be tighter than the block. The models cover the functional
+mode only, in which ``scan_en`` is held at 0, so ``scan_en`` has no arcs in
+them. Shift timing at the top needs the netlist, the SPEF and the shift SDC.
+
+The extraction rules have a single RC corner, and sign-off's SS, TT and FF
+parasitics are identical, so one SPEF serves every corner. On the S4 layout
+the flow's own extraction gives 9.1% more total capacitance than sign-off's
+(96.2 pF against 88.2 pF).
+
+``make check-abstract`` checks the abstract against the final DEF and the
+reserved-track rule, and ``make check-abstract-selftest`` runs it on broken
+copies of the abstract, each of which must fail.
+
+Limits of the sign-off
+----------------------
+
+Sign-off passed on run S4 with these limits, which also hold for the views.
+
+- DRC runs on a sample of windows, 87 of the die's 435 for each draw. Four
+  more draws on the S4 GDS passed too, and their union was not counted.
+  52,766 markers in 13 rules that stock ASAP7 blocks also break are not
+  judged.
+- The macros have no layout, so DRC and LVS take them as their LEF pins.
+  The kit has no LVS deck, so LVS traces the metal and vias to the cells'
+  pins and extracts no devices.
+- Equivalence covers functional mode only (``scan_en`` at 0), and the 16
+  ``scan_out`` ports are not compared. Scan is checked by the project's
+  shift simulation through every chain.
+- Macro timing and power are estimates from a typical-only view. Power
+  activity comes from a simulation without cell delays, so glitch power is
+  left out, and the static drop is computed with ideal supplies at the M9
+  pins.
+- One set of RC rules serves the slow and the fast corner.
