@@ -160,8 +160,8 @@ proc create_regions {} {
   }
 
   # Logic that fans a narrow bus out joins its sinks, and logic that merges a
-  # wide one joins its sources, so that the narrow side crosses the cut (run
-  # S5). The bitmap writes of the request manager are decoded in the hub.
+  # wide one joins its sources, so that the narrow side crosses the cut (trial
+  # T2). The bitmap writes of the request manager are decoded in the hub.
   foreach id [exclusive_cone {^u_request\.g_bank\[\d+\]\.g_word\[}] {
     if {![dict exists $label $id]} { dict set label $id hub }
   }

@@ -39,10 +39,9 @@ set reserved_period 4
 set reserved_index 3
 set padding_min_pins 5
 set padding_sites 1
-# The profiles' clock gates drive gated trees, so the nets into and out of
-# them are trunk nets with double spacing on M6 and M7. Packed as the placer
-# left them, 48 such nets had no room there, and the router took 20 places down
-# to M5 (run S3). The gates are set apart.
+# The profiles' 48 clock gates sit packed among their registers, and the
+# trunk nets into them have double spacing on M6 and M7. They are set apart
+# to give those nets room (trials T3 and T5).
 set gate_padding_pattern {^u_profiles_[ul]\.g_profile\[\d+\]\.g_level\[\d+\]\.u_gate\.u_icg$}
 set gate_padding_sites 16
 
@@ -64,7 +63,12 @@ set pin_sides {
 set rail_width 0.018
 set m5_strap {0.12 2.56 0.5}
 set m8_strap {0.288 5.12 4.0}
-set m9_strap {1.6 10.8 4.0}
+# M9 holds the supply pins, which feed the grid. With a VDD strap every
+# 10.8 um the last one over the upper leg lay at x = 129.3 um, 11 um short of
+# its east edge, and bank 3's east macro read 2.41% of drop there (run T10).
+# A strap every 5.4 um, VDD and VSS in turn, leaves 1.1 um between them, over
+# the 1.0 um that the kit asks of wide M9 shapes.
+set m9_strap {1.6 5.4 4.0}
 set cut_pitch_m5_m8 {0.34 0.08}
 set cut_pitch_m8_m9 {0.114 0.114}
 

@@ -152,7 +152,7 @@ foreach bterm [$block getBTerms] {
 }
 set pin_file [open $views_dir/downy_vqm_pins.txt w]
 puts $pin_file [format "%-6s %-20s %-7s %-5s %10s %10s" side pin dir layer x_um y_um]
-foreach row [lsort -integer -index 1 [lsort -index 0 $rows]] {
+foreach row [lsort -index 0 [lsort -integer -index 1 $rows]] {
   lassign $row side along name direction layer x y
   puts $pin_file [format "%-6s %-20s %-7s %-5s %10.3f %10.3f" $side $name $direction $layer $x $y]
 }
