@@ -118,14 +118,21 @@ dict for {key iterms} $sram_clock_pins {
 }
 
 # Trunk rule
-# Every clock net above the leaves gets double spacing on M6 and M7, the only
-# layers that the route stage leaves it, against coupling from its neighbours.
+# The distribution nets of the trunk, from the root down to the nets that
+# feed the clock gates, get double spacing on M6 and M7 against coupling.
+# Nets into or out of a clock gate keep the default rule: among the packed
+# gates the router left M6 on such nets with double spacing (trials T1, T3
+# and run S5), and with the default rule it did not (trial T13).
 create_ndr -name clock_trunk -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1} -width *1
 foreach clock $clock_ports {
   set tree [clock_tree_nets $clock]
   foreach net [dict get $tree trunk] {
     $net setSigType CLOCK
-    if {$net ni [dict get $tree gated]} {
+    set into_gate 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [tree_cell_kind [$iterm getInst]] eq "gate"} { set into_gate 1 }
+    }
+    if {$net ni [dict get $tree gated] && !$into_gate} {
       assign_ndr -ndr clock_trunk -net [$net getName]
     }
   }

@@ -39,9 +39,8 @@ set reserved_period 4
 set reserved_index 3
 set padding_min_pins 5
 set padding_sites 1
-# The profiles' 48 clock gates sit packed among their registers, and the
-# trunk nets into them have double spacing on M6 and M7. They are set apart
-# to give those nets room (trials T3 and T5).
+# The profiles' 48 clock gates sit packed among their registers. They are
+# set apart to give the trunk nets into and out of them room (trial T3).
 set gate_padding_pattern {^u_profiles_[ul]\.g_profile\[\d+\]\.g_level\[\d+\]\.u_gate\.u_icg$}
 set gate_padding_sites 16
 
