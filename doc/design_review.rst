@@ -16,13 +16,13 @@ equivalent to the old one at 8, 4 and 6 banks.
 Every bench run named below passes on the RTL of commit cd62683 (sign-off's
 bench check, all twelve runs), and both Murphi models pass with every
 variant of the plan's earlier readings failing as it should (*Protocol
-models*). No bench run on the RTL of case 18 is recorded here. The flow
+models*). Sign-off's bench, coverage and mutant checks passed on the RTL of case 18
+in run S6. The flow
 runs are recorded in *Runs*: the first placed run's congestion and cut
 figures in P1 to P3, and the outline and notch in the floorplan check of
 each. The DFM check covers both clock trunks. On the signed-off layout of
-run S4 it finds no trunk wire of either clock below M6, and neither in
-trials T5 and T9, where the trunk above the clock gates has double spacing
-again.
+run S4 it finds no trunk wire of either clock below M6, and neither in run
+S6, where the trunk's distribution nets have double spacing again.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +227,7 @@ again.
      - The rule is frozen: a merge cell of one bank stays with its bank, one
        of several banks of group U joins the last of them, and any other
        joins the status merge.
-     - Trials T3 and T9 with the frozen rule.
+     - Trials T3, T9 and run S6 with the frozen rule.
    * - 18d
      - At an odd bank count the group merge dropped the last bank's reply.
      - minor

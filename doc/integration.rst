@@ -9,9 +9,8 @@ specified in *DOWNY-VQM interface* and the structure in *DOWNY-VQM design
 plan*.
 
 The outline is frozen. Measured figures below name the run that
-gave them. The hand-off views were last written from the layout of run S4,
-which still has the earlier power grid (see "Routing over the block"), so
-the set to integrate is the one written from the final layout.
+gave them. The views to integrate are those of release 1.0, written by run
+S6 from a clean checkout of commit ffd3276.
 
 Footprint
 ---------
@@ -51,7 +50,7 @@ Pins
      - pins
      - count
      - layer
-     - span in the S4 layout
+     - span in the S6 layout
    * - west, full height
      - ``enq_``, ``scan_``, ``core_clk``, ``core_rst_n``
      - 130
@@ -61,12 +60,12 @@ Pins
      - ``deq_``, ``grant_``, ``req_``, ``fab_clk``, ``fab_rst_n``
      - 71
      - M5
-     - x 62.70 to 79.88 um
+     - x 66.83 to 109.26 um
    * - east, lower leg
      - ``stat_``
      - 80
      - M4
-     - y 56.17 to 69.71 um
+     - y 61.55 to 69.71 um
    * - north, both notch edges, south east half
      - none
      - 0
@@ -114,7 +113,7 @@ Port timing
 
 Each budget below is the time taken outside the block, counted from the mean
 clock arrival at the block's port registers. Those registers are held within
-30 ps of their domain's mean (10.7 ps in run S4), so the block's insertion
+30 ps of their domain's mean (14.5 ps in run S6), so the block's insertion
 delay does not enter the top-level budget.
 
 .. list-table::
@@ -152,13 +151,13 @@ Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide,
-``VDD`` every 10.8 um and ``VSS`` between, 26 pin shapes for each net in the
-S4 layout. The block keeps its static drop within 2% of each rail from these
+``VDD`` every 5.4 um and ``VSS`` between, 52 and 53 pin shapes in the
+S6 layout. The block keeps its static drop within 2% of each rail from these
 pins, assuming 3 mW in each macro (an estimate). The top level's drop to the
 M9 pins adds to this, so the chip's budget must leave the block its 2%.
-Sign-off measured 1.23% on ``VDD`` and 0.77% on ``VSS`` in run S4, on the
-earlier grid. The current grid and the drop estimates for both grids are
-given in *DOWNY-VQM design plan*, section "Power grid".
+Sign-off measured 0.87% on ``VDD`` and 0.68% on ``VSS`` in run S6 (1.23%
+and 0.77% in run S4, on the earlier grid). The grid is derived in
+*DOWNY-VQM design plan*, section "Power grid".
 
 Routing over the block
 ----------------------
@@ -181,16 +180,17 @@ free.
 
 The earlier grid of run S4 put via pads on reserved tracks at every M5 to M8
 crossing, and the DFM check of that run judged signal shapes only. The
-current grid leaves every reserved track free (trial T1). Views written from
-the S4 layout therefore show open tracks that its layout blocks, and must
-not be integrated.
+current grid leaves every reserved track free: in run S6 the DFM check found
+no blocking shape among 20,646 supply shapes on M6 and 13,764 on M7. Views
+written from S4 show open tracks that its layout blocks, and must not be
+integrated.
 
 In the abstract the M6 and M7 obstructions are strips that leave an opening
 0.096 um wide centred on every reserved track (a minimum wire with minimum
 spacing on each side). The strips are 0.16 um wide, and at that width the
 kit's spacing table would ask 0.072 um of each strip and close every
 opening, so they carry ``DESIGNRULEWIDTH 0.032``. The top's router must honour
-that attribute. On the S4 views ``make check-abstract`` found all 552
+that attribute. On the S6 views ``make check-abstract`` found all 552
 reserved tracks on M6 and all 1,105 on M7 open, every other track over the L
 closed and no shape outside the L. ``make check-abstract-selftest`` shows
 that it rejects abstracts with solid strips, strips without the attribute,
@@ -306,12 +306,11 @@ copies of the abstract, each of which must fail.
 Limits of the sign-off
 ----------------------
 
-Sign-off passed on run S4 with these limits, which also hold for the views.
+Sign-off passed on run S6 with these limits, which also hold for the views.
 
-- DRC runs on a sample of windows, 87 of the die's 435 for each draw. Four
-  more draws on the S4 GDS passed too, and their union was not counted.
-  52,766 markers in 13 rules that stock ASAP7 blocks also break are not
-  judged.
+- DRC runs on a sample of windows, 87 of the die's 435 for each draw, and
+  65,278 markers in 14 rules that stock ASAP7 blocks also break are not
+  judged (run S6).
 - The macros have no layout, so DRC and LVS take them as their LEF pins.
   The kit has no LVS deck, so LVS traces the metal and vias to the cells'
   pins and extracts no devices.

@@ -82,10 +82,151 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 144
      - 0
      - 10,852
+   * - T1
+     - working tree of 0cfb254 with the new grid and the trunk rule on every trunk net
+     - routed
+     - +141.9
+     - 0
+     - +7.4
+     - 160
+     - 0 router
+     - 10,780
+   * - T2
+     - T1 with the reply merge of 38bb52a, first region rule
+     - global route
+     - not read
+     - not read
+     - not read
+     - 90
+     - not routed
+     - not read
+   * - T3
+     - T2 with the region rule of 38bb52a and the gate padding
+     - routed
+     - +93.2
+     - 0
+     - +8.9
+     - 21
+     - 0 router
+     - not read
+   * - T4
+     - T3 with the upper group's merges left to the vote
+     - global route
+     - +54.7
+     - 0
+     - +9.3
+     - 84
+     - not routed
+     - 10,776
+   * - T5
+     - T3's placement with the trunk rule of 50a13a6
+     - routed
+     - +103.6
+     - 0
+     - +9.4
+     - 30
+     - 0 router
+     - 10,847
+   * - T6
+     - T3 with merges at the last bank but one
+     - global route
+     - +69.3
+     - 0
+     - +9.5
+     - 27
+     - not routed
+     - 10,805
+   * - T7
+     - T6's rule for both groups
+     - routed
+     - +28.4
+     - 0
+     - +9.2
+     - 27
+     - 0 router
+     - 10,901
+   * - T8
+     - T7 with the wider decode rule
+     - global route
+     - +64.8
+     - 0
+     - +9.8
+     - 46
+     - not routed
+     - not read
+   * - T9
+     - working tree of a75f354
+     - routed
+     - +108.0
+     - 0
+     - +9.2
+     - 32
+     - 0 router
+     - not read
+   * - T10
+     - b42e354 in the project's folder
+     - routed, whole sign-off failed (drop 2.41% on VDD, record)
+     - +120.1
+     - 0
+     - +9.0
+     - 32
+     - 0
+     - 10,895
+   * - T11
+     - T10's layout with M9 straps every 5.4 um
+     - sign-off's drop check alone (0.87%, 0.68%)
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not run
+     - 10,895
+   * - S5
+     - 2276b44
+     - clean checkout to GDS, whole sign-off passed, DFM check failed (1 trunk place below M6)
+     - +84.1
+     - 0
+     - +8.0
+     - 32
+     - 0
+     - 10,893
+   * - T12
+     - S5's placement, no double spacing on the trunk
+     - routed
+     - +94.2
+     - 0
+     - +9.3
+     - 30
+     - 0 router
+     - not read
+   * - T13
+     - S5's placement, double spacing on the distribution nets (ffd3276)
+     - routed
+     - +114.5
+     - 0
+     - +9.1
+     - 17
+     - 0 router
+     - not read
+   * - S6
+     - ffd3276
+     - clean checkout to GDS, whole sign-off and every own check passed (release 1.0)
+     - +127.5
+     - 0
+     - +8.9
+     - 17
+     - 0
+     - 10,898
 
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
 timing fixes*, *P3: unit regions, margin in synthesis, two-level arbitration*, *S1 and S2:
 the first whole sign-offs*, *S3: whole sign-off of the routed layout at RTL
-freeze*, *S4: signed off from a clean checkout*). Rows S1 to S4 give
-sign-off's own slacks over every mode and corner.
+freeze*, *S4: signed off from a clean checkout*, *T1, T10, T11: a power grid
+that leaves the reserved tracks free*, *T2 to T9: the cut between the hub and
+bank group L*, *T1 to T13: double spacing on the clock trunks*,
+*T5, T10: scan enable timed in shift mode*, *S5 and S6: release 1.0 from a
+clean checkout*). Rows S1 to S6 and T10 give
+sign-off's own slacks over every mode and corner. Rows T1 to T9, T12 and T13 give the
+flow's own figures after its extraction (routed) or at global route, where
+the overflow is the one after the route stage's repair.
