@@ -2,7 +2,9 @@
 
 FLOW_BUILD ?= $(BUILD)/flow
 FLOW_SDC ?= constraints/func.sdc
-BACKEND_THREADS ?= 4
+# Placement and routing repeat exactly only at one thread count, so every
+# layout stage takes the one in the layout settings.
+FLOW_THREADS := $(shell sed -n 's/^set threads \([0-9]*\).*/\1/p' flow/settings.tcl)
 BACKEND_SCRIPTS := flow/backend.tcl flow/common.tcl flow/settings.tcl
 KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
@@ -19,7 +21,6 @@ backend_libs = $(filter-out %_250407.lib.gz,$(foreach group,AO INVBUF OA SEQ SIM
 export FLOW_LIBS_SS := $(call backend_libs,SS)
 export FLOW_LIBS_FF := $(call backend_libs,FF)
 export FLOW_LIBS_TT := $(call backend_libs,TT)
-export FLOW_THREADS := $(BACKEND_THREADS)
 export FLOW_BUILD FLOW_SDC
 
 # The router's clock layer range misses the trunk nets into clock gates. The
@@ -33,7 +34,7 @@ export FLOW_ROUTE_HOOK
 define backend_stage
 	@mkdir -p $(FLOW_BUILD)/$(1)
 	@start=$$(date +%s); \
-	$(4) $(PNR) -exit -threads $(BACKEND_THREADS) flow/$(2).tcl > $(FLOW_BUILD)/$(1)/$(3).log 2>&1 \
+	$(4) $(PNR) -exit -threads $(FLOW_THREADS) flow/$(2).tcl > $(FLOW_BUILD)/$(1)/$(3).log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/$(1)/$(3).log; echo "$(3) failed, see $(FLOW_BUILD)/$(1)/$(3).log"; exit 1; }; \
 	echo "$(3): $$(( $$(date +%s) - start )) s" | tee $(FLOW_BUILD)/$(1)/$(3).time
 endef

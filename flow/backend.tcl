@@ -1,7 +1,10 @@
 # Shared procedures of the clock tree, routing, finishing, view and ECO stages
 
-set backend_threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
-set_thread_count $backend_threads
+# Layout stages keep the settings' thread count, which common.tcl sets. A
+# timing-only session of the checks may take its own.
+if {[info exists ::env(CHECK_THREADS)]} {
+  set_thread_count $::env(CHECK_THREADS)
+}
 
 # Repairs after the tree add no sequential cells, and no SRAM-Vt or x1p cells.
 set repair_dont_use {*x1p*_ASAP7* *_SRAM SDF* DFF* ICG* DHL* DLL*}

@@ -20,7 +20,7 @@ check-dfm:
 # Skew needs one timing session for each mode on the final database.
 $(CHECK_BUILD)/skew_%.log: $(CHECK_FINAL)/downy_vqm.odb $(CHECK_FINAL)/downy_vqm.spef flow/clock_skew.tcl $(BACKEND_SCRIPTS) constraints/%.sdc
 	@mkdir -p $(CHECK_BUILD)
-	FLOW_SDC=constraints/$*.sdc FLOW_THREADS=$(CHECK_THREADS) CHECK_REPORT_DIR=$(CHECK_BUILD) CHECK_ODB=$(CHECK_FINAL)/downy_vqm.odb \
+	FLOW_SDC=constraints/$*.sdc CHECK_THREADS=$(CHECK_THREADS) CHECK_REPORT_DIR=$(CHECK_BUILD) CHECK_ODB=$(CHECK_FINAL)/downy_vqm.odb \
 	  CHECK_SPEF=$(CHECK_FINAL)/downy_vqm.spef $(CHECK_PIN) $(PNR) -exit -threads $(CHECK_THREADS) \
 	  flow/clock_skew.tcl > $@.tmp 2>&1 || { tail -n 20 $@.tmp; echo "skew session for $* failed, see $@.tmp"; exit 1; }
 	mv $@.tmp $@

@@ -9,6 +9,8 @@ set site_name asap7sc7p5t
 set macro_master fakeregfile_128x64
 set tap_master TAPCELL_ASAP7_75t_R
 set signal_layers {M1 M7}
+# Every layout stage runs on this many threads: placement and routing give
+# the same layout again only at the same count.
 set threads 6
 
 # Floorplan
