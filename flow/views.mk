@@ -56,4 +56,7 @@ check-abstract-selftest: $(VIEWS_DIR)/downy_vqm.lef
 	$(call reject,$(ABSTRACT_CHECK) $(ABSTRACT_CASES)/narrow.lef,check_abstract,one M6 opening 1 nm narrow,M6: reserved tracks closed: 1 of)
 	$(call reject,$(ABSTRACT_CHECK) $(ABSTRACT_CASES)/gap.lef,check_abstract,one M7 strip missing,M7: other tracks left open: 3 of)
 	$(call reject,$(ABSTRACT_CHECK) $(ABSTRACT_CASES)/notch.lef,check_abstract,an M6 strip across the notch,M6: shapes outside the L: 1$$)
+	$(call reject,$(ABSTRACT_CHECK) $(ABSTRACT_CASES)/inset.lef,check_abstract,M4 and M5 inset on each leg,M4: open inside the L beyond the openings: [0-9.]* um2 within x [0-9.]* to [0-9.]* and y 70.640 to 70.840 um$$)
+	$(call reject,$(ABSTRACT_CHECK) $(ABSTRACT_CASES)/north.lef,check_abstract,an M4 band along the north edge,M4: open along the edges (within 1.000 um) beyond the openings: north 141.480 um)
+	$(call reject,$(ABSTRACT_CHECK) $(ABSTRACT_CASES)/overlap_first.lef,check_abstract,the footprint first in the OBS,OVERLAP is the last layer of the OBS: OVERLAP M1 )
 	$(call reject,$(ABSTRACT_CHECK) $(ABSTRACT_CASES)/missing.lef,check_abstract,a missing abstract,missing file)

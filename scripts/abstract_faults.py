@@ -45,7 +45,10 @@ def main():
     good, folder = sys.argv[1:3]
     lines = open(good).read().split("\n")
     layers, heads = obstruction_layers(lines)
-    for name in ("M6", "M7", "M8"):
+    if "OVERLAP" not in heads:
+        print(f"abstract_faults: no OVERLAP footprint in {good}")
+        return 1
+    for name in ("M4", "M5", "M6", "M7", "M8"):
         if not layers.get(name):
             print(f"abstract_faults: no {name} obstruction in {good}")
             return 1
@@ -107,9 +110,40 @@ def main():
                for number, line in enumerate(lines)]
     write("rulewidth.lef", changed)
 
+    # M4 and M5 blocked over each leg 0.1 um inside its four sides, as in
+    # release 1.0, which leaves a strip across the block where the legs meet
+    leg_boxes = [rect(lines[n]) for n in layers["M8"]]
+    dropped = set(layers["M4"]) | set(layers["M5"])
+    changed = []
+    for number, line in enumerate(lines):
+        if number in dropped:
+            continue
+        changed.append(line)
+        if number in (heads["M4"], heads["M5"]):
+            changed.extend(with_rect(lines[layers["M8"][0]], [a[0] + 0.1, a[1] + 0.1, a[2] - 0.1, a[3] - 0.1])
+                           for a in leg_boxes)
+    write("inset.lef", changed)
+
+    # M4 left open 0.2 um deep along the north edge, which has no pins
+    top = max(a[3] for a in leg_boxes)
+    changed = list(lines)
+    for number in layers["M4"]:
+        a = rect(lines[number])
+        if a[3] == top:
+            changed[number] = with_rect(lines[number], [a[0], a[1], a[2], top - 0.2])
+    write("north.lef", changed)
+
+    # The footprint first in the OBS, as in release 1.0
+    start = next(n for n, line in enumerate(lines) if line.split() == ["OBS"])
+    head = heads["OVERLAP"]
+    footprint = lines[head:head + 2]
+    changed = lines[:start + 1] + footprint + [line for n, line in enumerate(lines[start + 1:], start + 1)
+                                               if n not in (head, head + 1)]
+    write("overlap_first.lef", changed)
+
     made = sorted(f for f in os.listdir(folder) if f.endswith(".lef"))
     print(f"abstract_faults: {len(made)} bad abstracts in {folder}: {' '.join(made)}")
-    return 0 if len(made) == 6 else 1
+    return 0 if len(made) == 9 else 1
 
 
 if __name__ == "__main__":

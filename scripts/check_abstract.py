@@ -1,15 +1,21 @@
 #!/usr/bin/env python3
-"""Reserved M6 and M7 tracks in the block's abstract, against the final DEF's track grid."""
+"""Blockage, pin access and reserved M6 and M7 tracks in the block's abstract, against the final DEF."""
 
 import argparse
 import os
 import re
 import sys
+from bisect import bisect_left
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from defread import ParseError, platform_dir, read_settings  # noqa: E402
 from defwires import read_lef_layers  # noqa: E402
+
+BLOCKED_LAYERS = [f"M{n}" for n in range(1, 9)]
+
+# Open area within this distance of the outline is named by its edge
+EDGE_BAND_UM = 1.0
 
 failures = []
 
@@ -89,59 +95,163 @@ def spacing_for(table, width):
 
 
 # Abstract
+# Every line must be a statement that the abstract's writer uses, in its
+# place. Anything else stops the check, since a reader that skips a line it
+# does not know could miss a blockage.
 def read_abstract(path, units):
     def dbu(value):
         return round(float(value) * units)
 
+    def numbers(words, count, number, line):
+        if len(words) != count + 2 or words[-1] != ";":
+            raise ParseError(f"{path}:{number}: expected {count} values in '{line}'")
+        return [dbu(v) for v in words[1:-1]]
+
     macros = []
     pins = defaultdict(list)
     obstructions = defaultdict(list)
+    obstruction_order = []
     rule_widths = {}
     overlap = []
     size = None
-    section = None
+    section = "top"
     pin = None
     layer = None
-    for number, line in enumerate(open(path), 1):
-        words = line.replace(";", " ").split()
+    for number, raw in enumerate(open(path), 1):
+        line = raw.split("#", 1)[0].strip()
+        words = line.replace(";", " ;").split()
         if not words:
             continue
         head = words[0]
-        if head == "MACRO":
-            macros.append(words[1])
-            section = "macro"
-        elif section == "macro" and head == "SIZE":
-            size = (dbu(words[1]), dbu(words[3]))
-        elif section == "macro" and head == "PIN":
-            pin = words[1]
-            section = "pin"
-        elif section == "pin" and head == "END" and words[1:2] == [pin]:
-            section = "macro"
-        elif section == "pin" and head == "LAYER":
-            layer = words[1]
-        elif section == "pin" and head == "RECT":
-            pins[pin].append((layer,) + tuple(dbu(v) for v in words[1:5]))
-        elif section == "macro" and head == "OBS":
-            section = "obs"
-            layer = None
-        elif section == "obs" and head == "END":
-            section = "macro"
-        elif section == "obs" and head == "LAYER":
-            layer = words[1]
-            if words[2:3] == ["DESIGNRULEWIDTH"]:
+        try:
+            if section == "top" and head in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR") and words[-1] == ";":
+                pass
+            elif section == "top" and words == ["UNITS"]:
+                section = "units"
+            elif section == "units" and words[:2] == ["DATABASE", "MICRONS"] and words[-1] == ";":
+                pass
+            elif section == "units" and words == ["END", "UNITS"]:
+                section = "top"
+            elif section == "top" and head == "MACRO" and len(words) == 2:
+                macros.append(words[1])
+                section = "macro"
+            elif section == "top" and words == ["END", "LIBRARY"]:
+                section = "end"
+            elif section == "macro" and head in ("CLASS", "ORIGIN", "FOREIGN", "SYMMETRY", "SITE") \
+                    and words[-1] == ";":
+                pass
+            elif section == "macro" and head == "SIZE" and len(words) == 5 and words[2] == "BY":
+                size = (dbu(words[1]), dbu(words[3]))
+            elif section == "macro" and head == "PIN" and len(words) == 2:
+                pin = words[1]
+                section = "pin"
+            elif section == "macro" and words == ["OBS"]:
+                section = "obs"
+                layer = None
+            elif section == "macro" and words == ["END", macros[-1]]:
+                section = "top"
+            elif section == "pin" and head in ("DIRECTION", "USE", "SHAPE") and words[-1] == ";":
+                pass
+            elif section == "pin" and words == ["PORT"]:
+                section = "port"
+                layer = None
+            elif section == "pin" and words == ["END", pin]:
+                section = "macro"
+            elif section == "port" and head == "LAYER" and len(words) == 3:
+                layer = words[1]
+            elif section == "port" and head == "RECT" and layer:
+                pins[pin].append((layer,) + tuple(numbers(words, 4, number, line)))
+            elif section == "port" and words == ["END"]:
+                section = "pin"
+            elif section == "obs" and head == "LAYER" and len(words) == 3:
+                layer = words[1]
+                obstruction_order.append(layer)
+            elif section == "obs" and head == "LAYER" and len(words) == 5 and words[2] == "DESIGNRULEWIDTH":
+                layer = words[1]
+                obstruction_order.append(layer)
                 rule_widths[layer] = float(words[3])
-            elif len(words) > 2:
-                raise ParseError(f"{path}:{number}: unexpected '{line.strip()}'")
-        elif section == "obs" and head == "RECT" and layer:
-            obstructions[layer].append(tuple(dbu(v) for v in words[1:5]))
-        elif section == "obs" and head == "POLYGON" and layer == "OVERLAP":
-            values = [dbu(v) for v in words[1:]]
-            overlap.append(list(zip(values[0::2], values[1::2])))
-        elif section == "obs":
-            raise ParseError(f"{path}:{number}: unexpected '{line.strip()}' in OBS")
+            elif section == "obs" and head == "RECT" and layer and layer != "OVERLAP":
+                obstructions[layer].append(tuple(numbers(words, 4, number, line)))
+            elif section == "obs" and head == "POLYGON" and layer == "OVERLAP" and len(words) % 2 == 0 \
+                    and len(words) >= 8:
+                values = numbers(words, len(words) - 2, number, line)
+                overlap.append(list(zip(values[0::2], values[1::2])))
+            elif section == "obs" and words == ["END"]:
+                section = "macro"
+            else:
+                raise ParseError(f"{path}:{number}: unexpected '{line}' in {section}")
+        except ValueError:
+            raise ParseError(f"{path}:{number}: unreadable '{line}'")
+    if section != "end":
+        raise ParseError(f"{path}: ends in {section}, without END LIBRARY")
     if len(macros) != 1 or size is None:
         raise ParseError(f"{path}: {len(macros)} macros, size {'given' if size else 'missing'}; expected one block")
-    return macros[0], size, pins, obstructions, rule_widths, overlap
+    return macros[0], size, pins, obstructions, rule_widths, overlap, obstruction_order
+
+
+# Exact geometry
+# Regions are lists of rectangles in integer database units, and every
+# difference is computed exactly in bands between their corners, so an open
+# band of any width down to one unit (1 nm) is found. A raster would need a
+# step below the narrowest band it must see, and 0.168 um holds an M4 wire.
+def union_spans(spans):
+    merged = []
+    for low, high in sorted(spans):
+        if merged and low <= merged[-1][1]:
+            merged[-1][1] = max(merged[-1][1], high)
+        else:
+            merged.append([low, high])
+    return merged
+
+
+def subtract(boxes, holes):
+    ys = sorted({y for box in boxes + holes for y in (box[1], box[3])})
+    band_boxes = defaultdict(list)
+    band_holes = defaultdict(list)
+    for source, target in ((boxes, band_boxes), (holes, band_holes)):
+        for x0, y0, x1, y1 in source:
+            for index in range(bisect_left(ys, y0), bisect_left(ys, y1)):
+                target[index].append((x0, x1))
+    rects = []
+    below = {}
+    for index in range(len(ys) - 1):
+        spans = union_spans(band_boxes[index])
+        for cut0, cut1 in union_spans(band_holes[index]):
+            kept = []
+            for x0, x1 in spans:
+                if cut1 <= x0 or cut0 >= x1:
+                    kept.append([x0, x1])
+                    continue
+                if cut0 > x0:
+                    kept.append([x0, cut0])
+                if cut1 < x1:
+                    kept.append([cut1, x1])
+            spans = kept
+        here = {}
+        for x0, x1 in spans:
+            if (x0, x1) in below:
+                position = below[(x0, x1)]
+                rects[position][3] = ys[index + 1]
+            else:
+                position = len(rects)
+                rects.append([x0, ys[index], x1, ys[index + 1]])
+            here[(x0, x1)] = position
+        below = here
+    return [tuple(r) for r in rects]
+
+
+def intersect(boxes, window):
+    wx0, wy0, wx1, wy1 = window
+    return [(max(x0, wx0), max(y0, wy0), min(x1, wx1), min(y1, wy1)) for x0, y0, x1, y1 in boxes
+            if x0 < wx1 and wx0 < x1 and y0 < wy1 and wy0 < y1]
+
+
+def area(boxes):
+    return sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in boxes)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
 def same_polygon(first, second):
@@ -179,6 +289,34 @@ def extent(polygon, horizontal, position):
     return list(zip(cuts[0::2], cuts[1::2]))
 
 
+def polygon_rects(polygon):
+    ys = sorted({y for _, y in polygon})
+    return subtract([(x0, y0, x1, y1) for y0, y1 in zip(ys, ys[1:])
+                     for x0, x1 in extent(polygon, True, y0)], [])
+
+
+# Outline edges
+# Each edge is named by the side it faces, or "notch" where it lies inside
+# the bounding box, with the inward band that it names.
+def outline_edges(polygon, band):
+    xs = [x for x, _ in polygon]
+    ys = [y for _, y in polygon]
+    edges = []
+    for (x0, y0), (x1, y1) in zip(polygon, polygon[1:] + polygon[:1]):
+        low_x, high_x, low_y, high_y = min(x0, x1), max(x0, x1), min(y0, y1), max(y0, y1)
+        if x0 == x1:
+            inward = 1 if inside_polygon(x0 + 0.5, (y0 + y1) / 2, polygon) else -1
+            name = "west" if x0 == min(xs) else "east" if x0 == max(xs) else "notch"
+            window = (x0, low_y, x0 + band, high_y) if inward > 0 else (x0 - band, low_y, x0, high_y)
+            edges.append((name, False, x0, (low_y, high_y), window))
+        else:
+            inward = 1 if inside_polygon((x0 + x1) / 2, y0 + 0.5, polygon) else -1
+            name = "south" if y0 == min(ys) else "north" if y0 == max(ys) else "notch"
+            window = (low_x, y0, high_x, y0 + band) if inward > 0 else (low_x, y0 - band, high_x, y0)
+            edges.append((name, True, y0, (low_x, high_x), window))
+    return edges
+
+
 # Reserved track
 # The grid of each reserved layer has reserved_period - 1 patterns with a step
 # of reserved_period pitches, and the position that none of them takes is the
@@ -201,7 +339,7 @@ def reserved_track(tracks, layer_name, layer, units, period_count):
 
 
 def check_layer(layer_name, layer, table, abstract, polygon, tracks, units, period_count):
-    _, size, pins, obstructions, rule_widths, _ = abstract
+    _, size, pins, obstructions, rule_widths, _, _ = abstract
     horizontal, origin, period, patterns = reserved_track(tracks, layer_name, layer, units, period_count)
     wire = round(layer["width"] * units)
     rule_width = rule_widths.get(layer_name)
@@ -283,6 +421,98 @@ def check_layer(layer_name, layer, table, abstract, polygon, tracks, units, peri
     check(others > 0, f"{layer_name}: other tracks over the L found: {others}")
     check(not open_tracks, f"{layer_name}: other tracks left open: {len(open_tracks)} of {others}")
 
+    # Reserved openings that may stay unblocked: a minimum wire with minimum
+    # spacing on both sides, on every reserved track that reaches the L
+    half = wire // 2 + round(table[0][1] * units)
+    low = origin % period - period
+    if horizontal:
+        return [(0, c - half, size[0], c + half) for c in range(low, size[1] + period, period)]
+    return [(c - half, 0, c + half, size[1]) for c in range(low, size[0] + period, period)]
+
+
+# Pin access
+# A top-level wire must cover the pin, at least a minimum wire wide, with
+# its spacing to the blockage on both sides and past the inner end. The
+# blocked rectangles abut into one wide shape, so the spacing is that of the
+# table's widest row, unless the layer gives DESIGNRULEWIDTH.
+def pin_corridor(rect, edge, wire, clearance):
+    x0, y0, x1, y1 = rect
+    _, horizontal_edge, position, _, _ = edge
+    if horizontal_edge:
+        low, high = (position, y1 + clearance) if y0 == position else (y0 - clearance, position)
+        short = max(0, wire - (x1 - x0))
+        return (x0 - clearance - short // 2, low, x1 + clearance + short - short // 2, high)
+    low, high = (position, x1 + clearance) if x0 == position else (x0 - clearance, position)
+    short = max(0, wire - (y1 - y0))
+    return (low, y0 - clearance - short // 2, high, y1 + clearance + short - short // 2)
+
+
+def pin_edge(rect, edges):
+    x0, y0, x1, y1 = rect
+    for edge in edges:
+        _, horizontal_edge, position, (low, high), _ = edge
+        if horizontal_edge and position in (y0, y1) and low <= x0 and x1 <= high:
+            return edge
+        if not horizontal_edge and position in (x0, x1) and low <= y0 and y1 <= high:
+            return edge
+    return None
+
+
+def check_blockage(layer_name, layer, table, abstract, l_rects, edges, openings, units):
+    _, _, pins, obstructions, rule_widths, _, _ = abstract
+    wire = round(layer["width"] * units)
+    wide = round(table[-1][1] * units)
+    rule_width = rule_widths.get(layer_name)
+    required = round(spacing_for(table, max(rule_width, layer["width"])) * units) if rule_width else wide
+    blockage = obstructions.get(layer_name, [])
+
+    # Pins
+    layer_pins = [(name, shape[1:]) for name, shapes in sorted(pins.items()) for shape in shapes
+                  if shape[0] == layer_name]
+    cutouts = []
+    unreachable = []
+    for name, rect in layer_pins:
+        edge = pin_edge(rect, edges)
+        if edge is None:
+            unreachable.append(f"{name} on no edge of the L")
+            continue
+        cutouts.append(pin_corridor(rect, edge, wire, wide))
+        corridor = pin_corridor(rect, edge, wire, required)
+        blocking = [r for r in blockage if overlaps(r, corridor)]
+        if blocking:
+            x0, y0, x1, y1 = blocking[0]
+            unreachable.append(f"{name} on the {edge[0]} edge, blocked by {x0 / units:.3f} {y0 / units:.3f} "
+                               f"{x1 / units:.3f} {y1 / units:.3f} within {required / units:.3f} um")
+    if layer_pins:
+        for text in unreachable[:5]:
+            print(f"      {layer_name} pin " + text)
+        check(not unreachable, f"{layer_name}: pins reachable from their own edge, "
+              f"{required / units:.3f} um clear: {len(layer_pins) - len(unreachable)} of {len(layer_pins)}")
+
+    # Open area beyond the openings
+    # What is left of the L is split into bands along the outline and the
+    # inside, where only a reserved opening may stay unblocked.
+    excess = subtract(subtract(l_rects, blockage), openings + cutouts)
+    band = round(EDGE_BAND_UM * units)
+    inside = subtract(excess, [edge[4] for edge in edges])
+    detail = ""
+    if inside:
+        x0, y0 = min(r[0] for r in inside), min(r[1] for r in inside)
+        x1, y1 = max(r[2] for r in inside), max(r[3] for r in inside)
+        detail = f" within x {x0 / units:.3f} to {x1 / units:.3f} and y {y0 / units:.3f} to {y1 / units:.3f} um"
+    check(not inside, f"{layer_name}: open inside the L beyond the openings: "
+          f"{area(inside) / units ** 2:.3f} um2{detail}")
+
+    lengths = defaultdict(int)
+    for name, horizontal_edge, _, _, window in edges:
+        pieces = intersect(excess, window)
+        spans = [(r[0], r[2]) if horizontal_edge else (r[1], r[3]) for r in pieces]
+        lengths[name] += sum(high - low for low, high in union_spans(spans))
+    named = sorted((length, name) for name, length in lengths.items() if length)
+    summary = ", ".join(f"{name} {length / units:.3f} um" for length, name in reversed(named)) or "none"
+    check(not named, f"{layer_name}: open along the edges (within {band / units:.3f} um) "
+          f"beyond the openings: {summary}")
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -305,13 +535,13 @@ def main():
         reserved_layers = settings["reserved_layers"].split()
         period_count = int(settings["reserved_period"])
         layers = read_lef_layers(tech_lef)
-        spacing = read_spacing(tech_lef, reserved_layers)
+        spacing = read_spacing(tech_lef, BLOCKED_LAYERS)
         units, polygon, tracks = read_def_grid(args.def_path)
         abstract = read_abstract(args.lef, units)
     except (ParseError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL  cannot parse: {error}")
         return 1
-    name, size, pins, obstructions, _, overlap = abstract
+    name, size, pins, obstructions, _, overlap, order = abstract
     print(f"read  {args.def_path}: die of {len(polygon)} vertices, {len(tracks)} track patterns")
     print(f"read  {args.lef}: block {name}, {len(pins)} pins, obstructions on "
           + ", ".join(f"{layer} {len(rects)}" for layer, rects in sorted(obstructions.items())))
@@ -323,6 +553,11 @@ def main():
           f"size {size[0] / units:.3f} x {size[1] / units:.3f} um matches the die's bounding box")
     check(len(overlap) == 1 and same_polygon(overlap[0], polygon),
           f"OVERLAP polygon matches the die area ({len(polygon)} vertices)")
+
+    # OpenROAD, with a technology LEF that has no OVERLAP layer, drops every
+    # obstruction when the OBS opens with the footprint, so it must come last.
+    check(order[-1:] == ["OVERLAP"] and order.count("OVERLAP") == 1,
+          "OVERLAP is the last layer of the OBS: " + " ".join(order))
     for layer_name in sorted(set(obstructions) | {s[0] for boxes in pins.values() for s in boxes}):
         rects = obstructions[layer_name] + [s[1:] for boxes in pins.values() for s in boxes if s[0] == layer_name]
         outside = [r for r in rects if not rect_inside(r, polygon)]
@@ -334,9 +569,15 @@ def main():
         check(top_metal, f"{supply}: {len(top_metal)} pin shapes on M9")
 
     try:
+        openings = {}
         for layer_name in reserved_layers:
-            check_layer(layer_name, layers[layer_name], spacing[layer_name], abstract, polygon, tracks,
-                        units, period_count)
+            openings[layer_name] = check_layer(layer_name, layers[layer_name], spacing[layer_name], abstract,
+                                               polygon, tracks, units, period_count)
+        l_rects = polygon_rects(polygon)
+        edges = outline_edges(polygon, round(EDGE_BAND_UM * units))
+        for layer_name in BLOCKED_LAYERS:
+            check_blockage(layer_name, layers[layer_name], spacing[layer_name], abstract, l_rects, edges,
+                           openings.get(layer_name, []), units)
     except (ParseError, KeyError, ValueError) as error:
         print(f"FAIL  cannot parse: {error}")
         return 1
