@@ -163,7 +163,10 @@ Routing over the block
 ----------------------
 
 The block routes its signals on M1 to M7 and its power on M1, M2, M5, M8
-and M9. The abstract blocks M1 to M8 over the L. M9 holds only the supply
+and M9. The abstract blocks every layer from M1 to M8 over the whole L, in
+one piece with no seam where the two legs meet and no band left open inside
+the edges. It has two kinds of opening only, the reserved tracks of M6 and
+M7 and a cut-out at each signal pin on M4 and M5. M9 holds only the supply
 straps, which are the pins, and nothing else of the block.
 
 One track in four on M6 and M7 is reserved for the chip's routing across the
@@ -190,11 +193,62 @@ In the abstract the M6 and M7 obstructions are strips that leave an opening
 spacing on each side). The strips are 0.16 um wide, and at that width the
 kit's spacing table would ask 0.072 um of each strip and close every
 opening, so they carry ``DESIGNRULEWIDTH 0.032``. The top's router must honour
-that attribute. On the S6 views ``make check-abstract`` found all 552
-reserved tracks on M6 and all 1,105 on M7 open, every other track over the L
-closed and no shape outside the L. ``make check-abstract-selftest`` shows
-that it rejects abstracts with solid strips, strips without the attribute,
-a bridged or narrowed opening, a missing strip and a strip across the notch.
+that attribute.
+
+At each signal pin the blockage of the pin's layer is cut back from the
+pin's own edge, so that a top-level wire can come in from outside and cover
+the whole pin. The blockage is a wide shape, for which the kit's spacing
+table asks 0.072 um to a minimum wire on M4 and M5, so the cut-out is the
+pin grown by 0.072 um on its three inner sides. For a pin of 0.024 x
+0.084 um that makes a cut-out 0.168 um along the edge and 0.156 um deep, and
+the cut-outs of pins on neighbouring tracks join into one. Everywhere else
+the blockage reaches the die edge.
+
+The views of release 1.0 must not be integrated. Their abstract pulled the
+M4 and M5 blockage of each leg 0.1 um in from all four of its sides. That
+leaves a strip 0.2 um tall at y = 70.74 um, from x = 0.1 to 141.38 um, open
+across the block where the legs meet. The strip holds an M4 wire with its
+spacing to the blockage on both sides (0.024 + 2 x 0.072 = 0.168 um), so a
+top-level router can lay a wire 141 um long through the block and short it
+to the block's own wiring. The same 0.1 um band is open inside the north
+edge and both notch edges, which have no pins. The 1.0 abstract also opens
+its ``OBS`` with the ``OVERLAP`` footprint, and an OpenROAD session that
+reads it after the kit's technology LEF drops every obstruction of the
+block, so the top sees no blockage at all.
+
+``make check-abstract`` judges every layer from M1 to M8 with exact
+rectangle arithmetic in database units, so no open band is too narrow for
+it. Every point of the L must be blocked except the reserved openings and
+the pin cut-outs, and each pin's cut-out must join the pin to its own edge
+with 0.072 um to the blockage around it. The check also finds every reserved
+track open and every other track closed, and no shape outside the L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - abstract
+     - open on M4 and M5 beyond the openings
+     - signal pins reachable
+     - reserved tracks open
+     - check
+   * - release 1.0
+     - 28.0 um\ :sup:`2` inside the L on each layer (the strip at
+       y = 70.74 um) and bands along every edge
+     - 0 of 281
+     - 552 on M6, 1,105 on M7
+     - fails
+   * - current, written from the release 1.0 layout
+     - none
+     - 281 of 281
+     - 552 on M6, 1,105 on M7
+     - passes
+
+No pin of the 1.0 abstract is reachable, because its blockage stops
+0.016 um past the inner end of each pin. ``make check-abstract-selftest``
+shows that the check rejects abstracts with solid strips, strips without
+the attribute, a bridged or narrowed opening, a missing strip, a strip
+across the notch, the 1.0 inset of each leg, an M4 band 0.2 um deep along
+the north edge and the footprint first in the ``OBS``.
 
 Macros
 ------
@@ -246,7 +300,8 @@ Every view is written by ``make views`` from the final layout into
    * - ``downy_vqm.lef``
      - abstract: L footprint as an ``OVERLAP`` polygon, signal pins on M4 and
        M5, ``VDD`` and ``VSS`` pins on M9, obstructions on M1 to M8 over the
-       L with openings on the reserved tracks of M6 and M7
+       whole L, open only on the reserved tracks of M6 and M7 and at the
+       signal pins
      - ``views``
      - the project's script, from the layout database
    * - ``downy_vqm_pins.txt``
@@ -299,9 +354,24 @@ parasitics are identical, so one SPEF serves every corner. On the S4 layout
 the flow's own extraction gives 9.1% more total capacitance than sign-off's
 (96.2 pF against 88.2 pF).
 
-``make check-abstract`` checks the abstract against the final DEF and the
-reserved-track rule, and ``make check-abstract-selftest`` runs it on broken
-copies of the abstract, each of which must fail.
+The abstract and the pin order each begin with a comment line that names
+``make views`` and its script. The footprint is the last layer of the
+abstract's ``OBS``. The kit's technology LEF leaves its ``OVERLAP`` layer
+out, and an OpenROAD session that reads it and then the abstract warns that
+the layer is undefined (ODB-0176). It keeps every routing obstruction and
+drops only the footprint. Creating the layer between the two reads avoids
+the warning and keeps the footprint:
+
+.. code-block:: tcl
+
+   read_lef asap7_tech_1x_201209.lef
+   odb::dbTechLayer_create [ord::get_db_tech] OVERLAP OVERLAP
+   read_lef downy_vqm.lef
+
+``make check-abstract`` checks the abstract against the final DEF, the
+kit's spacing rules and the reserved-track rule, and
+``make check-abstract-selftest`` runs it on broken copies of the abstract,
+each of which must fail.
 
 Limits of the sign-off
 ----------------------
