@@ -67,10 +67,29 @@ own-checks-selftest:
 	$(call reject,$(IMPLEMENTATION_CHECK) --def tests/cases/implementation_good.def --skew-log tests/cases/skew_short.rpt,check_implementation,tests/cases/skew_short.rpt,cannot parse)
 
 # Coupling of each clock trunk net, from the final SPEF: the nets behind clock
-# gates keep the default spacing, so their share is recorded, not judged.
-.PHONY: trunk-coupling
+# gates keep the default spacing, so their share is recorded, not judged. The
+# report then adds a chip wire on every reserved track beside a trunk wire,
+# with the coupling per um from the extraction rules.
+.PHONY: trunk-coupling trunk-coupling-selftest
 trunk-coupling:
 	@mkdir -p $(CHECK_BUILD)
 	$(CHECK_PIN) $(PYTHON_EXE) scripts/trunk_coupling.py --def $(CHECK_FINAL)/downy_vqm.def \
 	  --spef $(CHECK_FINAL)/downy_vqm.spef --settings flow/settings.tcl > $(CHECK_BUILD)/trunk_coupling.rpt 2>&1; \
 	  status=$$?; cat $(CHECK_BUILD)/trunk_coupling.rpt; exit $$status
+
+# On dfm_good.def the core_clk trunk lies on the track beside a reserved one
+# and the fab_clk trunk lies off the grid, so only the first counts.
+COUPLING_REPORT = $(PYTHON_EXE) scripts/trunk_coupling.py --settings flow/settings.tcl \
+  --spef tests/cases/trunk_coupling_good.spef --def
+
+trunk-coupling-selftest:
+	$(PYTHON_EXE) tests/cases/make_coupling_cases.py --check
+	@out=$$($(COUPLING_REPORT) tests/cases/dfm_good.def 2>&1) || { printf '%s\n' "$$out" | tail -n 5; \
+	  echo "trunk_coupling rejected tests/cases/dfm_good.def"; exit 1; }; \
+	printf '%s\n' "$$out" | grep -Eq '^core_clk +M6 +2\.2 +2\.2 +100\.0%' \
+	  && printf '%s\n' "$$out" | grep -Eq '^fab_clk +M6 +0\.0 +2\.2 +0\.0%' \
+	  || { printf '%s\n' "$$out"; echo "trunk_coupling measured tests/cases/dfm_good.def wrongly"; exit 1; }; \
+	echo "trunk_coupling measured 2.2 um beside a reserved track on tests/cases/dfm_good.def"
+	$(call reject,$(COUPLING_REPORT) tests/cases/trunk_coupling_bad.def,trunk_coupling,tests/cases/trunk_coupling_bad.def,no trunk wire on M6 or M7)
+	$(call reject,$(PYTHON_EXE) scripts/trunk_coupling.py --settings flow/settings.tcl --def tests/cases/dfm_good.def \
+	  --spef tests/cases/missing.spef,trunk_coupling,a missing SPEF,missing file)
