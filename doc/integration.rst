@@ -250,6 +250,137 @@ the attribute, a bridged or narrowed opening, a missing strip, a strip
 across the notch, the 1.0 inset of each leg, an M4 band 0.2 um deep along
 the north edge and the footprint first in the ``OBS``.
 
+Trunk wires beside the reserved tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock trunks of both clocks run on M6 and M7. Two of the three block
+tracks between reserved tracks lie next to one, 0.064 um from it, and a
+chip wire on that reserved track runs 0.032 um from a trunk wire there,
+which is the kit's minimum spacing. The double spacing of the
+``clock_trunk`` rule keeps only the block's own wires away, so it does not
+help here. In the release 1.0 layout (run R1) most of the trunk lies on such
+tracks.
+
+.. list-table:: Trunk wire next to a reserved track, run R1
+   :header-rows: 1
+
+   * - clock
+     - M6, beside / all
+     - M7, beside / all
+   * - ``core_clk``
+     - 3,846 / 5,192 um
+     - 4,588 / 5,713 um
+   * - ``fab_clk``
+     - 114 / 135 um
+     - 24 / 32 um
+   * - both
+     - 3,960 / 5,327 um (74%)
+     - 4,612 / 5,745 um (80%)
+
+The coupling assumed for a minimum-width chip wire is 0.123 fF/um on both
+layers. It is taken from the kit's extraction rules for two 0.032 um wires
+0.032 um apart, interpolated between the rules' spacings of 0.024 and
+0.048 um, and it is the largest over the contexts of each layer. Between
+the block's M5 and M7 the same rules give 0.091 fF/um on M6, and 0.105 fF/um
+on M7 between M6 and M8, so the figure errs on the high side. With a chip
+wire on every reserved track next to trunk wire, the 8,572 um add 1.05 pF
+to the trunk's 1.57 pF. The table gives each clock's coupling share, the
+block's own and with the chip's wires added, by rule class. The added
+coupling counts into the total, and no fringe is taken off for it.
+
+.. list-table:: Trunk coupling with the chip's wires, run R1
+   :header-rows: 1
+
+   * - clock
+     - rule
+     - nets
+     - total
+     - block's own share
+     - added
+     - share with chip wires
+     - worst net
+   * - ``core_clk``
+     - ``clock_trunk``
+     - 44
+     - 287 fF
+     - 11.0%
+     - 208 fF
+     - 48.4%
+     - 60.3%
+   * - ``core_clk``
+     - default
+     - 332
+     - 1,257 fF
+     - 18.8%
+     - 829 fF
+     - 51.1%
+     - 68.0%
+   * - ``fab_clk``
+     - ``clock_trunk``
+     - 4
+     - 14 fF
+     - 15.0%
+     - 12 fF
+     - 53.9%
+     - 59.2%
+   * - ``fab_clk``
+     - default
+     - 4
+     - 7 fF
+     - 23.1%
+     - 5 fF
+     - 54.7%
+     - 62.3%
+
+Over all 384 trunk nets the share rises from 17.3% to 50.6%. The worst net
+is ``_016770_``, a ``core_clk`` net behind a profile clock gate, with
+2.86 fF added to its 4.96 fF and a share of 68.0% (49.6% without the chip's
+wires). The most added to one net is 22.8 fF, on the distribution net
+``clknet_1_0_0_core_clk`` (23.8 fF, 56.0% with the chip's wires).
+``make trunk-coupling`` gives these figures from the final DEF and SPEF.
+
+The router has no rule that keeps only chosen nets off chosen tracks.
+Non-default rules set width and spacing, a net's layer range sets only its
+layers, and a routing obstruction holds for every net. We tried the closest
+per-net form, a minimum-width obstruction on every reserved track, which
+the double-spaced nets could only respect by leaving the tracks beside it.
+The detailed route ended with no violation, and the coupling that the chip's
+wires would add to those 48 nets fell only from 219 fF to 188 fF, so the
+router does not hold a rule's spacing against an obstruction. The one rule
+left is to block the two tracks beside every reserved track for every net,
+which leaves one M6 and M7 track in four to the block. A global route from
+the release's clock tree database with those tracks blocked gave:
+
+.. list-table:: Global route with the tracks beside the reserved ones blocked
+   :header-rows: 1
+
+   * - figure
+     - run R1
+     - tracks blocked
+   * - M6 and M7 resources (gcell edge tracks)
+     - 594,238 and 602,447
+     - 198,492 and 193,721
+   * - overflow of the derated capacity
+     - 17 tracks in 16 gcells
+     - 440 tracks in 418 gcells
+   * - setup WNS at SS, before repair
+     - -117.1 ps (9 endpoints)
+     - -617.0 ps (117 endpoints)
+   * - setup WNS at SS, after repair
+     - 99.1 ps
+     - -67.5 ps (2 endpoints)
+   * - hold WNS at FF, after repair
+     - 9.7 ps
+     - 9.2 ps
+
+The overflow is eleven times the route stage's limit of 40 tracks, and
+setup fails, so the trunks keep their tracks and the top must allow for the
+coupling. The abstract shows no block wire, so the top's extraction cannot
+see it, and the block's own timing and skew figures leave it out. Chip
+wires on the reserved tracks over the block can add up to 1.05 pF of
+coupling to the trunk in all and 22.8 fF to one net, and raise a trunk
+net's coupling share to 68%.
+
 Macros
 ------
 
