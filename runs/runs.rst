@@ -217,6 +217,15 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 17
      - 0
      - 10,898
+   * - R1
+     - 4abdfc2 (code ffd3276), default thread counts
+     - clean checkout to GDS, whole sign-off and every own check passed
+     - +127.5
+     - 0
+     - +8.9
+     - 17
+     - 0
+     - 10,898
 
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
@@ -226,7 +235,8 @@ freeze*, *S4: signed off from a clean checkout*, *T1, T10, T11: a power grid
 that leaves the reserved tracks free*, *T2 to T9: the cut between the hub and
 bank group L*, *T1 to T13: double spacing on the clock trunks*,
 *T5, T10: scan enable timed in shift mode*, *S5 and S6: release 1.0 from a
-clean checkout*). Rows S1 to S6 and T10 give
-sign-off's own slacks over every mode and corner. Rows T1 to T9, T12 and T13 give the
-flow's own figures after its extraction (routed) or at global route, where
-the overflow is the one after the route stage's repair.
+clean checkout*, *R1: release 1.0 rebuilt at the default thread counts*).
+Rows S1 to S6, T10 and R1 give sign-off's own slacks over every mode and
+corner. Rows T1 to T9, T12 and T13 give the flow's own figures after its
+extraction (routed) or at global route, where the overflow is the one after
+the route stage's repair.
