@@ -3,9 +3,10 @@ S5 and S6: release 1.0 from a clean checkout
 
 Both runs cloned the commit into an empty folder beside the project's, where
 the locked limits are found, and ran
-``make signoff THREADS=10 BACKEND_THREADS=... TOOL_THREADS=8 SIGNOFF_FLAGS=--record``:
-synthesis, every layout stage to GDS and the hand-off views, the whole
-sign-off, then the project's own checks and their bad cases.
+``make signoff THREADS=10 BACKEND_THREADS=6 TOOL_THREADS=8 SIGNOFF_FLAGS=--record``
+(S5 with ``BACKEND_THREADS=8``): synthesis, every layout stage to GDS and the
+hand-off views, the whole sign-off, then the project's own checks and their
+bad cases.
 
 S5 (commit 2276b44, 8 back-end threads) passed sign-off, 28 checks, with the
 lock compared, but its DFM check found one clock trunk patch below M6:
@@ -18,9 +19,16 @@ lock compared, but its DFM check found one clock trunk patch below M6:
 
 The net feeds the profiles' clock gates. Commit ffd3276 keeps double
 spacing on the trunk's distribution nets only (*T1 to T13: double spacing on
-the clock trunks*), and S6 ran it with 6 back-end threads, the count of the
-trial T13 that it repeats exactly (17 tracks of overflow in 16 gcells,
-setup +114.5 ps in the flow's extraction).
+the clock trunks*). S6 ran it with 6 back-end threads, as trial T13 had,
+and its route ended as T13's did (17 tracks of overflow in 16 gcells, setup
+slack of +114.5 ps in the flow's extraction).
+
+Between 4 and 6 back-end threads the layout did not change. R1 rebuilt
+release 1.0 at 4 and gave every figure of S6 (*R1: release 1.0 rebuilt at
+the default thread counts*). S5 ran 8 threads with the earlier trunk rule
+and routed otherwise, but the rule changed too, so S5 does not separate the
+two. The stages before the clock tree take ``threads`` of the layout
+settings (6) in all three runs, whatever ``BACKEND_THREADS`` says.
 
 S6 (commit ffd3276) took 28 minutes and ended with make's exit 0:
 
@@ -45,6 +53,14 @@ S6 (commit ffd3276) took 28 minutes and ended with make's exit 0:
    SCAN SUMMARY 16 chains, 0 failed, 1514 shifts
    proof-fab-flush: proved
    tests: 11 passed, 0 failed
+
+Sign-off's drop lines are quoted here from R1, whose drop equals S6's
+(0.87% and 0.68%):
+
+.. code-block:: text
+
+   drop/VDD 0.86786 % ... at g_bank[0].u_bank.g_macro[0].u_sram.u_macro
+   drop/VSS 0.68114 %
 
 ``runs/signoff.csv`` is recorded from S6.
 
