@@ -28,7 +28,8 @@ release 1.0 at 4 and gave every figure of S6 (*R1: release 1.0 rebuilt at
 the default thread counts*). S5 ran 8 threads with the earlier trunk rule
 and routed otherwise, but the rule changed too, so S5 does not separate the
 two. The stages before the clock tree take ``threads`` of the layout
-settings (6) in all three runs, whatever ``BACKEND_THREADS`` says.
+settings (6) in all three runs, whatever ``BACKEND_THREADS`` says. The flow
+now takes its thread count for every stage from that one setting.
 
 S6 (commit ffd3276) took 28 minutes and ended with make's exit 0:
 
