@@ -136,6 +136,6 @@ Unchecked
 - The macros draw an assumed 3 mW each, so the drop at the macros is an
   estimate.
 - The macro grids leave 88 M4-to-M5 vias out where a strap overlaps the
-  last 34 nm of a macro's supply bars (PDN-0110 warnings in the grid
-  stage). Those straps still reach M8 through their stacks.
+  last 34 nm of a macro's supply bars, and the grid stage warns of them.
+  Those straps still reach M8 through their stacks.
 - Current density is not judged.

@@ -6,11 +6,10 @@ router's derated capacity, nearly all of it at the cut between the hub and
 bank group L, beside bank 4's west macro. The route stage's comment said that
 an overflow ends the run. It did not: the router fails only where a gcell
 edge has no free track left, and calls the rest overflow with free tracks.
-
-.. code-block:: text
-
-   [INFO GRT-9010] 144 gcell edges exceed the adjusted capacity by 144 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (141.4, 55.9) (143.6, 58.1) um: 101% of what detailed routing can fill
+In S4 the global route reported 144 gcell edges over the derated capacity
+by 144 tracks in all, every one of them with free tracks, and its tightest
+area from (141.4, 55.9) to (143.6, 58.1) um at 101% of what detailed
+routing can fill.
 
 The route stage now sums the congestion report after its last incremental
 route, writes ``overflow.rpt``, and stops before detailed routing above 40
