@@ -152,12 +152,36 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide,
 ``VDD`` every 5.4 um and ``VSS`` between, 52 and 53 pin shapes in the
-S6 layout. The block keeps its static drop within 2% of each rail from these
-pins, assuming 3 mW in each macro (an estimate). The top level's drop to the
-M9 pins adds to this, so the chip's budget must leave the block its 2%.
-Sign-off measured 0.87% on ``VDD`` and 0.68% on ``VSS`` in run S6 (1.23%
-and 0.77% in run S4, on the earlier grid). The grid is derived in
-*DOWNY-VQM design plan*, section "Power grid".
+S6 layout.
+
+The static drop allowed is 2% of each rail (*DOWNY-VQM design plan*, section
+"Physical rules"), and sign-off judges the block against the same limit.
+Sign-off measures the block's own drop with ideal supplies at the M9 pins.
+It read 0.87% on ``VDD`` and 0.68% on ``VSS`` in runs S6 and R1 (1.23% and
+0.77% in run S4, on the earlier grid). That drop is part of the 2%, and the
+top level's drop to the M9 pins adds to it. The chip's grid must therefore
+keep its own drop to the pins within what the block leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - limit
+     - block, runs S6 and R1
+     - left for the top to the M9 pins
+   * - ``VDD``
+     - 2%
+     - 0.87%
+     - 1.13%
+   * - ``VSS``
+     - 2%
+     - 0.68%
+     - 1.32%
+
+The block's figure rests on the macros' power, which sign-off takes as 3 mW
+for each macro. That is an estimate, because the macro has a typical-only
+model. A macro that draws more raises the block's part and shrinks the top's.
+The grid is derived in *DOWNY-VQM design plan*, section "Power grid".
 
 Routing over the block
 ----------------------
