@@ -28,7 +28,7 @@ set macro_channel_min 12.0
 
 # The macro's M4 pins sit on the M4 tracks only when its origin is a multiple
 # of 2.16 um, which is also a multiple of the row height. Without that the
-# router finds no access point on 3,150 macro pins (DRT-0073).
+# router finds no access point on 3,150 macro pins.
 set macro_y_grid 2.16
 
 # Neighbouring banks' macros stand this far apart; 10 nm left spacing markers
@@ -110,7 +110,8 @@ set status_width 80.0
 # Global route
 set groute_adjust {M1 0.5 M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set groute_cut_layers {M2 M3 M4 M5 M6 M7}
-# Run S4 reached detailed routing 144 tracks over the derated capacity at the
-# cut. That cause is mended, and what is left (21 to 46 tracks in trials T3
-# to T9) lies in the banks' own regions. The route stage stops above this.
-set groute_overflow_limit 40
+# The route stage stops above this many tracks over the derated capacity. It
+# is there to catch a blocked cut like that of run S4 (144 tracks), and lies
+# above what every layout has left since that cut was mended (17 to 84
+# tracks, trials T2 to T13, E1 and E2).
+set groute_overflow_limit 90
