@@ -53,9 +53,16 @@ $(eval $(call content_stamp,$(FLOW_BUILD)/stamps/route_detailed.sha,flow/route.t
 $(FLOW_BUILD)/route/downy_vqm.odb: $(FLOW_BUILD)/stamps/route_detailed.sha
 	$(call backend_stage,route,route,detailed_route,FLOW_ROUTE_STEP=detailed)
 
+# ECO on the routed database: trunk wires below M6, then timing misses
+ECO_SCRIPTS := flow/eco.tcl scripts/check_dfm.py scripts/defwires.py scripts/defread.py
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/eco.sha,$(ECO_SCRIPTS) $(BACKEND_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_ROUTE_HOOK) $(FLOW_BUILD)/route/downy_vqm.odb))
+$(FLOW_BUILD)/eco/downy_vqm.odb: $(FLOW_BUILD)/stamps/eco.sha
+	$(call backend_stage,eco,eco,eco,PYTHON_EXE=$(PYTHON_EXE))
+	@cat $(FLOW_BUILD)/eco/eco.rpt
+
 # Fill, final database, DEF, netlist and parasitics
 FINAL_DIR := $(FLOW_BUILD)/final
-$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/finish.sha,flow/finish.tcl $(BACKEND_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/route/downy_vqm.odb))
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/finish.sha,flow/finish.tcl $(BACKEND_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/eco/downy_vqm.odb))
 $(FINAL_DIR)/downy_vqm.odb $(FINAL_DIR)/downy_vqm.def &: $(FLOW_BUILD)/stamps/finish.sha
 	$(call backend_stage,final,finish,finish)
 
@@ -82,9 +89,10 @@ $(FINAL_DIR)/downy_vqm.gds: $(FLOW_BUILD)/stamps/gds.sha
 	@if grep -q "\[ERROR\]" $(FINAL_DIR)/gds.log; then grep "\[ERROR\]" $(FINAL_DIR)/gds.log; exit 1; fi
 	mv $(FINAL_DIR)/downy_vqm.tmp.gds $@
 
-.PHONY: cts route-global route finish signoff-files
+.PHONY: cts route-global route eco finish signoff-files
 cts: $(FLOW_BUILD)/cts/downy_vqm.odb
 route-global: $(FLOW_BUILD)/route/downy_vqm_global.odb
 route: $(FLOW_BUILD)/route/downy_vqm.odb
+eco: $(FLOW_BUILD)/eco/downy_vqm.odb
 finish: $(FINAL_DIR)/downy_vqm.odb $(FINAL_DIR)/downy_vqm.gds
 signoff-files: $(FINAL_DIR)/downy_vqm.def $(FINAL_DIR)/downy_vqm.gds

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
 set ::clock_tree_built 1
-load_corners $build_dir/route/downy_vqm.odb
+load_corners $build_dir/eco/downy_vqm.odb
 set final_dir $build_dir/final
 file mkdir $final_dir
 

@@ -115,3 +115,8 @@ set groute_cut_layers {M2 M3 M4 M5 M6 M7}
 # above what every layout has left since that cut was mended (17 to 84
 # tracks, trials T2 to T13, E1 and E2).
 set groute_overflow_limit 90
+
+# ECO after routing
+# Slack in ps below which the ECO stage repairs timing on extracted parasitics
+set eco_setup_margin 0
+set eco_hold_margin 0

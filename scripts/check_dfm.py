@@ -80,6 +80,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--trunk-places", metavar="FILE",
+                        help="judge the trunk layers only and write each off-layer shape to FILE")
     args = parser.parse_args()
 
     for path in (args.def_path, args.settings):
@@ -128,6 +130,19 @@ def main():
     if not layout.wires:
         print("FAIL  no routed wire in the DEF")
         return 1
+
+    if args.trunk_places:
+        try:
+            shapes = check_trunks(layout, cells, vias, widths)
+        except (ParseError, KeyError, ValueError) as error:
+            print(f"FAIL  cannot parse: {error}")
+            return 1
+        with open(args.trunk_places, "w") as places:
+            for net, x, y, text in shapes:
+                places.write(f"{net}\t{x / units:.3f}\t{y / units:.3f}\t{text}\n")
+        print(f"check_dfm: {len(shapes)} off-layer trunk shapes on "
+              f"{len({shape[0] for shape in shapes})} nets written to {args.trunk_places}")
+        return 0
 
     try:
         check_padding(layout, cells, round(site_width * units))
@@ -268,6 +283,7 @@ def clock_tree(layout, cells, port):
 def check_trunks(layout, cells, vias, widths):
     units = layout.units
     reach = round(PIN_REACH_UM * units)
+    off_layer = []
     for port in CLOCK_PORTS:
         trunk, leaf, sinks = clock_tree(layout, cells, port)
         length = Counter()
@@ -328,6 +344,8 @@ def check_trunks(layout, cells, vias, widths):
         check(trunk and not unrouted, f"{port}: trunk nets found and routed ({len(trunk)} nets, {len(unrouted)} unrouted)")
         check(not bad, f"{port}: clock-layer violations: {len(bad)} shapes ({bad_length / units:.1f} um of wire) "
               f"at {len(places)} places on {len({p[0] for p in places})} nets")
+        off_layer += bad
+    return off_layer
 
 
 # Reserved tracks
