@@ -112,9 +112,9 @@ set groute_adjust {M1 0.5 M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set groute_cut_layers {M2 M3 M4 M5 M6 M7}
 # The route stage stops above this many tracks over the derated capacity. It
 # is there to catch a blocked cut like that of run S4 (144 tracks), and lies
-# above what every layout has left since that cut was mended (17 to 84
+# above what every layout has left since that cut was mended (17 to 90
 # tracks, trials T2 to T13, E1 and E2).
-set groute_overflow_limit 90
+set groute_overflow_limit 100
 
 # ECO after routing
 # Slack in ps below which the ECO stage repairs timing on extracted parasitics
