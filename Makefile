@@ -20,7 +20,7 @@ include tests/proofs/proofs.mk
 
 # CI: function checks, the flow through global placement, equivalence,
 # early sign-off on the placed layout and the floorplan check
-CI_TARGETS := model-test function place equivalence-placed early check-floorplan check-floorplan-selftest own-checks-selftest four-state-selftest proof-fab-flush proof-fab-flush-selftest
+CI_TARGETS := model-test function place equivalence-placed early check-floorplan check-floorplan-selftest own-checks-selftest trunk-coupling-selftest four-state-selftest proof-fab-flush proof-fab-flush-selftest
 
 .PHONY: help test function early equivalence-placed
 help:
@@ -53,7 +53,7 @@ layout-picture: place
 # checks of what sign-off does not measure. Each step runs even if one before
 # it failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--record also writes the run's figures to runs/signoff.csv.
-SIGNOFF_OWN_CHECKS := own-checks scan-shift four-state proof-fab-flush check-abstract trunk-coupling own-checks-selftest scan-shift-selftest four-state-selftest proof-fab-flush-selftest check-abstract-selftest
+SIGNOFF_OWN_CHECKS := own-checks scan-shift four-state proof-fab-flush check-abstract trunk-coupling own-checks-selftest trunk-coupling-selftest scan-shift-selftest four-state-selftest proof-fab-flush-selftest check-abstract-selftest
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: finish views
