@@ -365,7 +365,7 @@ wires). The most added to one net is 22.8 fF, on the distribution net
 
 The router has no rule that keeps only chosen nets off chosen tracks.
 Non-default rules set width and spacing, a net's layer range sets only its
-layers, and a routing obstruction holds for every net. We tried the closest
+layers, and a routing obstruction holds for every net. Trial T15 tried the closest
 per-net form, a minimum-width obstruction on every reserved track, which
 the double-spaced nets could only respect by leaving the tracks beside it.
 The detailed route ended with no violation, and the coupling that the chip's
@@ -373,14 +373,15 @@ wires would add to those 48 nets fell only from 219 fF to 188 fF, so the
 router does not hold a rule's spacing against an obstruction. The one rule
 left is to block the two tracks beside every reserved track for every net,
 which leaves one M6 and M7 track in four to the block. A global route from
-the release's clock tree database with those tracks blocked gave:
+the release's clock tree database with those tracks blocked (trial T14)
+gave:
 
 .. list-table:: Global route with the tracks beside the reserved ones blocked
    :header-rows: 1
 
    * - figure
      - run R1
-     - tracks blocked
+     - T14, tracks blocked
    * - M6 and M7 resources (gcell edge tracks)
      - 594,238 and 602,447
      - 198,492 and 193,721
@@ -397,7 +398,7 @@ the release's clock tree database with those tracks blocked gave:
      - 9.7 ps
      - 9.2 ps
 
-The overflow is eleven times the route stage's limit of 40 tracks, and
+The overflow is over four times the route stage's limit of 100 tracks, and
 setup fails, so the trunks keep their tracks and the top must allow for the
 coupling. The abstract shows no block wire, so the top's extraction cannot
 see it, and the block's own timing and skew figures leave it out. Chip
