@@ -181,10 +181,16 @@ if {[llength $rerouted] > 0} {
 if {![timing_met $timing]} {
   note "timing repair on extracted parasitics"
   set_dont_use $repair_dont_use
+  # The database keeps DEF's FIXED as LOCKED, so only the cells locked here
+  # are set free again.
   set before [dict create]
+  set locked {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
 
   global_route -start_incremental
@@ -193,9 +199,11 @@ if {![timing_met $timing]} {
   repair_timing -hold -hold_margin $eco_hold_margin
   apply_padding
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   set touched {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation]]
     if {![dict exists $before $name] || [dict get $before $name] ne $now} {
