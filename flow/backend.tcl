@@ -519,3 +519,16 @@ proc congestion_overflow {file} {
   }
   return [list $tracks $gcells]
 }
+
+# Filler and tap cells out of the session's database, for a netlist
+proc remove_physical_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match {FILLER*} $master] || [string match {TAPCELL*} $master]} {
+      odb::dbInst_destroy $inst
+      incr count
+    }
+  }
+  return $count
+}

@@ -15,10 +15,9 @@ filler_placement [concat {*}[lmap vt $vt_tags {list FILLER_ASAP7_75t_$vt FILLERx
 global_connect
 check_placement -verbose
 
-# Final database, DEF and netlist
+# Final database and DEF
 # They are written before extraction, which drops the router's patches.
 save_stage final
-write_verilog -remove_cells [get_lib_cells {*/FILLER* */TAPCELL*}] $final_dir/downy_vqm.v
 
 # Extracted parasitics, one set of rules for every corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -32,3 +31,10 @@ report_clock_tree $final_dir/clock.rpt
 report_cell_mix $final_dir/cells.rpt
 report_trunk_layers $final_dir/trunk.rpt
 report_reserved_tracks $final_dir/reserved_tracks.rpt
+
+# Netlist
+# Filler and taps have no Liberty view, so write_verilog -remove_cells cannot
+# name them. They leave this session's copy of the database last, after every
+# report, and the database is not written again.
+remove_physical_cells
+write_verilog $final_dir/downy_vqm.v

@@ -100,13 +100,7 @@ set unit [$block getDbUnitsPerMicron]
 # Filler and taps have no Liberty view, so write_verilog -remove_cells cannot
 # name them. They are removed from this session's copy of the database instead,
 # which is never written back.
-set physical 0
-foreach inst [$block getInsts] {
-  if {[string match {FILLER*} [[$inst getMaster] getName]] || [string match {TAPCELL*} [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
-    incr physical
-  }
-}
+set physical [remove_physical_cells]
 write_verilog $views_dir/downy_vqm.v
 puts "views: netlist without $physical filler and tap cells"
 
