@@ -226,6 +226,51 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 17
      - 0
      - 10,898
+   * - T14
+     - 4abdfc2 with every track beside a reserved one blocked (scratch)
+     - global route
+     - -67.5
+     - not read
+     - +9.2
+     - 440
+     - not routed
+     - not read
+   * - T15
+     - 4abdfc2 with an obstruction on every reserved track (scratch)
+     - routed
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 router
+     - not read
+   * - E1
+     - 60a9e39 with S5's trunk rule (scratch)
+     - routed, ECO, final
+     - +84.1
+     - 0
+     - +8.7
+     - 32
+     - 0 router
+     - 10,847
+   * - E2
+     - 60a9e39 with double spacing on every trunk net (scratch)
+     - routed, ECO, final
+     - +98.4
+     - 0
+     - +9.1
+     - 44
+     - 0 router
+     - 10,841
+   * - E3
+     - 60a9e39 with an ECO hold margin of 15 ps (scratch)
+     - routed, ECO, final
+     - +127.5
+     - 0
+     - +15.3
+     - 17
+     - 0 router
+     - 11,006
 
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
@@ -235,8 +280,11 @@ freeze*, *S4: signed off from a clean checkout*, *T1, T10, T11: a power grid
 that leaves the reserved tracks free*, *T2 to T9: the cut between the hub and
 bank group L*, *T1 to T13: double spacing on the clock trunks*,
 *T5, T10: scan enable timed in shift mode*, *S5 and S6: release 1.0 from a
-clean checkout*, *R1: release 1.0 rebuilt at the default thread counts*).
-Rows S1 to S6, T10 and R1 give sign-off's own slacks over every mode and
-corner. Rows T1 to T9, T12 and T13 give the flow's own figures after its
+clean checkout*, *R1: release 1.0 rebuilt at the default thread counts*,
+*E1 to E3: the ECO stage on three layouts*). Trials T14 and T15 are
+described in *DOWNY-VQM integration notes*, section "Trunk wires beside the
+reserved tracks".
+Rows S1 to S6, T10, R1 and E1 to E3 give sign-off's own slacks over every
+mode and corner. Rows T1 to T9 and T12 to T15 give the flow's own figures after its
 extraction (routed) or at global route, where the overflow is the one after
 the route stage's repair.

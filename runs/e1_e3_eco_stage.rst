@@ -1,0 +1,158 @@
+E1 to E3: the ECO stage on three layouts
+========================================
+
+Release 1.0 had no ECO stage, and its trunk rule was tried on one placement
+(T13). A trunk shape below M6 was found only by the DFM check at the end of
+the whole sign-off (S5). The ECO stage (``make eco``, ``flow/eco.tcl``) now
+runs on the routed database before finish. It lists every trunk shape below
+M6 away from its pins with the DFM check's own code
+(``check_dfm.py --trunk-places``), routes those nets again, and then
+repairs timing on extracted parasitics at SS and FF. Each trial below is a
+clone of the ECO commit (60a9e39) with one scratch change, built with the
+pinned 6 threads from synthesis to GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - scratch change
+     - what it tests
+   * - E1
+     - double spacing on every trunk net above the clock gates, the rule of S5
+     - S5's off-layer place
+   * - E2
+     - double spacing on every trunk net, the rule of T1 and T3
+     - many places among the profiles' clock gates
+   * - E3
+     - ECO hold margin 15 ps instead of 0
+     - the timing repair, which no other layout needs
+
+Why the router left M6 and M7
+-----------------------------
+
+E1 reproduced S5's place to the nanometre, at 6 threads where S5 ran 8:
+
+.. code-block:: text
+
+   trunk shapes below M6 away from pins: 5 on 1 nets
+     clknet_4_0__f_core_clk: wire M5 at (81.612 79.248)
+     clknet_4_0__f_core_clk: via VIA56 at (81.612 79.376)
+
+The net feeds the profiles' clock gates. There it changes M6 track from
+y = 79.248 to 79.376 um, across the reserved M6 track at y = 79.312 um,
+which needs a vertical jog of 0.128 um. The router made the jog on M5,
+under the reserved M7 track at x = 81.616 um. The layer range of the trunk
+nets binds the global route, and the detailed router only warns when it
+leaves it. Routed again with its guides below M6 cut to its pins, the net
+made the same jog on M5 at x = 81.948 um, under an ordinary M7 track.
+Without the double spacing (round 2) it jogged on M7, so the double
+spacing, not the reserved track, kept the jog off M7.
+
+E2's 18 places on 10 nets were of the same kind. Nine nets run out of the
+profiles' clock gates among their packed registers (x = 67 to 95 um,
+y = 76 to 80 um), where the double-spaced nets changed M6 track over M4 and
+M5, as in T1 and T3. One place (``_016773_`` at 176.652, 9.804 um) was a via
+stack from M6 to a leaf buffer's pin that lands 0.02 um outside the DFM
+check's pin reach.
+
+T7's place (5 shapes, 0.3 um, on a net into the clock gates) cannot be read
+again: its placement rule was a scratch change, and its layout was not kept.
+
+The cause is the double spacing on nets into and out of the clock gates,
+and the release rule (ffd3276) already takes it off them, which is what T13
+and run S6 showed. The stage covers what is left: round 1 routes each net
+again with its guides below M6 cut to its pins, round 2 also takes its
+double spacing off, and round 3 blocks M2 to M5 around each place for that
+route only.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - E1
+     - E2
+     - E3
+   * - overflow after global route (tracks)
+     - 32
+     - 44
+     - 17
+   * - trunk places below M6 before the ECO
+     - 1 place (5 shapes) on 1 net
+     - 18 places (161 shapes, 4.8 um) on 10 nets
+     - none
+   * - rounds, nets routed again
+     - 2 rounds, 1 net
+     - 3 rounds, 13 nets
+     - none
+   * - nets whose wiring the router changed
+     - 64
+     - 405
+     - 2,653
+   * - cells added
+     - 0
+     - 0
+     - 2,638 hold buffers
+   * - flow setup at SS, before and after
+     - +65.3, +65.3 ps
+     - +89.8, +89.7 ps
+     - +114.5, +114.5 ps
+   * - flow hold at FF, before and after
+     - +9.4, +9.4 ps
+     - +9.3, +9.3 ps
+     - +9.1, +16.1 ps
+   * - router violations after the ECO
+     - 0
+     - 0
+     - 0
+   * - DFM check on the final DEF
+     - PASS
+     - PASS
+     - not run
+   * - sign-off timing and routing
+     - 9 passed: setup +84.1 ps, hold +8.7 ps
+     - 9 passed: setup +98.4 ps, hold +9.1 ps
+     - 11 passed (with placement and equivalence): setup +127.5 ps, hold +15.3 ps
+   * - ECO stage time
+     - 78 s
+     - 199 s
+     - 56 s
+
+E2's report, in part:
+
+.. code-block:: text
+
+   trunk shapes below M6 away from pins: 161 on 10 nets
+   round 1: trunk shapes below M6 away from pins: 10 nets
+   round 2: trunk shapes below M6 away from pins: 1 nets
+   round 3: 8 blockages on M2 to M5 around the places left
+   round 3: trunk shapes below M6 away from pins: 0 nets
+   after the trunk rounds: setup 89.7 ps at SS, hold 9.3 ps at SS and FF, 0 slew and 0 capacitance violations
+   router violations after the ECO: 0
+   changed: 13 trunk nets routed again, 0 cells added or changed, wiring of 405 nets changed by the router
+
+On the release layout the stage took 18 s and changed nothing:
+
+.. code-block:: text
+
+   routed database: setup 114.5 ps at SS, hold 9.1 ps at SS and FF, 0 slew and 0 capacitance violations
+   trunk shapes below M6 away from pins: 0 on 0 nets
+   no trunk shape below M6 and no timing miss: the routed database is kept unchanged
+
+E3 first showed that freeing every locked cell after the repair also freed
+the taps, edge cells and macros, since the database keeps DEF's FIXED as
+LOCKED (4,210 status changes). The stage now frees only the cells that it
+locked (60a9e39), and the figures above are from the run after that fix.
+
+Not checked
+-----------
+
+- The trials ran sign-off's timing and routing groups only (E3 also
+  placement and equivalence), not the whole sign-off.
+- Round 2 takes the double spacing off a distribution net if the first
+  route leaves M6, which leaves that net's coupling unguarded. None of the
+  release's distribution nets needed it.
+- The stage never rearranges pins or moves cells for the trunk, so a place
+  that three rounds leave would stop the flow with the places listed.
