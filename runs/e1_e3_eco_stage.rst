@@ -8,8 +8,9 @@ runs on the routed database before finish. It lists every trunk shape below
 M6 away from its pins with the DFM check's own code
 (``check_dfm.py --trunk-places``), routes those nets again, and then
 repairs timing on extracted parasitics at SS and FF. Each trial below is a
-clone of the ECO commit (60a9e39) with one scratch change, built with the
-pinned 6 threads from synthesis to GDS.
+clone with one scratch change, built with the pinned 6 threads from
+synthesis to GDS: E1 and E2 of the ECO commit ebe138b, E3 of fe2f0d6 with
+the stage's fix of 60a9e39 (see below).
 
 .. list-table::
    :header-rows: 1

@@ -245,7 +245,7 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 0 router
      - not read
    * - E1
-     - 60a9e39 with S5's trunk rule (scratch)
+     - ebe138b with S5's trunk rule (scratch)
      - routed, ECO, final
      - +84.1
      - 0
@@ -254,7 +254,7 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 0 router
      - 10,847
    * - E2
-     - 60a9e39 with double spacing on every trunk net (scratch)
+     - ebe138b with double spacing on every trunk net (scratch)
      - routed, ECO, final
      - +98.4
      - 0
@@ -263,7 +263,7 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 0 router
      - 10,841
    * - E3
-     - 60a9e39 with an ECO hold margin of 15 ps (scratch)
+     - fe2f0d6 and 60a9e39's ECO stage, hold margin 15 ps (scratch)
      - routed, ECO, final
      - +127.5
      - 0
