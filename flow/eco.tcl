@@ -240,8 +240,11 @@ if {![timing_met $timing]} {
 if {[llength $rerouted] == 0 && [llength $touched] == 0} {
   note "no trunk shape below M6 and no timing miss: the routed database is kept unchanged"
   close $report
-  file copy -force $route_dir/downy_vqm.odb $eco_dir/downy_vqm.odb
-  file copy -force $route_dir/downy_vqm.def $eco_dir/downy_vqm.def
+  # A copy keeps its source's date, which make would take for a stale stage.
+  foreach file {downy_vqm.odb downy_vqm.def} {
+    file copy -force $route_dir/$file $eco_dir/$file
+    file mtime $eco_dir/$file [clock seconds]
+  }
   exit 0
 }
 
