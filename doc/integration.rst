@@ -9,8 +9,9 @@ specified in *DOWNY-VQM interface* and the structure in *DOWNY-VQM design
 plan*.
 
 The outline is frozen. Measured figures below name the run that
-gave them. The views to integrate are those of release 1.0, written by run
-S6 from a clean checkout of commit ffd3276.
+gave them. The views to integrate are those of release 1.0.1, written by run
+S8 from a clean checkout of commit b7ee51b. Its layout is that of release
+1.0 (runs S6 and R1), so figures of those runs hold for it too.
 
 Footprint
 ---------
@@ -261,7 +262,7 @@ track open and every other track closed, and no shape outside the L.
      - 0 of 281
      - 552 on M6, 1,105 on M7
      - fails
-   * - current, written from the release 1.0 layout
+   * - release 1.0.1 (run S8)
      - none
      - 281 of 281
      - 552 on M6, 1,105 on M7
