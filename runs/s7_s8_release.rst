@@ -84,7 +84,8 @@ Sign-off's drop lines in S8:
 
 .. code-block:: text
 
-0.87%, 0.68%LINES
+   drop/VDD 0.86786 % (at most 2), 6.07 mV at g_bank[0].u_bank.g_macro[0].u_sram.u_macro (5.26, 122.784)
+   drop/VSS 0.68114 % (at most 2), 4.77 mV at g_bank[3].u_bank.g_macro[1].u_sram.u_macro (136.21, 122.4)
 
 The abstract check on the new abstract:
 
