@@ -39,32 +39,43 @@ E1 reproduced S5's place to the nanometre, at 6 threads where S5 ran 8:
      clknet_4_0__f_core_clk: wire M5 at (81.612 79.248)
      clknet_4_0__f_core_clk: via VIA56 at (81.612 79.376)
 
-The net feeds the profiles' clock gates. There it changes M6 track from
-y = 79.248 to 79.376 um, across the reserved M6 track at y = 79.312 um,
-which needs a vertical jog of 0.128 um. The router made the jog on M5,
-under the reserved M7 track at x = 81.616 um. The layer range of the trunk
-nets binds the global route, and the detailed router only warns when it
-leaves it. Routed again with its guides below M6 cut to its pins, the net
-made the same jog on M5 at x = 81.948 um, under an ordinary M7 track.
-Without the double spacing (round 2) it jogged on M7, so the double
-spacing, not the reserved track, kept the jog off M7.
+The net is a distribution net of the trunk: it drives six buffers
+(``clkbuf_leaf_16`` to ``_20`` and ``clkbuf_5_5__f``) and no clock gate, so
+it keeps double spacing under the release rule as well. It runs north on
+M7 at x = 81.680 um. The supply via stack at x = 81.744 um, y = 79.44 um
+(an M5 strap crossing an M8 strap) has an M7 pad 0.288 um tall on the next
+track, 0.032 um from the trunk wire, where double spacing asks 0.064 um.
+The router stepped around the pad through M6 and an M5 jog from
+y = 79.248 to 79.376 um, under the reserved M7 track at x = 81.616 um. The
+trunk nets' layer range binds the global route, and the detailed router
+only warns when it leaves it. Routed again with its guides below M6 cut to
+its pins, the net made the same detour with the jog at x = 81.948 um.
+Without the double spacing (round 2) it passed the pad on M7.
 
-E2's 18 places on 10 nets were of the same kind. Nine nets run out of the
+So the S5 and S6 records were wrong to call this a net into the clock
+gates, and the release rule (ffd3276) did not remove its cause: S6's route
+of the same net simply missed the pad. Every supply stack on M7 blocks the
+tracks beside it for a double-spaced trunk, and no route rule here keeps
+double spacing and passes such a pad, so the ECO stage covers it.
+
+E2's 18 places on 10 nets were of another kind. Nine nets run out of the
 profiles' clock gates among their packed registers (x = 67 to 95 um,
 y = 76 to 80 um), where the double-spaced nets changed M6 track over M4 and
 M5, as in T1 and T3. One place (``_016773_`` at 176.652, 9.804 um) was a via
 stack from M6 to a leaf buffer's pin that lands 0.02 um outside the DFM
 check's pin reach.
 
-T7's place (5 shapes, 0.3 um, on a net into the clock gates) cannot be read
-again: its placement rule was a scratch change, and its layout was not kept.
+T7's place (5 shapes, 0.3 um, on a net read then as one into the clock
+gates, as S5's was) cannot be read again: its placement rule was a
+scratch change, and its layout was not kept.
 
-The cause is the double spacing on nets into and out of the clock gates,
-and the release rule (ffd3276) already takes it off them, which is what T13
-and run S6 showed. The stage covers what is left: round 1 routes each net
-again with its guides below M6 cut to its pins, round 2 also takes its
-double spacing off, and round 3 blocks M2 to M5 around each place for that
-route only.
+E2's places come from double spacing on nets into and out of the clock
+gates, which the release rule takes off (T13, S6). E1's come from double
+spacing beside the supply stacks, which the release rule keeps on the
+distribution nets. The stage covers both: round 1 routes each net again
+with its guides below M6 cut to its pins, round 2 also takes its double
+spacing off, and round 3 blocks M2 to M5 around each place for that route
+only.
 
 Results
 -------
@@ -154,6 +165,7 @@ Not checked
   placement and equivalence), not the whole sign-off.
 - Round 2 takes the double spacing off a distribution net if the first
   route leaves M6, which leaves that net's coupling unguarded. None of the
-  release's distribution nets needed it.
+  release's distribution nets needed it, but any placement can bring a
+  distribution net beside a supply stack, as in S5 and E1.
 - The stage never rearranges pins or moves cells for the trunk, so a place
   that three rounds leave would stop the flow with the places listed.

@@ -17,7 +17,10 @@ lock compared, but its DFM check found one clock trunk patch below M6:
    FAIL  core_clk: clock-layer violations: 5 shapes (0.1 um of wire) at 1 places on 1 nets
    tests: 10 passed, 1 failed
 
-The net feeds the profiles' clock gates. Commit ffd3276 keeps double
+The net was read here as one that feeds the profiles' clock gates, which
+trial E1 later showed to be wrong: it is a distribution net that passes a
+supply via stack (*E1 to E3: the ECO stage on three layouts*). Commit
+ffd3276 keeps double
 spacing on the trunk's distribution nets only (*T1 to T13: double spacing on
 the clock trunks*). S6 ran it with 6 back-end threads, as trial T13 had,
 and its route ended as T13's did (17 tracks of overflow in 16 gcells, setup

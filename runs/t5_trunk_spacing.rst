@@ -70,7 +70,9 @@ leaf buffers of its gated tree among the gates' own registers. T1's report:
 
 Double spacing on every trunk net above the gates (T5) passed on two
 placements and missed by one place on a third (T7) and on the release
-candidate S5, both times on a net into the clock gates. So the rule now
+candidate S5, both times, as read then, on a net into the clock gates
+(trial E1 later showed S5's to be a distribution net beside a supply via
+stack, see *E1 to E3: the ECO stage on three layouts*). So the rule now
 covers the distribution nets of the trunk only, from the root down to the
 nets that feed the clock gates, and every net into or out of a clock gate
 keeps the default rule. On S5's placement that gave no trunk wire below M6
