@@ -55,8 +55,11 @@ Without the double spacing (round 2) it passed the pad on M7.
 So the S5 and S6 records were wrong to call this a net into the clock
 gates, and the release rule (ffd3276) did not remove its cause: S6's route
 of the same net simply missed the pad. Every supply stack on M7 blocks the
-tracks beside it for a double-spaced trunk, and no route rule here keeps
-double spacing and passes such a pad, so the ECO stage covers it.
+tracks beside it for a double-spaced trunk. The route rule that removes
+the cause is the default spacing on M7 for every distribution net, which
+gives up the guard on all their M7 wire. We keep the
+rule, and the ECO stage's round 2 takes the spacing off only the net that
+needs it.
 
 E2's 18 places on 10 nets were of another kind. Nine nets run out of the
 profiles' clock gates among their packed registers (x = 67 to 95 um,
