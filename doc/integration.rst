@@ -515,7 +515,7 @@ The abstract and the pin order each begin with a comment line that names
 ``make views`` and its script. The footprint is the last layer of the
 abstract's ``OBS``. The kit's technology LEF leaves its ``OVERLAP`` layer
 out, and an OpenROAD session that reads it and then the abstract warns that
-the layer is undefined (ODB-0176). It keeps every routing obstruction and
+the layer is undefined. It keeps every routing obstruction and
 drops only the footprint. Creating the layer between the two reads avoids
 the warning and keeps the footprint:
 
