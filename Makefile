@@ -17,6 +17,7 @@ include flow/checks.mk
 include tb/scan.mk
 include tools/sim.mk
 include tests/proofs/proofs.mk
+include eco/eco.mk
 
 # CI: function checks, the flow through global placement, equivalence,
 # early sign-off on the placed layout and the floorplan check

@@ -1,0 +1,42 @@
+# Release 1.1: the read-and-clear ECO on release 1.0.1's routed database
+#
+# The release's RTL, bench and model stay as they are. The patches in eco/
+# are applied to a copy under build/, which is synthesized and simulated for
+# the ECO's own sign-off, and eco/opcode5.tcl edits a copy of the release's
+# final database.
+
+ECO_BUILD := $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
+ECO_COPIED := $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f)
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_DESIGN := $(ECO_BUILD)/design.json
+ECO_CONFIG := signoff/downy_vqm_eco.toml
+
+# Patched copy
+# Every patch must apply exactly, with no offset or fuzz, so that a change of
+# the release's sources stops here rather than in a silently moved hunk.
+$(eval $(call content_stamp,$(ECO_BUILD)/stamps/src.sha,$(ECO_COPIED) $(ECO_PATCHES)))
+$(ECO_BUILD)/src.done: $(ECO_BUILD)/stamps/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do \
+	  out=$$(patch -p1 -d $(ECO_SRC) --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$patch 2>&1); status=$$?; \
+	  printf '%s\n' "$$out" | sed "s|^|$$patch: |"; \
+	  if [ $$status -ne 0 ] || printf '%s\n' "$$out" | grep -qv '^patching file '; then \
+	    echo "$$patch does not apply cleanly"; exit 1; fi; \
+	done
+	touch $@
+
+$(ECO_RTL_FILES): $(ECO_BUILD)/src.done
+
+$(ECO_DESIGN): design.json eco/make_design.py $(ECO_BUILD)/src.done
+	$(PYTHON) eco/make_design.py --source $(ECO_SRC) --output $@
+
+.PHONY: eco-source eco-design
+eco-source: $(ECO_BUILD)/src.done
+eco-design: $(ECO_DESIGN)
+
+include tools/eco_synth.mk
