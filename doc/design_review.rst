@@ -13,6 +13,13 @@ change. Its four
 findings are rows 18a to 18d. The reviewer also proved the new status merge
 equivalent to the old one at 8, 4 and 6 banks.
 
+Cases 19a to 19g come from a review of the release 1.1 change (opcode 5,
+VOQ read and clear, commit 1c0086e) by one reviewer who had no part in the
+change. They were worked cycle by cycle on the patched RTL and run in a
+directed simulation of one bank and of the whole block. None of them is in
+a bench run yet, so the runs named for them are where the cases will be
+added.
+
 Every bench run named below passes on the RTL of commit cd62683 (sign-off's
 bench check, all twelve runs), and both Murphi models pass with every
 variant of the plan's earlier readings failing as it should (*Protocol
@@ -236,3 +243,71 @@ S6, where the trunk's distribution nets have double spacing again.
        ``NUM_BANKS`` is even.
      - Equivalence of the old and new status merge at 8, 4 and 6 banks.
        No run at an odd count is recorded.
+   * - 19a
+     - A read and clear on a VOQ, then any op on the same VOQ one slot behind
+       it (a dequeue, a grant or an enqueue). The younger op forwards the
+       C register, which still holds the flags as they stood, because the
+       clear is applied only to the W word. With depth 100 and flags 52 to
+       54 set, a read and clear beat and a dequeue of 1 one cycle later at
+       the port: the reply is right (flags set, depth 100), but the dequeue
+       writes depth 99 with flags 52 to 54 set again, and a later VOQ read
+       shows them. At two to six slots behind the flags stay clear.
+     - serious
+     - Clear the flags of the C forward as well. The C operand
+       (``source_word[0]``) must drop bits 56:52 when the op in C is a
+       read and clear without an uncorrectable error (``c_cfg``, not
+       ``c_cfg_raw``, ``cfg_op`` 5 and not ``c_ecc_double``). The RTL
+       patch must be revised before it is accepted.
+     - Bench run hazard (to be added).
+   * - 19b
+     - Ops on the VOQ two to six slots behind the read and clear (W, H1,
+       H2 and the macro) and one to six slots ahead of it (C, W, H1, H2
+       and the macro).
+     - serious
+     - None needed. ``w_word``, ``h1_word`` and the written codeword all
+       carry the clear, and a flag raised by an op ahead shows in the
+       reply.
+     - Bench run hazard (to be added).
+   * - 19c
+     - A single-bit and a double-bit error planted in the VOQ's codeword
+       before the read and clear.
+     - serious
+     - None needed. A single-bit error shows as ``ecc_corrected`` in the
+       reply and is cleared in a codeword with clean check bits. A
+       double-bit error sends one error record, replies with the reset word
+       and ``ecc_uncorrectable``, and keeps that word.
+     - Bench run ecc (to be added).
+   * - 19d
+     - A sweep op on the VOQ right before or right after the read and
+       clear.
+     - serious
+     - None needed. A sweep op one slot behind would meet case 19a, but the
+       configuration unit starts a profile write only after the reply of
+       the read and clear has left and starts the next access only after
+       the sweep, so the two are at least seven slots apart and meet
+       through the macro.
+     - Bench run sweep (to be added).
+   * - 19e
+     - ``stat_ready`` low for 40 cycles while the reply is pending, with a
+       VOQ read of the same VOQ held at the port behind it.
+     - serious
+     - None needed. The status unit keeps the reply data from the cycle the
+       op was in W, and nothing reads ``cfg_op`` for that op later. The
+       held read issues three cycles after the reply has left and sees the
+       flags cleared.
+     - Bench run backpressure (to be added).
+   * - 19f
+     - A core reset while the reply of a read and clear waits in the
+       status unit.
+     - serious
+     - None needed. The reply is dropped, the configuration unit is idle
+       after the reset with ``cfg_op`` 0, and the VOQ reads back as the
+       reset word.
+     - Bench run reset_core (to be added).
+   * - 19g
+     - Opcodes 5, 6 and 7 on the configuration port.
+     - medium
+     - None needed. Opcode 5 goes to the VOQ's bank and replies with
+       ``stat_kind`` 1, and opcodes 6 and 7 are rejected with
+       ``stat_kind`` 3.
+     - Bench run config (to be added).
