@@ -436,7 +436,12 @@ it, until the first one's reply has been sent.
      - profile write
      - profile register
      - 0
-   * - 5 to 7
+   * - 5
+     - VOQ read and clear
+     - VOQ
+     - the word's data bits 56:0 as a VOQ read would write them back, with
+       the sticky flags as they stood
+   * - 6 and 7
      - reserved
      - 
      - rejected
@@ -445,13 +450,24 @@ A profile register address is ``enq_voq[4:0]``: bits 2:0 select the profile
 and bits 4:3 the level (0 off, 1 on, 2 request). Level 3 is rejected. A
 profile write takes ``enq_data[23:0]``.
 
-VOQ accesses enter the VOQ's bank in order with the enqueues, so a read sees
-every enqueue of that VOQ accepted before it and none accepted after it. Its
-order against dequeues and grants is free. A VOQ access is an op of its own,
-never merged with events, and is evaluated against the thresholds.
+Opcode 5 is implemented from release 1.1 on (see Releases). VOQ accesses
+(opcodes 0, 1, 2 and 5) enter the VOQ's bank in order with the enqueues, so a
+read sees every enqueue of that VOQ accepted before it and none accepted after
+it. Its order against dequeues and grants is free. A VOQ access is an op of
+its own, never merged with events, and is evaluated against the thresholds.
 
 - A VOQ read leaves the word's data as it is, apart from a corrected bit and
   a change of ``xoff`` from the evaluation.
+- A VOQ read and clear is evaluated like a VOQ read, and its reply shows the
+  word as a VOQ read would write it back. The sticky flags (bits 56:52) in
+  the reply are as they stood, so a flag raised by any op applied before it
+  shows, and so does a single-bit error that this op corrects itself. The
+  word written back has bits 56:52 cleared and every other data bit as a VOQ
+  read would write it. An op on that VOQ applied after it sees the flags
+  clear, whether its word is forwarded or read from the SRAM, and a flag
+  raised by a later op is set again as usual. Software can therefore clear
+  the flags under traffic, which a VOQ write cannot do without losing the
+  events applied between the software's read and its write.
 - A VOQ write replaces data bits 50:0 and 56:52 with ``enq_data`` and keeps
   the live ``xoff`` bit, so the evaluation reports any change of state that
   the new depth causes.
@@ -476,14 +492,22 @@ ECC is judged only on an op that takes its operand from the SRAM, because no
 op still in flight ahead of it names the same VOQ. A single-bit error is
 corrected, the word is written back with ``ecc_corrected`` set, and no record
 is sent. This holds for a VOQ write too: the flag is set in the written word
-whatever the write data holds in bit 55. On an uncorrectable error the op's own update (its events, or a VOQ
-write's data) is discarded, and the word becomes the reset word with
-``ecc_uncorrectable`` set. The VOQ's ``eligible`` bit clears. One error record
+whatever the write data holds in bit 55. A VOQ read and clear that corrects a
+single-bit error shows ``ecc_corrected`` set in its reply and writes the word
+back with the flag clear, as it does every sticky flag. On an uncorrectable
+error the op's own update (its events, or a VOQ write's data) is discarded,
+and the word becomes the reset word with ``ecc_uncorrectable`` set. The VOQ's
+``eligible`` bit clears. One error record
 is sent in place of any flow change, and its ``stat_on`` is the VOQ's state
 after the op (on, since the reset word's ``xoff`` is 0). Egress must apply
 that state as it would a flow change. A grant in the discarded op still
 clears ``pending``. A configuration access that meets an uncorrectable error
 still gets its reply, whose data shows the replaced word.
+
+A VOQ read and clear that meets an uncorrectable error behaves as any op
+does. Its own update, the clear, is discarded, and the word becomes the reset
+word with ``ecc_uncorrectable`` set. One error record is sent, and the reply
+shows the replaced word (``stat_data`` 0x0100000000000000).
 
 Status records
 --------------
@@ -618,9 +642,34 @@ Hazards
        again
    * - a raw write and a following op on that VOQ
      - the op reads the raw codeword from the SRAM and judges it
+   * - a read and clear and a following op on that VOQ, at any distance
+     - the op sees bits 56:52 clear, and a flag that it raises is set again
    * - a new request and a grant's clear of one VOQ in one cycle
      - ``pending`` stays set
    * - a fabric reset and a grant inside the core
      - the grant is stale: credits added, ``pending`` kept
    * - a reset during a transfer between the clocks
      - the transfer is discarded whole; no half of it arrives
+
+Releases
+--------
+
+This document describes release 1.1. Release 1.0.1 behaves the same at
+every port except for opcode 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``enq_op``
+     - release 1.0.1
+     - release 1.1
+   * - 0 to 4
+     - as described above
+     - as described above
+   * - 5
+     - rejected: one record with ``stat_kind`` 3 and ``stat_data`` 0, and
+       no op on any word
+     - VOQ read and clear
+   * - 6 and 7
+     - rejected
+     - rejected
