@@ -28,16 +28,40 @@ diff -ru a/rtl/vqm_bank.sv b/rtl/vqm_bank.sv
      end
      else if (forward_select[3]) begin
        far_raw = h1_word;
-@@ -785,7 +787,7 @@
+@@ -764,6 +766,7 @@
+   localparam int PICK_BALANCE_SIGN = 58;
+ 
+   logic [56:0]                c_word;
++  logic [56:0]                c_flags_cleared;
+   logic [23:0]                depth_addend;
+   logic [23:0]                balance_addend;
+   logic [2:0][56:0]           source_word;
+@@ -784,8 +787,8 @@
+   assign depth_negative = d_depth_delta[14];
    assign balance_negative = d_balance_delta[16];
  
-   assign source_word[0] = c_word;
+-  assign source_word[0] = c_word;
 -  assign source_word[1] = w_code[56:0];
++  assign source_word[0] = c_flags_cleared;
 +  assign source_word[1] = w_word;
    assign source_word[2] = d_far_word;
  
    // Candidate results, one per source
-@@ -1025,6 +1027,26 @@
+@@ -910,6 +913,13 @@
+     end
+   end
+ 
++  // An op one behind a read and clear takes the C register, so its flags are
++  // cleared there too, unless the read and clear met an uncorrectable error.
++  logic c_clear;
++
++  assign c_clear = c_cfg && !c_cfg_raw && (cfg_op == OP_VOQ_READ_CLEAR) && !c_ecc_double;
++  assign c_flags_cleared = c_word & ~({57{c_clear}} & (57'h1F << DEPTH_OVERFLOW_BIT));
++
+   // W: hysteresis, eligibility, encode and records
+   logic        xoff_in;
+   logic        xoff_new;
+@@ -1025,6 +1035,26 @@
    assign w_index_wide = 9'(w_index);
    assign rec_voq = index_voq(w_index_wide, 3'(BANK), NUM_BANKS);
    assign reply_data = {57{reply_show}} & w_code[56:0];
@@ -64,7 +88,7 @@ diff -ru a/rtl/vqm_bank.sv b/rtl/vqm_bank.sv
    assign elig_index = w_index;
    assign pend_clr_index = w_index;
  
-@@ -1040,7 +1062,7 @@
+@@ -1040,7 +1070,7 @@
    );
  
    always_ff @(posedge h1_clk) begin
