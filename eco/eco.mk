@@ -40,3 +40,33 @@ eco-source: $(ECO_BUILD)/src.done
 eco-design: $(ECO_DESIGN)
 
 include tools/eco_synth.mk
+
+# Start: a copy of release 1.0.1's final database
+ECO_START := $(ECO_BUILD)/start/downy_vqm.odb
+$(ECO_START): $(FINAL_DIR)/downy_vqm.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The patch on the start database, placed and routed incrementally. It is
+# saved as the ECO flow's routed database, from which the release's own ECO,
+# finish and view stages run unchanged in the ECO's build folder.
+ECO_ROUTED := $(ECO_FLOW)/route/downy_vqm.odb
+ifneq ($(FLOW_BUILD),$(ECO_FLOW))
+$(eval $(call content_stamp,$(ECO_FLOW)/stamps/opcode5.sha,eco/opcode5.tcl $(BACKEND_SCRIPTS) $(FLOW_SDC_FILES) $(ECO_START)))
+$(ECO_ROUTED): $(ECO_FLOW)/stamps/opcode5.sha
+	@mkdir -p $(ECO_FLOW)/route
+	@start=$$(date +%s); \
+	ECO_START=$(ECO_START) FLOW_BUILD=$(ECO_FLOW) $(PNR) -exit -threads $(FLOW_THREADS) eco/opcode5.tcl \
+	  > $(ECO_BUILD)/opcode5.log 2>&1 || { tail -n 30 $(ECO_BUILD)/opcode5.log; echo "opcode5 failed, see $(ECO_BUILD)/opcode5.log"; exit 1; }; \
+	echo "opcode5: $$(( $$(date +%s) - start )) s" | tee $(ECO_BUILD)/opcode5.time
+	@cat $(ECO_FLOW)/route/opcode5.rpt
+endif
+
+ECO_STAGES := $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_ROUTED)
+
+.PHONY: eco-patch eco-finish eco-views
+eco-patch: $(ECO_ROUTED)
+eco-finish: $(ECO_ROUTED)
+	$(ECO_STAGES) finish
+eco-views: eco-finish
+	$(ECO_STAGES) views
