@@ -289,6 +289,15 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 17
      - 0
      - 10,898
+   * - R2
+     - 0e27528 (release 1.0.1 with its records)
+     - clean clone, plain ``make signoff``, whole sign-off and every own check passed
+     - +127.5
+     - 0
+     - +8.9
+     - 17
+     - 0
+     - 10,898
 
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
@@ -300,10 +309,11 @@ bank group L*, *T1 to T13: double spacing on the clock trunks*,
 *T5, T10: scan enable timed in shift mode*, *S5 and S6: release 1.0 from a
 clean checkout*, *R1: release 1.0 rebuilt at the default thread counts*,
 *E1 to E3: the ECO stage on three layouts*, *S7 and S8: release 1.0.1 from
-a clean checkout*, *D1: DRC over more of the die*). Trials T14 and T15 are
+a clean checkout*, *D1: DRC over more of the die*, *R2: release 1.0.1
+rebuilt from a clean clone*). Trials T14 and T15 are
 described in *DOWNY-VQM integration notes*, section "Trunk wires beside the
 reserved tracks".
-Rows S1 to S8, T10, R1 and E1 to E3 give sign-off's own slacks over every
+Rows S1 to S8, T10, R1, R2 and E1 to E3 give sign-off's own slacks over every
 mode and corner. Rows T1 to T9 and T12 to T15 give the flow's own figures after its
 extraction (routed) or at global route, where the overflow is the one after
 the route stage's repair.
