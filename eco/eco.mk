@@ -41,9 +41,14 @@ eco-design: $(ECO_DESIGN)
 
 include tools/eco_synth.mk
 
-# Start: a copy of release 1.0.1's final database
+# Start: a copy of release 1.0.1's final database, and of its DEF for the
+# sign-off's frozen check, whose reader takes an older database format
 ECO_START := $(ECO_BUILD)/start/downy_vqm.odb
 $(ECO_START): $(FINAL_DIR)/downy_vqm.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_BUILD)/start/downy_vqm.def: $(FINAL_DIR)/downy_vqm.def
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -66,7 +71,32 @@ ECO_STAGES := $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_ROUTE
 
 .PHONY: eco-patch eco-finish eco-views
 eco-patch: $(ECO_ROUTED)
-eco-finish: $(ECO_ROUTED)
+eco-finish: $(ECO_ROUTED) $(ECO_BUILD)/start/downy_vqm.def
 	$(ECO_STAGES) finish
 eco-views: eco-finish
 	$(ECO_STAGES) views
+
+# Sign-off's lock, design and bench on the patched copy, for CI
+.PHONY: eco-function eco-patches eco-patches-selftest
+eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/eco_function
+
+# Every patch applies to a fresh copy of the release's sources
+eco-patches:
+	rm -f $(ECO_BUILD)/src.done
+	$(MAKE) --no-print-directory eco-source
+
+# A patch whose hunk has moved by three lines must be refused, even though
+# patch itself would apply it with an offset.
+ECO_PATCH_CASES := $(ECO_BUILD)/patch_cases
+eco-patches-selftest:
+	rm -rf $(ECO_PATCH_CASES)
+	mkdir -p $(ECO_PATCH_CASES)/eco
+	awk '!done && /^@@ -[0-9]+/ { sub(/^@@ -[0-9]+/, "@@ -" substr($$2, 2) + 3); done = 1 } { print }' \
+	  eco/rtl.patch > $(ECO_PATCH_CASES)/eco/rtl.patch
+	@out=$$($(MAKE) --no-print-directory eco-source ECO_BUILD=$(ECO_PATCH_CASES)/build \
+	  ECO_PATCHES="$(ECO_PATCH_CASES)/eco/rtl.patch" 2>&1); status=$$?; \
+	if [ $$status -eq 0 ]; then echo "eco-patches-selftest: a moved hunk was accepted"; exit 1; fi; \
+	if ! printf '%s\n' "$$out" | grep -q "rtl.patch does not apply cleanly"; then \
+	  printf '%s\n' "$$out" | tail -n 5; echo "eco-patches-selftest: refused without the expected message"; exit 1; fi; \
+	echo "eco-patches-selftest: moved hunk refused: $$(printf '%s\n' "$$out" | grep -m1 -i 'offset\|fuzz\|failed')"

@@ -74,7 +74,7 @@ proc gate {kind name inputs} {
     [$inst findITerm $pin] connect $net
     touch $net
   }
-  set output [odb::dbNet_create $block eco5_$name]
+  set output [odb::dbNet_create $block eco5_net_$name]
   [$inst findITerm Y] connect $output
   touch $output
   lappend added $inst
@@ -157,7 +157,7 @@ proc split_loads {net changed keep move} {
     }
     incr copies
     set copy [odb::dbInst_create $block $master eco5_copy$copies]
-    set output [odb::dbNet_create $block eco5_copy$copies]
+    set output [odb::dbNet_create $block eco5_net_copy$copies]
     [$copy findITerm A] connect $changed
     [$copy findITerm Y] connect $output
     $copy setLocation {*}[$inst getLocation]

@@ -10,7 +10,7 @@ gds = "build/eco/flow/final/downy_vqm.gds"
 
 # The ECO keeps release 1.0.1's pins, outline, placement and clock tree.
 [frozen]
-start = "build/eco/start/downy_vqm.odb"
+start = "build/eco/start/downy_vqm.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # Cells added: twice the plan's estimate of 350 is over 1% of the release's
