@@ -115,3 +115,5 @@ eco-view-changes:
 eco-view-changes-selftest:
 	sed 's/pin("deq_valid")/pin("deq_valid_renamed")/' $(ECO_VIEWS)/downy_vqm_ss.lib > $(ECO_VIEWS)/renamed_ss.lib
 	$(call reject,$(PYTHON) scripts/compare_liberty.py $(VIEWS_DIR)/downy_vqm_ss.lib $(ECO_VIEWS)/renamed_ss.lib,compare_liberty,a renamed pin,the models differ in their arcs or pins)
+
+include eco/checks.mk
