@@ -104,7 +104,7 @@ eco-patches-selftest:
 # Changes of the timing models at the ports, release 1.0.1 to the ECO
 ECO_VIEWS := $(ECO_FLOW)/views
 .PHONY: eco-view-changes eco-view-changes-selftest
-eco-view-changes:
+eco-view-changes: eco-views $(VIEW_LIB_FILES)
 	@for corner in $(VIEW_CORNERS); do \
 	  $(PYTHON) scripts/compare_liberty.py $(VIEWS_DIR)/downy_vqm_$$corner.lib $(ECO_VIEWS)/downy_vqm_$$corner.lib \
 	    > $(ECO_VIEWS)/changes_$$corner.txt || { cat $(ECO_VIEWS)/changes_$$corner.txt; exit 1; }; \
@@ -112,7 +112,7 @@ eco-view-changes:
 	done
 
 # A model with one pin renamed must be refused
-eco-view-changes-selftest:
+eco-view-changes-selftest: eco-views $(VIEW_LIB_FILES)
 	sed 's/pin("deq_valid")/pin("deq_valid_renamed")/' $(ECO_VIEWS)/downy_vqm_ss.lib > $(ECO_VIEWS)/renamed_ss.lib
 	$(call reject,$(PYTHON) scripts/compare_liberty.py $(VIEWS_DIR)/downy_vqm_ss.lib $(ECO_VIEWS)/renamed_ss.lib,compare_liberty,a renamed pin,the models differ in their arcs or pins)
 
