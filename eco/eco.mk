@@ -117,3 +117,8 @@ eco-view-changes-selftest: eco-views $(VIEW_LIB_FILES)
 	$(call reject,$(PYTHON) scripts/compare_liberty.py $(VIEWS_DIR)/downy_vqm_ss.lib $(ECO_VIEWS)/renamed_ss.lib,compare_liberty,a renamed pin,the models differ in their arcs or pins)
 
 include eco/checks.mk
+
+# Small layout picture with the ECO's cells marked
+.PHONY: eco-picture
+eco-picture: eco-finish
+	$(PYTHON) scripts/layout_picture.py --highlight eco5_ $(ECO_FINAL)/downy_vqm.def $(ECO_FLOW)/eco_layout.png

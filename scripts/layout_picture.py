@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--macro", default="fakeregfile_128x64")
     parser.add_argument("--macro-size", default="8.36x33.6")
     parser.add_argument("--width", type=int, default=600)
+    parser.add_argument("--highlight", help="draw the cells whose names start with this over the rest, as white marks")
     args = parser.parse_args()
     try:
         layout = Def(args.def_file)
@@ -89,6 +90,7 @@ def main():
     # Macros, then cells
     macro_w, macro_h = (float(v) for v in args.macro_size.split("x"))
     placed = 0
+    marked = []
     for name, (master, x, y, orient, status) in layout.components.items():
         if x is None:
             continue
@@ -101,12 +103,23 @@ def main():
         if master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         column, row = int(x * scale), int((die_height - y) * scale) - 1
+        if args.highlight and name.startswith(args.highlight):
+            marked.append((row, column))
+            continue
         if 0 <= row < height and 0 <= column < width:
             pixels[row][column] = colour_of(name)
             placed += 1
 
+    # Highlighted cells, each a mark of 3 by 3 pixels
+    for row, column in marked:
+        for mark_row in range(row - 1, row + 2):
+            for mark_column in range(column - 1, column + 2):
+                if 0 <= mark_row < height and 0 <= mark_column < width:
+                    pixels[mark_row][mark_column] = (255, 255, 255)
+
     write_png(args.png, pixels, width, height)
-    print(f"layout_picture: {placed} cells and the macros of {args.def_file} drawn to {args.png} ({width}x{height})")
+    print(f"layout_picture: {placed} cells and the macros of {args.def_file} drawn to {args.png} ({width}x{height})"
+          + (f", {len(marked)} cells marked" if args.highlight else ""))
     return 0
 
 
