@@ -122,3 +122,4 @@ include eco/checks.mk
 .PHONY: eco-picture
 eco-picture: eco-finish
 	$(PYTHON) scripts/layout_picture.py --highlight eco5_ $(ECO_FINAL)/downy_vqm.def $(ECO_FLOW)/eco_layout.png
+include eco/bench.mk
