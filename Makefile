@@ -24,7 +24,7 @@ include eco/eco.mk
 # ECO the patches, the patched copy's lock, design and bench, and the patched
 # bench against the release's RTL
 CI_TARGETS := model-test function place equivalence-placed early check-floorplan check-floorplan-selftest own-checks-selftest trunk-coupling-selftest four-state-selftest proof-fab-flush proof-fab-flush-selftest \
-  eco-patches eco-patches-selftest eco-function
+  eco-patches eco-patches-selftest eco-function eco-model-test eco-bench-release-rtl
 
 .PHONY: help test function early equivalence-placed
 help:
