@@ -16,9 +16,11 @@ equivalent to the old one at 8, 4 and 6 banks.
 Cases 19a to 19g come from a review of the release 1.1 change (opcode 5,
 VOQ read and clear, commit 1c0086e) by one reviewer who had no part in the
 change. They were worked cycle by cycle on the patched RTL and run in a
-directed simulation of one bank and of the whole block. None of them is in
-a bench run yet, so the runs named for them are where the cases will be
-added.
+directed simulation of one bank and of the whole block. Their bench cases
+are in the ECO's bench patch, in the runs named below. Before the fix of
+case 19a, the patched bench failed in its hazard and backpressure runs on
+the patched RTL (every failure an op one slot behind a read and clear),
+and with the fix all twelve runs pass (``make eco-bench``).
 
 Every bench run named below passes on the RTL of commit cd62683 (sign-off's
 bench check, all twelve runs), and both Murphi models pass with every
@@ -256,9 +258,10 @@ S6, where the trunk's distribution nets have double spacing again.
      - Clear the flags of the C forward as well. The C operand
        (``source_word[0]``) must drop bits 56:52 when the op in C is a
        read and clear without an uncorrectable error (``c_cfg``, not
-       ``c_cfg_raw``, ``cfg_op`` 5 and not ``c_ecc_double``). The RTL
-       patch must be revised before it is accepted.
-     - Bench run hazard (to be added).
+       ``c_cfg_raw``, ``cfg_op`` 5 and not ``c_ecc_double``). Done in the
+       RTL patch (``c_clear``), with no new register.
+     - Bench runs hazard (enqueues at every pair of distances 1 to 6
+       before and after a read and clear) and backpressure.
    * - 19b
      - Ops on the VOQ two to six slots behind the read and clear (W, H1,
        H2 and the macro) and one to six slots ahead of it (C, W, H1, H2
@@ -267,7 +270,7 @@ S6, where the trunk's distribution nets have double spacing again.
      - None needed. ``w_word``, ``h1_word`` and the written codeword all
        carry the clear, and a flag raised by an op ahead shows in the
        reply.
-     - Bench run hazard (to be added).
+     - Bench run hazard.
    * - 19c
      - A single-bit and a double-bit error planted in the VOQ's codeword
        before the read and clear.
@@ -276,7 +279,8 @@ S6, where the trunk's distribution nets have double spacing again.
        reply and is cleared in a codeword with clean check bits. A
        double-bit error sends one error record, replies with the reset word
        and ``ecc_uncorrectable``, and keeps that word.
-     - Bench run ecc (to be added).
+     - Bench run ecc (a single-bit error on each of the 64 codeword bits,
+       and a double-bit error with enqueues one to four slots behind).
    * - 19d
      - A sweep op on the VOQ right before or right after the read and
        clear.
@@ -286,7 +290,8 @@ S6, where the trunk's distribution nets have double spacing again.
        the read and clear has left and starts the next access only after
        the sweep, so the two are at least seven slots apart and meet
        through the macro.
-     - Bench run sweep (to be added).
+     - Bench run sweep (read and clear, profile write and read and clear in
+       every bank). No sweep op came within 6 cycles of a read and clear.
    * - 19e
      - ``stat_ready`` low for 40 cycles while the reply is pending, with a
        VOQ read of the same VOQ held at the port behind it.
@@ -295,7 +300,7 @@ S6, where the trunk's distribution nets have double spacing again.
        op was in W, and nothing reads ``cfg_op`` for that op later. The
        held read issues three cycles after the reply has left and sees the
        flags cleared.
-     - Bench run backpressure (to be added).
+     - Bench run backpressure (``stat_ready`` low for 200 cycles).
    * - 19f
      - A core reset while the reply of a read and clear waits in the
        status unit.
@@ -303,11 +308,14 @@ S6, where the trunk's distribution nets have double spacing again.
      - None needed. The reply is dropped, the configuration unit is idle
        after the reset with ``cfg_op`` 0, and the VOQ reads back as the
        reset word.
-     - Bench run reset_core (to be added).
+     - Bench runs reset_core and reset_both. The port stops accepting
+       within 4 cycles of the reset, so the reset meets only a read and
+       clear whose reply waits, never one in the bank pipeline.
    * - 19g
      - Opcodes 5, 6 and 7 on the configuration port.
      - medium
      - None needed. Opcode 5 goes to the VOQ's bank and replies with
        ``stat_kind`` 1, and opcodes 6 and 7 are rejected with
        ``stat_kind`` 3.
-     - Bench run config (to be added).
+     - Bench runs config and random (opcode 5 about 6% of the random
+       run's draws).
