@@ -16,3 +16,20 @@ downy_vqm,setup_slack_ns,0.127487
 downy_vqm,synth_cells,56653
 downy_vqm,timed_endpoints,81099
 downy_vqm,wire_length_um,548669
+downy_vqm-eco,bench_deq_per_cycle,1
+downy_vqm-eco,bench_enq_per_cycle,1
+downy_vqm-eco,bench_grant_per_fabric_cycle,1
+downy_vqm-eco,bench_status_latency_cycles,9
+downy_vqm-eco,cell_area_um2,10937.7
+downy_vqm-eco,core_area_um2,39121.1
+downy_vqm-eco,die_area_um2,40033.2
+downy_vqm-eco,excepted_endpoints,260
+downy_vqm-eco,exceptions,11
+downy_vqm-eco,hold_slack_ns,0.008867
+downy_vqm-eco,max_delays_ns,1.111
+downy_vqm-eco,period_ns,1.111
+downy_vqm-eco,power_mw,139.035
+downy_vqm-eco,setup_slack_ns,0.127549
+downy_vqm-eco,synth_cells,56220
+downy_vqm-eco,timed_endpoints,81099
+downy_vqm-eco,wire_length_um,551512
