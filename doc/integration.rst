@@ -9,9 +9,38 @@ specified in *DOWNY-VQM interface* and the structure in *DOWNY-VQM design
 plan*.
 
 The outline is frozen. Measured figures below name the run that
-gave them. The views to integrate are those of release 1.0.1, written by run
-S8 from a clean checkout of commit b7ee51b. Its layout is that of release
-1.0 (runs S6 and R1), so figures of those runs hold for it too.
+gave them. The views to integrate are those of release 1.1, written by
+``make eco-views`` into ``build/eco/flow/views`` in run S9. Release 1.1 is a
+functional ECO on the layout of release 1.0.1 (run S8, commit b7ee51b),
+which is that of release 1.0 (runs S6 and R1), so figures of those runs
+hold for release 1.1 too, except where the next section says otherwise.
+
+Release 1.1
+-----------
+
+Release 1.1 adds configuration opcode 5, the VOQ read and clear
+(*DOWNY-VQM interface*, sections "Configuration" and "Releases"). It was
+made on release 1.0.1's routed database by adding 369 cells and routing
+615 nets again, with no cell of release 1.0.1 moved, resized or removed
+(*ECO1: release 1.1, VOQ read and clear on release 1.0.1's layout*). For
+the top:
+
+- Pins, pin order and the abstract are unchanged. ``make
+  eco-pins-unchanged`` finds the 283 pin blocks (384 shapes) of the
+  abstract and the 281 rows of the pin order equal to release 1.0.1's, and
+  sign-off's frozen check finds no change of ports, pins, pin order,
+  outline, placement or clock tree.
+- The supply pins, the grid and the reserved tracks are release 1.0.1's.
+- The timing models have the same pins and arcs. Two inputs change, by two
+  hold buffers that the ECO stage's timing repair added at their first
+  registers: ``enq_op[2]`` needs 28.6 to 31.1 ps more setup time and 25.6
+  to 27.0 ps less hold time at SS (13.8 to 14.2 ps and 12.0 to 12.3 ps at
+  FF), and ``scan_in[14]`` 36.4 ps more setup and 36.5 ps less hold at SS.
+  ``scan_out[11]`` leaves up to 2.6 ps later at SS. Every other arc
+  changes by at most 0.12 ps, the minimum period by 0.78 ps at SS, and the
+  pin capacitances not at all. The model's area grows by 39.85 um2.
+- The ECO's own sign-off passed with the same limits, port budgets
+  included, so the budgets of section "Port timing" hold.
 
 Footprint
 ---------
@@ -445,7 +474,8 @@ Views
 -----
 
 Every view is written by ``make views`` from the final layout into
-``build/flow/views``.
+``build/flow/views``, and for release 1.1 by ``make eco-views`` from the
+ECO's final layout into ``build/eco/flow/views``, with the same scripts.
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +563,8 @@ each of which must fail.
 Limits of the sign-off
 ----------------------
 
-Sign-off passed on run S6 with these limits, which also hold for the views.
+Sign-off passed on run S6 with these limits, which also hold for the views,
+and on the ECO of release 1.1 in run S9 with the same limits.
 
 - DRC runs on a sample of windows, 87 of the die's 435 for each draw, and
   65,278 markers in 14 rules that stock ASAP7 blocks also break are not
