@@ -153,6 +153,10 @@ pipeline model leaves out:
 - Profile selection. Every word uses profile 0.
 - Configuration reads, VOQ writes and the reply path. Configuration replies
   do not take record buffer entries.
+- The VOQ read and clear of release 1.1, and with it the masks on the C and
+  W sources that keep a cleared flag from coming back (*DOWNY-VQM design
+  plan*, section "Read and clear"). The pipeline model was not run again
+  for release 1.1. The ECO's bench covers those forwards instead.
 - The I and X stages, and the per-cycle port rate. Events enter the queues at
   any time.
 - The sweep's slot in 16 under load. Sweep ops take idle slots only.
@@ -351,6 +355,12 @@ them, the clamps at both ends, configuration accesses, uncorrectable errors
 and the reset rules. Two hand mutations of the model (a decoder that does not
 flip the data bit, and a stale grant that clears ``pending``) make 17 tests
 and 1 test fail.
+
+The release's model rejects opcode 5. The ECO's model patch adds the read
+and clear to the copy under ``build/eco/src``, with tests of its reply,
+the cleared word, each sticky flag set by its own cause, single and double
+errors on its operand and the flow change it can send (``make
+eco-model-test``, 60 tests, 17 of which fail on the release's model).
 
 ``model/make_cases.py`` writes ``tests/cases/ecc_vectors.txt``: for eight
 data words, the clean codeword, five single errors (bits 0, 56, 57, 63 and one
