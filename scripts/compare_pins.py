@@ -59,22 +59,28 @@ def read_pin_order(path):
     return rows[1:]
 
 
+def first_difference(items, reference, missing):
+    """Index, item and expected item of the first place where two lists differ."""
+    for index in range(max(len(items), len(reference))):
+        item = items[index] if index < len(items) else missing
+        wanted = reference[index] if index < len(reference) else missing
+        if item != wanted:
+            return index, item, wanted
+    return None
+
+
 def compare_lef(lef, reference):
-    names = [name for name, _ in lef]
-    reference_names = [name for name, _ in reference]
-    for index in range(max(len(names), len(reference_names))):
-        name = names[index] if index < len(names) else "nothing"
-        expected = reference_names[index] if index < len(reference_names) else "nothing"
-        if name != expected:
-            check(False, f"LEF pin {name}: PIN block {index + 1} is {name} where the reference has {expected}")
-            return
+    difference = first_difference([name for name, _ in lef], [name for name, _ in reference], "nothing")
+    if difference:
+        index, name, expected = difference
+        check(False, f"LEF pin {name}: PIN block {index + 1} is {name} where the reference has {expected}")
+        return
     for (name, body), (_, expected) in zip(lef, reference):
-        for index in range(max(len(body), len(expected))):
-            statement = body[index] if index < len(body) else "the END of the pin"
-            wanted = expected[index] if index < len(expected) else "the END of the pin"
-            if statement != wanted:
-                check(False, f"LEF pin {name}: '{statement}' where the reference has '{wanted}'")
-                return
+        difference = first_difference(body, expected, "the END of the pin")
+        if difference:
+            _, statement, wanted = difference
+            check(False, f"LEF pin {name}: '{statement}' where the reference has '{wanted}'")
+            return
     shapes = sum(1 for _, body in lef for statement in body if statement.startswith(("RECT", "POLYGON")))
     check(True, f"LEF pins: {len(lef)} PIN blocks with {shapes} shapes equal to the reference")
 
