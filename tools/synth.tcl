@@ -44,8 +44,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Wire margin
 # The estimate met the clock with nothing to spare and placement then missed it
-# on wires across the L, so the build aims at 90% of the period.
-set_layout_estimate -figures {aim 0.9}
+# on wires across the L, so the build aims at 90% of the period, unless
+# SYNTH_AIM gives another share.
+set aim [expr {[info exists ::env(SYNTH_AIM)] ? $::env(SYNTH_AIM) : 0.9}]
+set_layout_estimate -figures [list aim $aim]
 
 # Build
 synthesize -effort high -stages $out/stages

@@ -47,7 +47,7 @@ SYNTH_BANKS4 := $(SYNTH_DIR)/banks4/$(TOP).v
 $(SYNTH_NETLIST): SYNTH_PARAMS :=
 $(SYNTH_BANKS4): SYNTH_PARAMS := NUM_BANKS=4
 
-$(eval $(call content_stamp,$(SYNTH_DIR)/stamps/synth.sha,$(RTL_FILES) $(SYNTH_SDC) constraints/common.sdc tools/synth.tcl $(SYNTH_LIBS)))
+$(eval $(call content_stamp,$(SYNTH_DIR)/stamps/synth.sha,$(RTL_FILES) $(SYNTH_SDC) $(SDC_SHARED) tools/synth.tcl $(SYNTH_LIBS)))
 $(SYNTH_NETLIST) $(SYNTH_BANKS4): $(SYNTH_DIR)/stamps/synth.sha
 	@mkdir -p $(@D)
 	rm -rf $(@D)/stages $(@D)/reports
@@ -57,6 +57,22 @@ $(SYNTH_NETLIST) $(SYNTH_BANKS4): $(SYNTH_DIR)/stamps/synth.sha
 	$(SYNTHESIZER) --run-record $(@D)/run.json tools/synth.tcl \
 	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-04|PROOF-001" $(@D)/synth.log || true
+
+# Synthesis of a patched copy with the same script and libraries
+# $(1) output folder, $(2) RTL files, $(3) environment: the grade (VQM_GRADE)
+# and the aim (SYNTH_AIM, the share of the period that the build aims at)
+define synth_copy
+$(call content_stamp,$(1)/stamps/synth.sha,$(2) $(SYNTH_SDC) $(SDC_SHARED) tools/synth.tcl $(SYNTH_LIBS))
+$(1)/$(TOP).v: $(1)/stamps/synth.sha
+	@mkdir -p $$(@D)
+	rm -rf $$(@D)/stages $$(@D)/reports
+	$(3) SYNTH_TOP=$(TOP) SYNTH_FILES="$(2)" SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_SDC=$(SYNTH_SDC) SYNTH_OUT=$$(@D) SYNTH_PARAMS= \
+	SYNTH_THREADS=$(TOOL_THREADS) \
+	$(SYNTHESIZER) --run-record $$(@D)/run.json tools/synth.tcl \
+	  > $$(@D)/synth.log 2>&1 || { tail -30 $$(@D)/synth.log; exit 1; }
+	@grep -E "FLOW-04|PROOF-001" $$(@D)/synth.log || true
+endef
 
 .PHONY: synth synth-banks4
 synth: $(SYNTH_NETLIST)

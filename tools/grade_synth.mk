@@ -1,0 +1,10 @@
+# Synthesis of the 1,100 MHz grade from release 1.1's patched copy, with the
+# release's script and libraries and the grade's constraints
+
+GRADE_SYNTH_DIR := $(GRADE_BUILD)/synth
+GRADE_NETLIST := $(GRADE_SYNTH_DIR)/$(TOP).v
+GRADE_SYNTH_AIM ?= 0.9
+$(eval $(call synth_copy,$(GRADE_SYNTH_DIR),$(ECO_RTL_FILES),VQM_GRADE=1100 SYNTH_AIM=$(GRADE_SYNTH_AIM)))
+
+.PHONY: grade-synth
+grade-synth: $(GRADE_NETLIST)
