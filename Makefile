@@ -4,6 +4,8 @@
 BUILD ?= build
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/downy_vqm.toml
+# Constraints that every mode sources: shared settings and the speed grade
+SDC_SHARED := constraints/common.sdc constraints/grade.sdc
 
 include flow/stamps.mk
 include tools/tools.mk
@@ -18,6 +20,7 @@ include tb/scan.mk
 include tools/sim.mk
 include tests/proofs/proofs.mk
 include eco/eco.mk
+include grade/grade.mk
 
 # CI: function checks, the flow through global placement, equivalence,
 # early sign-off on the placed layout and the floorplan check, and for the

@@ -1,9 +1,11 @@
 # Functional mode: core_clk and fab_clk are asynchronous to each other
 
+source [file join [file dirname [info script]] grade.sdc]
+
 # Clocks
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fab_clk -period 1250 [get_ports fab_clk]
-set_clock_uncertainty -setup 33.4 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup 37.5 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fab_clk}]
 

@@ -1,5 +1,7 @@
 # Scan shift mode: both clocks at 100 MHz, chains never mix clocks
 
+source [file join [file dirname [info script]] grade.sdc]
+
 # Clocks
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name fab_clk -period 10000 [get_ports fab_clk]

@@ -32,8 +32,8 @@ $(ECO_BUILD)/src.done: $(ECO_BUILD)/stamps/src.sha
 
 $(ECO_RTL_FILES): $(ECO_BUILD)/src.done
 
-$(ECO_DESIGN): design.json eco/make_design.py $(ECO_BUILD)/src.done
-	$(PYTHON) eco/make_design.py --source $(ECO_SRC) --output $@
+$(ECO_DESIGN): design.json scripts/make_design.py $(ECO_BUILD)/src.done
+	$(PYTHON) scripts/make_design.py --source $(ECO_SRC) --output $@
 
 .PHONY: eco-source eco-design
 eco-source: $(ECO_BUILD)/src.done

@@ -18,7 +18,7 @@ check-dfm:
 	  --settings flow/settings.tcl > $(CHECK_BUILD)/dfm.log 2>&1; status=$$?; cat $(CHECK_BUILD)/dfm.log; exit $$status
 
 # Skew needs one timing session for each mode on the final database.
-$(CHECK_BUILD)/skew_%.log: $(CHECK_FINAL)/downy_vqm.odb $(CHECK_FINAL)/downy_vqm.spef flow/clock_skew.tcl $(BACKEND_SCRIPTS) constraints/%.sdc
+$(CHECK_BUILD)/skew_%.log: $(CHECK_FINAL)/downy_vqm.odb $(CHECK_FINAL)/downy_vqm.spef flow/clock_skew.tcl $(BACKEND_SCRIPTS) constraints/%.sdc $(SDC_SHARED)
 	@mkdir -p $(CHECK_BUILD)
 	FLOW_SDC=constraints/$*.sdc CHECK_THREADS=$(CHECK_THREADS) CHECK_REPORT_DIR=$(CHECK_BUILD) CHECK_ODB=$(CHECK_FINAL)/downy_vqm.odb \
 	  CHECK_SPEF=$(CHECK_FINAL)/downy_vqm.spef $(CHECK_PIN) $(PNR) -exit -threads $(CHECK_THREADS) \

@@ -7,7 +7,7 @@ FLOW_NETLIST ?= $(FLOW_BUILD)/synth/downy_vqm.v
 FLOW_SDC ?= constraints/func.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 # Every stage reads the constraints, and they source the shared settings.
-FLOW_SDC_FILES = $(FLOW_SDC) constraints/common.sdc
+FLOW_SDC_FILES = $(FLOW_SDC) $(SDC_SHARED)
 OPENROAD ?= openroad
 PYTHON ?= python3
 

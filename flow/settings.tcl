@@ -1,5 +1,18 @@
 # DOWNY-VQM layout settings, by stage
 
+# Speed grade
+# VQM_GRADE in the environment names the grade that is laid out: 900 for
+# releases 1.0.1 and 1.1 (the default), 1100 for release 1.2. A setting that
+# differs gives both values, [grade VALUE_AT_900 VALUE_AT_1100]; every other
+# setting serves both grades.
+set vqm_grade [expr {[info exists ::env(VQM_GRADE)] ? $::env(VQM_GRADE) : 900}]
+if {$vqm_grade ni {900 1100}} {
+  error "settings: VQM_GRADE is $vqm_grade, not 900 or 1100"
+}
+proc grade {at_900 at_1100} {
+  return [expr {$::vqm_grade == 1100 ? $at_1100 : $at_900}]
+}
+
 # Platform and libraries
 set design_top downy_vqm
 set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? "$::env(FLOW_HOME)/platforms/asap7" : "/opt/orfs/flow/platforms/asap7"}]

@@ -19,7 +19,7 @@ $(VIEW_LAYOUT_FILES) &: $(FLOW_BUILD)/stamps/views.sha
 
 # Constraints, one session a mode
 define view_constraints
-$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/views_$(1).sha,constraints/$(1).sdc constraints/common.sdc flow/views.tcl $(BACKEND_SCRIPTS)))
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/views_$(1).sha,constraints/$(1).sdc $(SDC_SHARED) flow/views.tcl $(BACKEND_SCRIPTS)))
 $(VIEWS_DIR)/downy_vqm_$(1).sdc: $(FLOW_BUILD)/stamps/views_$(1).sha $(VIEWS_DIR)/downy_vqm.spef
 	$$(call backend_stage,views,views,constraints_$(1),FLOW_VIEW=constraints FLOW_VIEW_MODE=$(1) FLOW_SDC=constraints/$(1).sdc)
 endef

@@ -9,11 +9,25 @@ class ParseError(Exception):
     pass
 
 
+SETTING_WORD = r'(?:\{(?:[^{}]|\{[^{}]*\})*\}|"[^"]*"|[^\s\[\]]+)'
+
+
 def read_settings(path):
+    """The layout settings for the grade that VQM_GRADE names (900 by default).
+
+    A setting written [grade VALUE_AT_900 VALUE_AT_1100] takes the grade's value.
+    """
+    grade = os.environ.get("VQM_GRADE", "900")
+    if grade not in ("900", "1100"):
+        raise ParseError(f"VQM_GRADE is {grade}, not 900 or 1100")
     settings = {}
     text = open(path).read()
-    for match in re.finditer(r'^set\s+(\w+)\s+(\{(?:[^{}]|\{[^{}]*\})*\}|"[^"]*"|\S+)', text, re.M):
+    pattern = (r'^set\s+(\w+)\s+(\[grade\s+(' + SETTING_WORD + r')\s+(' + SETTING_WORD + r')\]|'
+               + SETTING_WORD + r')')
+    for match in re.finditer(pattern, text, re.M):
         value = match.group(2)
+        if value.startswith("[grade"):
+            value = match.group(3) if grade == "900" else match.group(4)
         if value[0] in '{"':
             value = value[1:-1]
         settings[match.group(1)] = value.strip()
