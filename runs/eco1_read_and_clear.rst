@@ -189,6 +189,151 @@ four-state reset simulation on the patched RTL, the trunk coupling report
 with release 1.0.1 and the timing models' changes (*DOWNY-VQM integration
 notes*, section "Release 1.1"), with each new check's bad cases.
 
+The ECO stage's two hold buffers
+--------------------------------
+
+The ECO stage repairs timing only when the routed database misses one of its
+limits, and the repair then works on the whole design. On release 1.0.1 it
+never ran. On release 1.1's route database the held-opcode net missed setup,
+slew and capacitance, so the repair ran, and besides the two load buffers on
+that net it put a hold buffer before ``u_crossbar.enq_op_q[2]`` (fed by
+``enq_op[2]``) and one before the scan input of
+``g_bank[2].u_bank.d_far_word[38]`` (fed by ``scan_in[14]``). Neither path
+is one that the ECO changed, and the stage's hold figure was the same before
+and after, as its timing reports of release 1.1's ECO build show:
+
+.. code-block:: text
+
+   # routed database
+   ss     hold         27.2          0.0        0
+   ff     hold          9.1          0.0        0
+   # after repair
+   ss     hold         27.2          0.0        0
+   ff     hold          9.1          0.0        0
+
+The stage's log, which would hold the repair's own account, is missing from
+that build. The make rule writes it into ``build/eco/flow/eco``, and
+``flow/eco.tcl`` deletes and makes that folder again as it starts, so the
+log is unlinked while the stage still writes to it. Only ``eco.rpt`` and
+``eco.time`` remain. This was read from the rule and the script, not tried.
+
+To see what the repair did, the stage's set-up was repeated in scratch
+sessions of the router at commit bdf987f, on a copy of the ECO build's route
+database, with the flow's scripts and constraints unchanged and 4 threads.
+Each session loaded the corners and extracted as the stage does and ran the
+stage's repair calls inside trials that were taken back. The stage's
+sequence added the same two hold cells as the stage, by name
+(``hold39276``, ``hold39277``) and by pin. The load buffers cleared the slew
+and capacitance misses, and the setup repair that followed found nothing to
+do, so the -433.9 ps was the overloaded net's alone. The hold repair found
+no end that missed hold. It padded the two ends because, at a hold margin of
+exactly 0 (its default and the stage's setting), it keeps slack in hand at
+ends that meet hold by less than an allowance of its own for coupling and
+variation. Run alone, without the repairs before it, it padded the same two
+ends. With a hold margin of -0.01 ps, or with the repair's option that pads
+only ends that miss, it added nothing. The repair's lines are kept in
+*DOWNY-VQM tools*, section "Log excerpts". All sessions together took under
+4 minutes, and their script and reports stay outside the repository. The
+rest of this section was read from the stage's script, procedures and
+settings, its report and its two timing reports.
+
+The two ends fell inside that allowance because of the port reference. Port
+budgets count from one register near the mean clock arrival, and the stage
+reads the constraints before the extraction, over both corners. It picked
+``g_bank[7].u_bank.rec_kind[0]``, which on the extracted wires sits 2.8 ps
+before the mean at FF (2.4 ps at SS), so every ``core_clk`` input has a few
+ps less hold in the stage than where the reference is picked on extracted
+wires. Sign-off reads its own extraction first and picks one register for
+each corner. Given the registers that the partial sign-off of the ECO layout
+in the release build names (``build/signoff/eco_trial``), the router's
+extraction gives both ends 3.3 ps more hold at FF and 0.9 ps more at SS than
+the stage saw. The timer itself mixes no corners. A session at FF alone
+gives both ends exactly the two-corner figures once it is given the same
+reference, and the two-corner session pads nothing once it is given the FF
+session's reference. The allowance is not a fixed floor, because the worst
+hold end, ``u_fabric.port_data[9]`` from ``grant_credits[9]`` at +9.1 ps on
+the short ``fab_clk`` tree, was left alone. The repair's help does not give
+the rule.
+
+Hold slack at the two ends before the repair, in ps, on the router's
+extraction, with the hold buffers that the stage's repair calls added in
+each session. A reference that is "given" was named in a scratch copy of the
+constraints. The offset from the mean is on the extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - reference register, off the mean
+     - ``enq_op_q[2]`` SS / FF
+     - ``d_far_word[38]`` SI SS / FF
+     - hold buffers
+   * - SS and FF, constraints before extraction (the stage)
+     - ``g_bank[7].u_bank.rec_kind[0]``, -2.8 at FF
+     - +55.09 / +17.73
+     - +40.48 / +19.82
+     - 2
+   * - FF alone, constraints before extraction
+     - ``u_req_fifo.u_rd_to_wr.q[2]``, +1.4 at FF
+     - \- / +21.36
+     - \- / +23.45
+     - 0
+   * - SS alone, constraints before extraction
+     - ``u_profiles_u.g_profile[4].g_level[0].value_q[0]``, +3.2 at SS
+     - +59.71 / \-
+     - +45.10 / \-
+     - 0
+   * - SS and FF, extraction before constraints
+     - ``u_request.g_bank[1].g_word[4].eligible_word_q[9]``, +0.0 at FF
+     - +56.88 / +19.90
+     - +42.27 / +21.99
+     - 0
+   * - FF alone, sign-off's FF reference given
+     - ``g_bank[2].u_bank.g_deq_slot[0].len[5]``, +1.4 at FF
+     - \- / +20.99
+     - \- / +23.08
+     - 0
+   * - SS alone, sign-off's SS reference given
+     - ``u_request.g_bank[6].g_word[4].eligible_word_q[2]``, -0.9 at SS
+     - +56.03 / \-
+     - +41.42 / \-
+     - 0
+   * - FF alone, the stage's reference given
+     - ``g_bank[7].u_bank.rec_kind[0]``, -2.8 at FF
+     - \- / +17.73
+     - \- / +19.82
+     - 2
+   * - SS and FF, the FF session's reference given
+     - ``u_req_fifo.u_rd_to_wr.q[2]``, +1.4 at FF
+     - +58.72 / +21.36
+     - +44.11 / +23.45
+     - 0
+
+So the cause is the repair's padding at a zero margin, let in by a setup
+miss that starts a repair of the whole design, and drawn to these two ends
+by a port reference picked before the extraction. The margin that the stage
+passes adds nothing to the 8 ps hold uncertainty, and the repair's own worst
+hold slack was the stage's +9.1 ps. The repair counted no input port as a
+hold miss, and it times the ports as sign-off does, only against another
+register.
+
+The buffers are harmless for release 1.1. After them the two ends hold
++30.1 and +35.0 ps at FF. Their setup slack at SS falls from +484.6 to
++455.6 ps and from +472.4 to +438.8 ps, and the ECO's sign-off in run S9
+passed with the release's port budgets. Their cost is the change of two
+ports' timing models (*DOWNY-VQM integration notes*, section "Release
+1.1"), in a release that was meant to change only the read and clear.
+
+We recommend confining the stage's repair in a future ECO. Hold repair
+should run only when the stage's own hold figure misses
+``eco_hold_margin``, since the setup and design repairs already act only on
+failing ends and nets. OpenROAD's ``repair_timing`` takes no list of
+endpoints, so where hold does miss, a hold margin just under zero (such as
+-0.01 ps) keeps the padding off and confines the repair to the ends that
+miss. The stage should also read the constraints after its extraction, so
+that the port reference is the one that sign-off picks, and keep its log
+outside the folder that it deletes. Release 1.1 stays as built.
+
 Unchecked and weak points
 -------------------------
 
@@ -205,7 +350,19 @@ Unchecked and weak points
 - The ECO stage's hold repair added two hold buffers at ``enq_op_q[2]`` and
   at a scan input of chain 14, although its own hold figure stayed at
   +9.1 ps. They change those ports' timing models by about 30 ps
-  (*DOWNY-VQM integration notes*, section "Release 1.1").
+  (*DOWNY-VQM integration notes*, section "Release 1.1"). Section "The ECO
+  stage's two hold buffers" gives the cause. The repair's allowance for
+  coupling and variation is not documented, so the slack at which it pads
+  an end is known only from the ends that were and were not padded.
+- The ECO stage's log is deleted by the stage as it starts, so no stage log
+  of the ECO build exists. The repair's messages were seen only in the
+  scratch repeat.
+- The stage picks the port reference register before its extraction, which
+  moves every ``core_clk`` input's hold and setup slack in the stage by a
+  few ps against sign-off's pick (3.3 ps at FF and 0.9 ps at SS at the two
+  ends). Sign-off was not run for this section. Its reference registers
+  were taken from the release build's partial ECO sign-off and timed on the
+  router's extraction, not on sign-off's own.
 - The fill is removed and placed again in full by the finish stage.
   Sign-off's frozen placement check found no start cell moved or removed,
   so it leaves fill out of its comparison.
