@@ -14,11 +14,17 @@ read_liberty $::env(SYNTH_LIBS)
 # so every register must land on DFFHQN for the swap to SDFH. Scan flops and
 # clock gates come only from the flow and the RTL. The x1p and xp sizes are
 # barred as in the platform.
-set_dont_use {
+# SYNTH_DONT_USE adds cells to bar for one build (the 1,100 MHz grade bars the
+# full and half adders, whose carry chains were its slowest placed paths).
+set dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
   DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 }
+if {[info exists ::env(SYNTH_DONT_USE)]} {
+  lappend dont_use {*}$::env(SYNTH_DONT_USE)
+}
+set_dont_use $dont_use
 
 # Register names and polarity
 # Equivalence and sign-off's RTL check pair registers by name, so none is

@@ -59,10 +59,11 @@ $(SYNTH_NETLIST) $(SYNTH_BANKS4): $(SYNTH_DIR)/stamps/synth.sha
 	@grep -E "FLOW-04|PROOF-001" $(@D)/synth.log || true
 
 # Synthesis of a patched copy with the same script and libraries
-# $(1) output folder, $(2) RTL files, $(3) environment: the grade (VQM_GRADE)
-# and the aim (SYNTH_AIM, the share of the period that the build aims at)
+# $(1) output folder, $(2) RTL files, $(3) environment: the grade (VQM_GRADE),
+# the aim (SYNTH_AIM, the share of the period that the build aims at) and
+# cells to bar (SYNTH_DONT_USE), $(4) the file that sets them
 define synth_copy
-$(call content_stamp,$(1)/stamps/synth.sha,$(2) $(SYNTH_SDC) $(SDC_SHARED) tools/synth.tcl $(SYNTH_LIBS))
+$(call content_stamp,$(1)/stamps/synth.sha,$(2) $(SYNTH_SDC) $(SDC_SHARED) tools/synth.tcl $(SYNTH_LIBS) $(4))
 $(1)/$(TOP).v: $(1)/stamps/synth.sha
 	@mkdir -p $$(@D)
 	rm -rf $$(@D)/stages $$(@D)/reports
@@ -100,6 +101,9 @@ EQ_CANDIDATE_synth := $(SYNTH_NETLIST)
 EQ_CANDIDATE_place := $(BUILD)/flow/place/$(TOP).v
 EQ_CANDIDATE := $(EQ_CANDIDATE_$(EQ_NETLIST))
 EQ_BUDGET_S ?= 3600
+# The grade proves its own netlists against release 1.1's patched RTL.
+EQ_RTL_FILES ?= $(RTL_FILES)
+EQ_HINTS ?= $(SYNTH_DIR)/stages
 
 # Tap cells have no Liberty view and no logic, so the checker drops them.
 EQ_IGNORED_CELLS_place := TAPCELL_ASAP7_75t_R
@@ -116,11 +120,11 @@ eqcheck: $(EQ_LIBS) $(if $(filter synth,$(EQ_NETLIST)),$(SYNTH_NETLIST))
 	mkdir -p $(EQCHECK_DIR)/$(EQ_NETLIST)/in
 	$(SYNTHESIZER) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  --findings $(EQCHECK_DIR)/$(EQ_NETLIST)/in/ref.found \
-	  -o $(EQCHECK_DIR)/$(EQ_NETLIST)/in/ref.v $(RTL_FILES) \
+	  -o $(EQCHECK_DIR)/$(EQ_NETLIST)/in/ref.v $(EQ_RTL_FILES) \
 	  > $(EQCHECK_DIR)/$(EQ_NETLIST)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/$(EQ_NETLIST)/ref.log; exit 1; }
 	$(PYTHON) tools/drop_ports.py --top $(TOP) --port scan_out \
 	  $(EQ_CANDIDATE) $(EQCHECK_DIR)/$(EQ_NETLIST)/in/net.v
-	if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/$(EQ_NETLIST)/in/stages; fi
+	if [ -d $(EQ_HINTS) ]; then cp -r $(EQ_HINTS) $(EQCHECK_DIR)/$(EQ_NETLIST)/in/stages; fi
 	$(PYTHON) tools/eqcheck_job.py --top $(TOP) --budget $(EQ_BUDGET_S) --threads $(TOOL_THREADS) \
 	  --clock core_clk --clock fab_clk --const scan_en=0 $(addprefix --ignore ,$(EQ_IGNORED_CELLS)) \
 	  --libs "$(realpath $(EQ_LIBS))" --hints in/stages --folder $(EQCHECK_DIR)/$(EQ_NETLIST) \
