@@ -151,22 +151,49 @@ foreach {first group} [list 0 $group_u 4 $group_l] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 
-# Pins by side
-set pin_regions [dict create \
-  left   "left:*" \
-  bottom [format "bottom:%.3f-%.3f" 1.0 [expr {$width / 2 - 1.0}]] \
-  right  [format "right:%.3f-%.3f" 1.0 [expr {$half - 1.0}]]]
-dict for {side patterns} $pin_sides {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
+# Pins
+# A speed grade keeps release 1.0.1's pins exactly: FLOW_PIN_REFERENCE names
+# that release's floorplan DEF, whose pin shapes are copied. The placer would
+# otherwise place them again by the grade's own netlist.
+set pin_reference [expr {[info exists ::env(FLOW_PIN_REFERENCE)] ? $::env(FLOW_PIN_REFERENCE) : ""}]
+if {$pin_reference ne ""} {
+  set stream [open $pin_reference r]
+  set text [read $stream]
+  close $stream
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pin_text]} {
+    error "floorplan: no PINS section in $pin_reference"
   }
-  set_io_pin_constraint -pin_names $names -region [dict get $pin_regions $side]
-  puts "floorplan: [llength $names] pins on the $side side"
+  set tech [[ord::get_db] getTech]
+  set copied 0
+  foreach {- name layer_name x1 y1 x2 y2 status x y} [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+[^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $pin_text] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "floorplan: $pin_reference has pin $name, which the netlist lacks" }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus $status
+    incr copied
+  }
+  set ports [llength [$block getBTerms]]
+  if {$copied != $ports} { error "floorplan: $copied pins copied from $pin_reference for $ports ports" }
+  puts "floorplan: $copied pins copied from $pin_reference"
+} else {
+  set pin_regions [dict create \
+    left   "left:*" \
+    bottom [format "bottom:%.3f-%.3f" 1.0 [expr {$width / 2 - 1.0}]] \
+    right  [format "right:%.3f-%.3f" 1.0 [expr {$half - 1.0}]]]
+  dict for {side patterns} $pin_sides {
+    set names {}
+    foreach pattern $patterns {
+      foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+      }
+    }
+    set_io_pin_constraint -pin_names $names -region [dict get $pin_regions $side]
+    puts "floorplan: [llength $names] pins on the $side side"
+  }
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -exclude top:* -exclude [format "right:%.3f-%.3f" $half $height]
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -exclude top:* -exclude [format "right:%.3f-%.3f" $half $height]
 
 save_stage floorplan

@@ -22,7 +22,10 @@ define run_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(FLOW_BUILD)/$(1)/runtime.txt
 endef
 
-$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/floorplan.sha,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC_FILES)))
+# A speed grade copies release 1.0.1's pins from the DEF that FLOW_PIN_REFERENCE names.
+FLOW_PIN_REFERENCE ?=
+export FLOW_PIN_REFERENCE
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/floorplan.sha,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_PIN_REFERENCE)))
 $(FLOW_BUILD)/floorplan/downy_vqm.odb: $(FLOW_BUILD)/stamps/floorplan.sha
 	$(call run_stage,floorplan)
 

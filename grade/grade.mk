@@ -23,16 +23,33 @@ $(GRADE_DESIGN): design.json scripts/make_design.py $(ECO_BUILD)/src.done
 
 include tools/grade_synth.mk
 
-# Layout: the release's stages in the grade's folder
-GRADE_STAGES := $(MAKE) --no-print-directory VQM_GRADE=1100 FLOW_BUILD=$(GRADE_FLOW) FLOW_NETLIST=$(GRADE_NETLIST)
+# Layout: the release's stages in the grade's folder, with release 1.0.1's pins
+GRADE_PIN_REFERENCE := $(BUILD)/flow/floorplan/downy_vqm.def
+GRADE_STAGES := $(MAKE) --no-print-directory VQM_GRADE=1100 FLOW_BUILD=$(GRADE_FLOW) FLOW_NETLIST=$(GRADE_NETLIST) \
+  FLOW_PIN_REFERENCE=$(GRADE_PIN_REFERENCE)
 
 .PHONY: grade-design grade-place grade-route grade-finish grade-views
 grade-design: $(GRADE_DESIGN)
-grade-place: $(GRADE_NETLIST)
+grade-place: $(GRADE_NETLIST) floorplan
 	$(GRADE_STAGES) place
-grade-route: $(GRADE_NETLIST)
+grade-route: $(GRADE_NETLIST) floorplan
 	$(GRADE_STAGES) route
-grade-finish: $(GRADE_NETLIST)
+grade-finish: $(GRADE_NETLIST) floorplan
 	$(GRADE_STAGES) finish
 grade-views: grade-finish
 	$(GRADE_STAGES) views
+
+# Sign-off's lock, design and bench on the grade, for CI: the bench of
+# release 1.1 at the grade's core clock
+.PHONY: grade-function grade-early grade-equivalence-placed
+grade-function: $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/grade_function
+
+# Early sign-off on the grade's placed layout
+grade-early: grade-place $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/place/downy_vqm.def -j $(THREADS) --out $(BUILD)/signoff/grade_early
+
+# The grade's placed, scan-stitched netlist against release 1.1's RTL
+grade-equivalence-placed: grade-place
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=place EQCHECK_DIR=$(GRADE_BUILD)/eqcheck \
+	  EQ_CANDIDATE_place=$(GRADE_FLOW)/place/$(TOP).v EQ_RTL_FILES="$(ECO_RTL_FILES)" EQ_HINTS=$(GRADE_SYNTH_DIR)/stages
