@@ -8,6 +8,7 @@
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_FLOW := $(ECO_BUILD)/flow
+ECO_VIEWS := $(ECO_FLOW)/views
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
 ECO_COPIED := $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f)
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
@@ -100,21 +101,6 @@ eco-patches-selftest:
 	if ! printf '%s\n' "$$out" | grep -q "rtl.patch does not apply cleanly"; then \
 	  printf '%s\n' "$$out" | tail -n 5; echo "eco-patches-selftest: refused without the expected message"; exit 1; fi; \
 	echo "eco-patches-selftest: moved hunk refused: $$(printf '%s\n' "$$out" | grep -m1 -i 'offset\|fuzz\|failed')"
-
-# Changes of the timing models at the ports, release 1.0.1 to the ECO
-ECO_VIEWS := $(ECO_FLOW)/views
-.PHONY: eco-view-changes eco-view-changes-selftest
-eco-view-changes: eco-views $(VIEW_LIB_FILES)
-	@for corner in $(VIEW_CORNERS); do \
-	  $(PYTHON) scripts/compare_liberty.py $(VIEWS_DIR)/downy_vqm_$$corner.lib $(ECO_VIEWS)/downy_vqm_$$corner.lib \
-	    > $(ECO_VIEWS)/changes_$$corner.txt || { cat $(ECO_VIEWS)/changes_$$corner.txt; exit 1; }; \
-	  echo "$$corner: $$(head -n 1 $(ECO_VIEWS)/changes_$$corner.txt)"; \
-	done
-
-# A model with one pin renamed must be refused
-eco-view-changes-selftest: eco-views $(VIEW_LIB_FILES)
-	sed 's/pin("deq_valid")/pin("deq_valid_renamed")/' $(ECO_VIEWS)/downy_vqm_ss.lib > $(ECO_VIEWS)/renamed_ss.lib
-	$(call reject,$(PYTHON) scripts/compare_liberty.py $(VIEWS_DIR)/downy_vqm_ss.lib $(ECO_VIEWS)/renamed_ss.lib,compare_liberty,a renamed pin,the models differ in their arcs or pins)
 
 include eco/checks.mk
 

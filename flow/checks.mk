@@ -93,3 +93,82 @@ trunk-coupling-selftest:
 	$(call reject,$(COUPLING_REPORT) tests/cases/trunk_coupling_bad.def,trunk_coupling,tests/cases/trunk_coupling_bad.def,no trunk wire on M6 or M7)
 	$(call reject,$(PYTHON_EXE) scripts/trunk_coupling.py --settings flow/settings.tcl --def tests/cases/dfm_good.def \
 	  --spef tests/cases/missing.spef,trunk_coupling,a missing SPEF,missing file)
+
+# Own checks of a later layout in a build folder of its own
+# $(1) target prefix, $(2) variable prefix, whose _BUILD, _FLOW, _VIEWS and
+# _STAGES name the layout's folders and the make of its stages, $(3) the views
+# whose timing models its own are compared with, $(4) the scan stage log that
+# gives its chain lengths, $(5) its name in messages. The pins are compared
+# with release 1.0.1's views.
+RELEASE_VIEWS := $(BUILD)/flow/views
+PIN_COMPARE = $(PYTHON_EXE) scripts/compare_pins.py
+RELEASE_PIN_VIEWS := --reference-lef $(RELEASE_VIEWS)/downy_vqm.lef --reference-pins $(RELEASE_VIEWS)/downy_vqm_pins.txt
+
+define layout_checks
+$(2)_CHECK_BUILD := $$($(2)_BUILD)/checks
+$(2)_FINAL := $$($(2)_FLOW)/final
+
+# The layout checks run in the layout's own flow make, as its views do, so
+# that a stale stage or finish is rebuilt first. That make runs with -k, so
+# both checks of own-checks run even when the first one fails.
+$(2)_CHECK_MAKE := $$($(2)_STAGES) -k CHECK_BUILD=$$($(2)_CHECK_BUILD) CHECK_FINAL=$$($(2)_FINAL)
+$(2)_SCAN := SCAN_NETLIST=$$($(2)_FINAL)/$$(TOP).v SCAN_DIR=$$($(2)_BUILD)/dft/scan SCAN_LOG=$(4)
+
+.PHONY: $(1)-own-checks $(1)-trunk-coupling $(1)-scan-shift $(1)-check-abstract \
+  $(1)-pins-unchanged $(1)-pins-unchanged-selftest $(1)-view-changes $(1)-view-changes-selftest
+
+# DFM and implementation
+$(1)-own-checks: $(1)-finish
+	$$($(2)_CHECK_MAKE) own-checks
+
+$(1)-trunk-coupling: $(1)-finish
+	$$($(2)_CHECK_MAKE) trunk-coupling
+
+# Scan shift
+$(1)-scan-shift: $(1)-finish
+	$$($(2)_STAGES) scan-shift $$($(2)_SCAN)
+
+# Abstract
+$(1)-check-abstract: $(1)-views
+	$$($(2)_STAGES) check-abstract
+
+# Pins against the release's abstract
+$(2)_PIN_VIEWS := --lef $$($(2)_VIEWS)/downy_vqm.lef --pins $$($(2)_VIEWS)/downy_vqm_pins.txt
+$(2)_PIN_CASES := $$($(2)_CHECK_BUILD)/pin_cases
+
+$(1)-pins-unchanged: $(1)-views $$(RELEASE_VIEWS)/downy_vqm.lef $$(RELEASE_VIEWS)/downy_vqm_pins.txt
+	@mkdir -p $$($(2)_CHECK_BUILD)
+	$$(PIN_COMPARE) $$($(2)_PIN_VIEWS) $$(RELEASE_PIN_VIEWS) > $$($(2)_CHECK_BUILD)/compare_pins.log 2>&1; \
+	  status=$$$$?; cat $$($(2)_CHECK_BUILD)/compare_pins.log; exit $$$$status
+
+# Each bad copy is judged against the views it was made from, so it stays one
+# fault away from its reference whatever the comparison with the release finds.
+$(2)_PIN_SELF = --reference-lef $$($(2)_VIEWS)/downy_vqm.lef --reference-pins $$($(2)_VIEWS)/downy_vqm_pins.txt
+$(2)_MOVED_PIN_COMPARE = $$(PIN_COMPARE) --lef $$($(2)_PIN_CASES)/moved.lef --pins $$($(2)_VIEWS)/downy_vqm_pins.txt $$($(2)_PIN_SELF)
+$(2)_SWAPPED_PIN_COMPARE = $$(PIN_COMPARE) --lef $$($(2)_VIEWS)/downy_vqm.lef --pins $$($(2)_PIN_CASES)/swapped_pins.txt $$($(2)_PIN_SELF)
+$(2)_MISSING_PIN_COMPARE = $$(PIN_COMPARE) --lef $$($(2)_PIN_CASES)/missing.lef --pins $$($(2)_VIEWS)/downy_vqm_pins.txt $$($(2)_PIN_SELF)
+
+$(1)-pins-unchanged-selftest: $(1)-views
+	$$(PIN_COMPARE) $$($(2)_PIN_VIEWS) $$($(2)_PIN_SELF) > /dev/null || { echo "compare_pins rejected the $(5) views against themselves"; exit 1; }
+	rm -rf $$($(2)_PIN_CASES)
+	$$(PYTHON_EXE) scripts/pin_faults.py $$($(2)_VIEWS)/downy_vqm.lef $$($(2)_VIEWS)/downy_vqm_pins.txt $$($(2)_PIN_CASES) \
+	  --move core_clk --swap stat_valid stat_ready
+	$$(call reject,$$($(2)_MOVED_PIN_COMPARE),compare_pins,core_clk moved by one grid step,LEF pin core_clk: 'RECT)
+	$$(call reject,$$($(2)_SWAPPED_PIN_COMPARE),compare_pins,stat_valid and stat_ready swapped,pin order: row [0-9]* holds stat_ready where the reference has stat_valid)
+	$$(call reject,$$($(2)_MISSING_PIN_COMPARE),compare_pins,a missing abstract,missing file)
+
+# Changes of the timing models at the ports
+$(2)_REFERENCE_MODELS := $$(foreach corner,$$(VIEW_CORNERS),$(3)/downy_vqm_$$(corner).lib)
+
+$(1)-view-changes: $(1)-views $$($(2)_REFERENCE_MODELS)
+	@for corner in $$(VIEW_CORNERS); do \
+	  $$(PYTHON) scripts/compare_liberty.py $(3)/downy_vqm_$$$$corner.lib $$($(2)_VIEWS)/downy_vqm_$$$$corner.lib \
+	    > $$($(2)_VIEWS)/changes_$$$$corner.txt || { cat $$($(2)_VIEWS)/changes_$$$$corner.txt; exit 1; }; \
+	  echo "$$$$corner: $$$$(head -n 1 $$($(2)_VIEWS)/changes_$$$$corner.txt)"; \
+	done
+
+# A model with one pin renamed must be refused
+$(1)-view-changes-selftest: $(1)-views $$($(2)_REFERENCE_MODELS)
+	sed 's/pin("deq_valid")/pin("deq_valid_renamed")/' $$($(2)_VIEWS)/downy_vqm_ss.lib > $$($(2)_VIEWS)/renamed_ss.lib
+	$$(call reject,$$(PYTHON) scripts/compare_liberty.py $(3)/downy_vqm_ss.lib $$($(2)_VIEWS)/renamed_ss.lib,compare_liberty,a renamed pin,the models differ in their arcs or pins)
+endef
