@@ -53,3 +53,5 @@ grade-early: grade-place $(GRADE_DESIGN)
 grade-equivalence-placed: grade-place
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=place EQCHECK_DIR=$(GRADE_BUILD)/eqcheck \
 	  EQ_CANDIDATE_place=$(GRADE_FLOW)/place/$(TOP).v EQ_RTL_FILES="$(ECO_RTL_FILES)" EQ_HINTS=$(GRADE_SYNTH_DIR)/stages
+
+include grade/checks.mk
