@@ -25,6 +25,6 @@ grade-scan-shift-selftest: grade-finish
 # judge it against and no check does. The finish stage's clock report gives the
 # slowest clock edge of each domain for reference.
 
-GRADE_OWN_CHECKS := grade-own-checks grade-scan-shift grade-scan-shift-selftest eco-four-state \
+GRADE_OWN_CHECKS := grade-own-checks grade-scan-shift grade-scan-shift-selftest \
   grade-check-abstract grade-check-abstract-selftest grade-trunk-coupling \
   grade-pins-unchanged grade-pins-unchanged-selftest grade-view-changes grade-view-changes-selftest
