@@ -319,6 +319,17 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 0
      - 10,938
 
+   * - R3
+     - 2eb61e2 (release 1.1 with its records)
+     - clean clone, plain ``make signoff``: both sign-offs and every own
+       check passed
+     - +127.5
+     - 0
+     - +8.9
+     - 17
+     - 0
+     - 10,938
+
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
 timing fixes*, *P3: unit regions, margin in synthesis, two-level arbitration*, *S1 and S2:
@@ -331,10 +342,11 @@ clean checkout*, *R1: release 1.0 rebuilt at the default thread counts*,
 *E1 to E3: the ECO stage on three layouts*, *S7 and S8: release 1.0.1 from
 a clean checkout*, *D1: DRC over more of the die*, *R2: release 1.0.1
 rebuilt from a clean clone*, *ECO1: release 1.1, VOQ read and clear on
-release 1.0.1's layout*, which also records S9). Trials T14 and T15 are
+release 1.0.1's layout*, which also records S9, *R3: release 1.1 rebuilt
+from a clean clone*). Trials T14 and T15 are
 described in *DOWNY-VQM integration notes*, section "Trunk wires beside the
 reserved tracks".
-Rows S1 to S9, T10, R1, R2, E1 to E3 and ECO1 give sign-off's own slacks over every
+Rows S1 to S9, T10, R1 to R3, E1 to E3 and ECO1 give sign-off's own slacks over every
 mode and corner. Rows T1 to T9 and T12 to T15 give the flow's own figures after its
 extraction (routed) or at global route, where the overflow is the one after
 the route stage's repair.
