@@ -55,3 +55,16 @@ grade-equivalence-placed: grade-place
 	  EQ_CANDIDATE_place=$(GRADE_FLOW)/place/$(TOP).v EQ_RTL_FILES="$(ECO_RTL_FILES)" EQ_HINTS=$(GRADE_SYNTH_DIR)/stages
 
 include grade/checks.mk
+
+# Worst path of each budget group at SS on the final layouts of release 1.1
+# and of the grade, for the design plan's budget table
+BUDGET_PATHS = $(PNR) -exit -threads $(FLOW_THREADS) flow/budget_paths.tcl
+.PHONY: budget-paths
+budget-paths: eco-finish grade-finish
+	FLOW_SDC=constraints/func.sdc BUDGET_ODB=$(ECO_FLOW)/final/downy_vqm.odb BUDGET_SPEF=$(ECO_FLOW)/final/downy_vqm.spef \
+	  BUDGET_REPORT=$(ECO_BUILD)/budget_paths.tsv $(BUDGET_PATHS) > $(ECO_BUILD)/budget_paths.log 2>&1 \
+	  || { tail -n 20 $(ECO_BUILD)/budget_paths.log; exit 1; }
+	VQM_GRADE=1100 FLOW_SDC=constraints/func.sdc BUDGET_ODB=$(GRADE_FLOW)/final/downy_vqm.odb BUDGET_SPEF=$(GRADE_FLOW)/final/downy_vqm.spef \
+	  BUDGET_REPORT=$(GRADE_BUILD)/budget_paths.tsv $(BUDGET_PATHS) > $(GRADE_BUILD)/budget_paths.log 2>&1 \
+	  || { tail -n 20 $(GRADE_BUILD)/budget_paths.log; exit 1; }
+	@column -t $(ECO_BUILD)/budget_paths.tsv $(GRADE_BUILD)/budget_paths.tsv
