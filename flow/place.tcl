@@ -15,7 +15,8 @@ set_max_fanout $place_max_fanout [current_design]
 # group and would be legalized outside every region, far from their nets, so the
 # placer keeps no buffers of its own and the regions go before repair.
 # The pins are fixed at the floorplan: -skip_io would turn the timing weights off.
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+set routability [expr {$place_routability_driven ? {-routability_driven} : {}}]
+global_placement -timing_driven {*}$routability -density $place_density -keep_resize_below_overflow 0
 remove_regions
 
 # Port buffers, so no port meets logic directly

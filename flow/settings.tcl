@@ -108,7 +108,11 @@ set scan_enable_port scan_en
 set scan_enable_fanout 16
 
 # Placement
-set place_density 0.62
+# The grade's netlist is denser in the bank bands and at the status merge, so
+# its placement spreads further and inflates cells in crowded bins (runs G4
+# and G5: 64 tracks over at global route with the release's values, 31 so).
+set place_density [grade 0.62 0.58]
+set place_routability_driven [grade 0 1]
 set place_max_fanout 24
 set report_paths 10
 
@@ -118,7 +122,7 @@ set region_net_pins 16
 set region_rounds 12
 set bank_beside_depth 17.0
 set fabric_band 8.0
-set status_width 80.0
+set status_width [grade 80.0 90.0]
 
 # Global route
 set groute_adjust {M1 0.5 M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
