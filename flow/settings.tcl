@@ -109,8 +109,8 @@ set scan_enable_fanout 16
 
 # Placement
 # The grade's netlist is denser in the bank bands and at the status merge, so
-# its placement spreads further and inflates cells in crowded bins (runs G4
-# and G5: 64 tracks over at global route with the release's values, 31 so).
+# its placement spreads further and inflates cells in crowded bins (runs G3
+# to G5: 64 tracks over at global route with the release's values, 31 so).
 set place_density [grade 0.62 0.58]
 set place_routability_driven [grade 0 1]
 set place_max_fanout 24

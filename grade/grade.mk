@@ -68,3 +68,10 @@ budget-paths: eco-finish grade-finish
 	  BUDGET_REPORT=$(GRADE_BUILD)/budget_paths.tsv $(BUDGET_PATHS) > $(GRADE_BUILD)/budget_paths.log 2>&1 \
 	  || { tail -n 20 $(GRADE_BUILD)/budget_paths.log; exit 1; }
 	@column -t $(ECO_BUILD)/budget_paths.tsv $(GRADE_BUILD)/budget_paths.tsv
+
+# Layout picture and the global router's congestion map of the grade
+.PHONY: grade-pictures
+grade-pictures: grade-finish
+	$(PYTHON) scripts/layout_picture.py $(GRADE_FLOW)/final/downy_vqm.def $(GRADE_FLOW)/layout.png
+	$(PYTHON) scripts/congestion_map.py $(GRADE_FLOW)/route/downy_vqm.def $(GRADE_FLOW)/route/downy_vqm.guide \
+	  $(GRADE_FLOW)/congestion.png
