@@ -75,3 +75,21 @@ grade-pictures: grade-finish
 	$(PYTHON) scripts/layout_picture.py $(GRADE_FLOW)/final/downy_vqm.def $(GRADE_FLOW)/layout.png
 	$(PYTHON) scripts/congestion_map.py $(GRADE_FLOW)/route/downy_vqm.def $(GRADE_FLOW)/route/downy_vqm.guide \
 	  $(GRADE_FLOW)/congestion.png
+
+# Leakage of release 1.1 and of the grade at each corner, cells and macros apart
+LEAKAGE_CORNERS := ss tt ff
+.PHONY: leakage
+leakage: eco-finish grade-finish
+	@for layout in $(ECO_FLOW):900 $(GRADE_FLOW):1100; do \
+	  folder=$${layout%:*}; \
+	  for corner in $(LEAKAGE_CORNERS); do \
+	    VQM_GRADE=$${layout#*:} FLOW_SDC=constraints/func.sdc LEAKAGE_CORNER=$$corner \
+	    LEAKAGE_ODB=$$folder/final/downy_vqm.odb LEAKAGE_SPEF=$$folder/final/downy_vqm.spef \
+	    $(PNR) -exit -threads $(FLOW_THREADS) flow/leakage.tcl > $$folder/final/leakage_$$corner.log 2>&1 \
+	      || { tail -n 20 $$folder/final/leakage_$$corner.log; exit 1; }; \
+	    awk -v where=$$folder -v corner=$$corner '$$1 == "Macro" { macro = $$4 } $$1 == "Total" { total = $$4 } \
+	      END { if (total == "") { print "leakage: no total in " where " at " corner; exit 1 } \
+	        printf "%s %s: cells %.3f mW, macros %.3f mW\n", where, corner, (total - macro) * 1e3, macro * 1e3 }' \
+	      $$folder/final/leakage_$$corner.log || exit 1; \
+	  done; \
+	done
