@@ -10,7 +10,9 @@ plan*.
 
 The outline is frozen. Measured figures below name the run that
 gave them. The views to integrate are those of release 1.1, written by
-``make eco-views`` into ``build/eco/flow/views`` in run S9. Release 1.1 is a
+``make eco-views`` into ``build/eco/flow/views`` in run S9, or for the
+chip's 1,100 MHz bin those of release 1.2 (section "Release 1.2, the
+1,100 MHz grade"). Release 1.1 is a
 functional ECO on the layout of release 1.0.1 (run S8, commit b7ee51b),
 which is that of release 1.0 (runs S6 and R1), so figures of those runs
 hold for release 1.1 too, except where the next section says otherwise.
@@ -41,6 +43,89 @@ the top:
   pin capacitances not at all. The model's area grows by 39.85 um2.
 - The ECO's own sign-off passed with the same limits, port budgets
   included, so the budgets of section "Port timing" hold.
+
+Release 1.2, the 1,100 MHz grade
+--------------------------------
+
+Release 1.2 is the block for the chip's faster bin, with the core clock at
+1,100 MHz (909 ps) and the fabric clock still at 800 MHz. It has release
+1.1's function and its own layout, built from release 1.1's RTL in release
+1.0.1's outline and pins (*G1 to G5: the 1,100 MHz grade*). Its views are
+written by ``make grade-views`` into ``build/g1100/flow/views``. Figures
+below are sign-off's on the grade's layout (run G5) beside release 1.1's
+(run S9). What does not change for the top:
+
+- Pins and pin order. ``make grade-pins-unchanged`` finds the abstract's
+  pin blocks and the 281 rows of the pin order equal to release 1.0.1's,
+  since the grade's floorplan copies release 1.0.1's pin shapes.
+- The outline, the abstract's reserved tracks (``make
+  grade-check-abstract``), the supply pins on M9 and the grid.
+- The port budgets in picoseconds (section "Port timing"), which the
+  grade's sign-off holds at 909 ps.
+
+What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (S9)
+     - release 1.2 (G5)
+   * - ``core_clk`` mean arrival at the registers, SS / TT / FF
+     - 289.8 / 214.9 / 173.5 ps
+     - 303.9 / 226.5 / 182.6 ps
+   * - ``fab_clk`` mean arrival, SS / TT / FF
+     - 89.5 / 65.8 / 52.9 ps
+     - 117.6 / 85.9 / 68.3 ps
+   * - skew, worst domain and corner
+     - 31.6 ps
+     - 22.9 ps
+   * - port registers from their domain's mean
+     - 17.0 ps
+     - 13.7 ps
+   * - power on the workload (TT)
+     - 139.0 mW
+     - 170.9 mW
+   * - static drop, worst rail, macros at 3 and 3.7 mW
+     - 0.87%
+     - 1.06%
+   * - cell area
+     - 10,937.7 um2
+     - 11,075.6 um2
+   * - SLVT share of cells (own check)
+     - 4.77%
+     - 8.55%
+   * - hold buffers, share of cell area (own check)
+     - 1.52%
+     - 1.72%
+   * - cell leakage at SS / TT / FF (the flow's timer, ``make leakage``)
+     - 0.456 / 0.059 / 0.037 mW
+     - 0.693 / 0.097 / 0.061 mW
+
+The macros' leakage (2.06 mW for the 16) comes from their typical-only view
+and is the same at every corner.
+
+The timing models keep every pin and arc. At SS, with the fastest input
+slew and 10 fF on the outputs (``make grade-view-changes`` gives the
+largest changes over every table):
+
+- Core inputs need less setup time: up to 193 ps less on ``enq_voq`` and
+  184 ps less on ``deq_voq``, whose paths were rebuilt in faster cells, and
+  at most 31 ps more on any ``enq_`` pin. They need up to 66 ps more hold
+  time on ``enq_``, 78 ps on ``deq_`` and 91 ps on ``scan_in``, because
+  their paths to the first register are faster and the clock reaches it
+  later.
+- Core outputs leave earlier: ``stat_`` by 18 to 97 ps, ``deq_ready`` by
+  about 75 ps and ``enq_ready`` by 10 to 26 ps.
+- Fabric outputs leave later, ``req_`` by 36 to 85 ps and ``grant_ready``
+  by 28 ps, inside the unchanged fabric budget. Fabric inputs change by
+  -31 to +35 ps.
+- The clock ports' insertion in the models grows by 22 to 37 ps
+  (``core_clk``) and 23 to 30 ps (``fab_clk``).
+
+At FF the same changes are about 40% of these. A top balanced to release
+1.1's models must take the grade's models again, above all for hold on the
+core inputs.
 
 Footprint
 ---------

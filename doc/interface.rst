@@ -29,7 +29,7 @@ cycle.
      - in
      - 1
      - 
-     - core clock, 1,111 ps
+     - core clock, 1,111 ps (909 ps in release 1.2)
    * - ``core_rst_n``
      - in
      - 1
@@ -655,7 +655,11 @@ Releases
 --------
 
 This document describes release 1.1. Release 1.0.1 behaves the same at
-every port except for opcode 5.
+every port except for opcode 5. Release 1.2 is release 1.1 for a core clock
+of 1,100 MHz: the same function, cycle for cycle, the same ports and pins,
+and the same port budgets in picoseconds, which leave less of the shorter
+core cycle inside the block (*DOWNY-VQM integration notes*, section
+"Release 1.2, the 1,100 MHz grade").
 
 .. list-table::
    :header-rows: 1
