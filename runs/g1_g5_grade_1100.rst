@@ -134,6 +134,32 @@ kept. Detailed routing ends with 0 violations.
 The grade's overflow stays above the release's 17 tracks and is listed in
 ``signoff/pending`` (``grade_route_overflow``).
 
+G5's sign-off
+-------------
+
+The whole sign-off of ``signoff/downy_vqm_1100.toml`` on G5 (in the
+working tree, 28 minutes) passed every check but the record, which fails
+until the configuration's first run with ``--record``:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for downy_vqm_1100
+   figures: ... setup_slack_ns=0.042901 hold_slack_ns=0.007036 ...
+   SIGNOFF FAIL downy_vqm_1100 (not signed off): 28 passed; failed: record
+
+The bench ran all twelve runs at 0.909 ns with one enqueue, one dequeue and
+one grant per cycle and a status latency of 9 core cycles. Every own check
+of the grade passed (``GRADE_OWN_CHECKS``: DFM, skew and port registers,
+SLVT 8.55%, hold buffers 1.72%, scan shift through all 16 chains, the
+abstract, the trunk coupling report, the pin comparison with release
+1.0.1 and the timing models against release 1.1, with their bad cases).
+The clean-clone run that records the grade is S10.
+
 Unchecked
 ---------
 
