@@ -138,7 +138,7 @@ G5's sign-off
 -------------
 
 The whole sign-off of ``signoff/downy_vqm_1100.toml`` on G5 (in the
-working tree, 28 minutes) passed every check but the record, which fails
+working tree) passed every check but the record, which fails
 until the configuration's first run with ``--record``:
 
 .. code-block:: text
