@@ -59,7 +59,8 @@ below are sign-off's on the grade's layout (run G5) beside release 1.1's
   pin blocks and the 281 rows of the pin order equal to release 1.0.1's,
   since the grade's floorplan copies release 1.0.1's pin shapes.
 - The outline, the abstract's reserved tracks (``make
-  grade-check-abstract``), the supply pins on M9 and the grid.
+  grade-check-abstract``), the supply pins on M9 and the grid: the special
+  nets of the grade's final DEF equal release 1.0.1's, shape for shape.
 - The port budgets in picoseconds (section "Port timing"), which the
   grade's sign-off holds at 909 ps.
 
