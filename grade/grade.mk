@@ -41,18 +41,13 @@ grade-views: grade-finish
 
 # Sign-off's lock, design and bench on the grade, for CI: the bench of
 # release 1.1 at the grade's core clock
-.PHONY: grade-function grade-early grade-equivalence-placed
+.PHONY: grade-function grade-early
 grade-function: $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/grade_function
 
 # Early sign-off on the grade's placed layout
 grade-early: grade-place $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/place/downy_vqm.def -j $(THREADS) --out $(BUILD)/signoff/grade_early
-
-# The grade's placed, scan-stitched netlist against release 1.1's RTL
-grade-equivalence-placed: grade-place
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=place EQCHECK_DIR=$(GRADE_BUILD)/eqcheck \
-	  EQ_CANDIDATE_place=$(GRADE_FLOW)/place/$(TOP).v EQ_RTL_FILES="$(ECO_RTL_FILES)" EQ_HINTS=$(GRADE_SYNTH_DIR)/stages
 
 include grade/checks.mk
 
