@@ -33,3 +33,20 @@ downy_vqm-eco,setup_slack_ns,0.127549
 downy_vqm-eco,synth_cells,56220
 downy_vqm-eco,timed_endpoints,81099
 downy_vqm-eco,wire_length_um,551512
+downy_vqm_1100,bench_deq_per_cycle,1
+downy_vqm_1100,bench_enq_per_cycle,1
+downy_vqm_1100,bench_grant_per_fabric_cycle,1
+downy_vqm_1100,bench_status_latency_cycles,9
+downy_vqm_1100,cell_area_um2,11075.6
+downy_vqm_1100,core_area_um2,39121.1
+downy_vqm_1100,die_area_um2,40033.2
+downy_vqm_1100,excepted_endpoints,260
+downy_vqm_1100,exceptions,11
+downy_vqm_1100,hold_slack_ns,0.007036
+downy_vqm_1100,max_delays_ns,0.909
+downy_vqm_1100,period_ns,0.909
+downy_vqm_1100,power_mw,170.919
+downy_vqm_1100,setup_slack_ns,0.042901
+downy_vqm_1100,synth_cells,59415
+downy_vqm_1100,timed_endpoints,81099
+downy_vqm_1100,wire_length_um,610892
