@@ -51,9 +51,9 @@ Release 1.2 is the block for the chip's faster bin, with the core clock at
 1,100 MHz (909 ps) and the fabric clock still at 800 MHz. It has release
 1.1's function and its own layout, built from release 1.1's RTL in release
 1.0.1's outline and pins (*G1 to G5: the 1,100 MHz grade*). Its views are
-written by ``make grade-views`` into ``build/g1100/flow/views``. Figures
-below are sign-off's on the grade's layout (run G5) beside release 1.1's
-(run S9). What does not change for the top:
+written by ``make grade-views`` into ``build/g1100/flow/views`` (run S10,
+whose layout is that of G5). Figures below are sign-off's on the grade's
+layout (run G5, equal in S10) beside release 1.1's (run S9). What does not change for the top:
 
 - Pins and pin order. ``make grade-pins-unchanged`` finds the abstract's
   pin blocks and the 281 rows of the pin order equal to release 1.0.1's,
