@@ -370,6 +370,17 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 0
      - 11,076
 
+   * - R4
+     - c44d9b3 (release 1.2 with its records)
+     - clean clone, plain ``make signoff``: all three sign-offs and every
+       own check passed; the grade's row
+     - +42.9
+     - 0
+     - +7.0
+     - 31
+     - 0
+     - 11,076
+
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
 timing fixes*, *P3: unit regions, margin in synthesis, two-level arbitration*, *S1 and S2:
@@ -385,10 +396,10 @@ rebuilt from a clean clone*, *ECO1: release 1.1, VOQ read and clear on
 release 1.0.1's layout*, which also records S9, *R3: release 1.1 rebuilt
 from a clean clone*, *G1 to G5: the 1,100 MHz grade*, which also gives the trials
 G2, G4a, G4b, G5b, G6a and G6b, *S10: releases 1.0.1, 1.1 and 1.2 from a
-clean clone*). Trials T14 and T15 are
+clean clone*, *R4: release 1.2 rebuilt from a clean clone*). Trials T14 and T15 are
 described in *DOWNY-VQM integration notes*, section "Trunk wires beside the
 reserved tracks".
-Rows S1 to S10, T10, R1 to R3, E1 to E3, ECO1, G1 and G5 give sign-off's own slacks over every
+Rows S1 to S10, T10, R1 to R4, E1 to E3, ECO1, G1 and G5 give sign-off's own slacks over every
 mode and corner. Rows T1 to T9 and T12 to T15 give the flow's own figures after its
 extraction (routed) or at global route, where the overflow is the one after
 the route stage's repair.
