@@ -6,8 +6,16 @@ source [file join [file dirname [info script]] backend.tcl]
 set ::clock_tree_built 1
 set route_dir $build_dir/route
 set eco_dir $build_dir/eco
-file delete -force $eco_dir
+
+# The stage log (eco.log) is being written into this folder while the script
+# runs, so everything but the log is deleted rather than the folder itself.
 file mkdir $eco_dir
+foreach path [glob -nocomplain -directory $eco_dir *] {
+  if {[file tail $path] ne "eco.log"} {
+    file delete -force $path
+  }
+}
+
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 set report [open $eco_dir/eco.rpt w]
 
