@@ -41,6 +41,20 @@ define reject
 	echo "$(2) rejected $(3): $$(printf '%s\n' "$$out" | grep -- "^FAIL  $(4)" | head -n 1)"
 endef
 
+# A case that must pass is judged by the line it must print, grep -E
+# pattern $(4). With a limit in $(5), every largest change that it reports
+# must also stay below that limit.
+define report
+	@out=$$($(1) 2>&1); status=$$?; \
+	if [ $$status -ne 0 ]; then printf '%s\n' "$$out" | tail -n 5; echo "$(2) failed on $(3)"; exit 1; fi; \
+	if ! printf '%s\n' "$$out" | grep -Eq -- '$(4)'; then \
+	  printf '%s\n' "$$out" | tail -n 25; echo "$(2) did not report '$(4)' on $(3)"; exit 1; fi; \
+	largest=$$(printf '%s\n' "$$out" | sed -n 's/.* largest change \([^ ]*\) .*/\1/p' | sort -g | tail -n 1); \
+	$(if $(5),if ! awk -v change="$$largest" 'BEGIN { exit !(change != "" && change + 0 < $(5)) }'; then \
+	  printf '%s\n' "$$out" | tail -n 25; echo "$(2) reported a change of $$largest on $(3) against a limit of $(5)"; exit 1; fi;) \
+	echo "$(2) reported $(3): $$(printf '%s\n' "$$out" | grep -E -- '$(4)' | head -n 1)$(if $(5), (largest change $$largest))"
+endef
+
 DFM_CHECK = $(PYTHON_EXE) scripts/check_dfm.py --settings flow/settings.tcl --def
 IMPLEMENTATION_CHECK = $(PYTHON_EXE) scripts/check_implementation.py --settings flow/settings.tcl
 
@@ -102,6 +116,7 @@ trunk-coupling-selftest:
 # with release 1.0.1's views.
 RELEASE_VIEWS := $(BUILD)/flow/views
 PIN_COMPARE = $(PYTHON_EXE) scripts/compare_pins.py
+LIBERTY_COMPARE = $(PYTHON) scripts/compare_liberty.py
 RELEASE_PIN_VIEWS := --reference-lef $(RELEASE_VIEWS)/downy_vqm.lef --reference-pins $(RELEASE_VIEWS)/downy_vqm_pins.txt
 
 define layout_checks
@@ -162,13 +177,33 @@ $(2)_REFERENCE_MODELS := $$(foreach corner,$$(VIEW_CORNERS),$(3)/downy_vqm_$$(co
 
 $(1)-view-changes: $(1)-views $$($(2)_REFERENCE_MODELS)
 	@for corner in $$(VIEW_CORNERS); do \
-	  $$(PYTHON) scripts/compare_liberty.py $(3)/downy_vqm_$$$$corner.lib $$($(2)_VIEWS)/downy_vqm_$$$$corner.lib \
+	  $$(LIBERTY_COMPARE) $(3)/downy_vqm_$$$$corner.lib $$($(2)_VIEWS)/downy_vqm_$$$$corner.lib \
 	    > $$($(2)_VIEWS)/changes_$$$$corner.txt || { cat $$($(2)_VIEWS)/changes_$$$$corner.txt; exit 1; }; \
 	  echo "$$$$corner: $$$$(head -n 1 $$($(2)_VIEWS)/changes_$$$$corner.txt)"; \
 	done
 
-# A model with one pin renamed must be refused
+# A model with one pin renamed must be refused. The copies on other index
+# points have a point added halfway between each two of every table, with
+# values that lie on the model's own tables, so each must match the model
+# within 0.001 (ps or fF) whichever of the two is the reference. The raised
+# copy must show its change at the raised arc in both orders.
+$(2)_LIBERTY_CASES := $$($(2)_CHECK_BUILD)/liberty_cases
+$(2)_LIBERTY_MODEL := $$($(2)_VIEWS)/downy_vqm_ss.lib
+
 $(1)-view-changes-selftest: $(1)-views $$($(2)_REFERENCE_MODELS)
 	sed 's/pin("deq_valid")/pin("deq_valid_renamed")/' $$($(2)_VIEWS)/downy_vqm_ss.lib > $$($(2)_VIEWS)/renamed_ss.lib
-	$$(call reject,$$(PYTHON) scripts/compare_liberty.py $(3)/downy_vqm_ss.lib $$($(2)_VIEWS)/renamed_ss.lib,compare_liberty,a renamed pin,the models differ in their arcs or pins)
+	$$(call reject,$$(LIBERTY_COMPARE) $(3)/downy_vqm_ss.lib $$($(2)_VIEWS)/renamed_ss.lib,compare_liberty,a renamed pin,the models differ in their arcs or pins)
+	rm -rf $$($(2)_LIBERTY_CASES)
+	$$(PYTHON) scripts/liberty_faults.py $$($(2)_LIBERTY_MODEL) $$($(2)_LIBERTY_CASES) \
+	  --raise $$(RAISED_PIN) cell_rise $$(RAISED_DELAY)
+	$$(call report,$$(LIBERTY_COMPARE) $$($(2)_LIBERTY_CASES)/regridded.lib $$($(2)_LIBERTY_MODEL),compare_liberty,the model on finer index points as reference,$$(REGRIDDED_LINE),0.001)
+	$$(call report,$$(LIBERTY_COMPARE) $$($(2)_LIBERTY_MODEL) $$($(2)_LIBERTY_CASES)/regridded.lib,compare_liberty,the model against itself on finer index points,$$(REGRIDDED_LINE),0.001)
+	$$(call report,$$(LIBERTY_COMPARE) $$($(2)_LIBERTY_CASES)/raised.lib $$($(2)_LIBERTY_MODEL),compare_liberty,the raised copy as reference,$$(RAISED_LINE))
+	$$(call report,$$(LIBERTY_COMPARE) $$($(2)_LIBERTY_MODEL) $$($(2)_LIBERTY_CASES)/raised.lib,compare_liberty,the raised copy against the model,$$(RAISED_LINE))
 endef
+
+# Expected lines of the interpolation cases
+RAISED_PIN := stat_valid
+RAISED_DELAY := 50
+REGRIDDED_LINE := ^[0-9]+ tables on other index points compared by interpolation, 0 reference points
+RAISED_LINE := ^cell_rise +rising_edge +largest change $(RAISED_DELAY) at $(RAISED_PIN) from core_clk \(interpolated\)
