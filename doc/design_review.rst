@@ -22,6 +22,22 @@ case 19a, the patched bench failed in its hazard and backpressure runs on
 the patched RTL (every failure an op one slot behind a read and clear),
 and with the fix all twelve runs pass (``make eco-bench``).
 
+Cases 20a to 20j come from a review of the release 1.3 plan (*DOWNY-VQM
+design plan*, section "Release 1.3: gated macro clocks") before its RTL was
+written, by one reviewer who had no part in it. They were worked cycle by
+cycle on release 1.1's patched RTL, with the two gates read in as the plan
+describes them. Two short trials back them, neither kept in the repository: the
+macro model alone with the read and write edges of one time step forced
+into each order, in the project's simulator and in Verilator, and a timer
+run on the kit's SS and FF Liberty of one ``BUFx12f`` feeding an ``ICGx1``
+(and the larger ICG sizes) into 27 fF, the macro clock pin and a short
+wire. No test named in these rows exists yet, nothing of release 1.3 has
+been built, and the passing runs stated below are those of cases 1 to 19g. Every use of the macro's read data was also traced. Each
+is made in R, right after a read of that macro (``d_far_word`` is taken
+only when ``r_valid`` is set, and the ECC flags only when the SRAM word is
+the operand), so the held ``rdata_out`` of a closed read gate is never used
+and needs no row.
+
 Every bench run named below passes on the RTL of commit cd62683 (sign-off's
 bench check, all twelve runs), and both Murphi models pass with every
 variant of the plan's earlier readings failing as it should (*Protocol
@@ -319,3 +335,177 @@ S6, where the trunk's distribution nets have double spacing again.
        ``stat_kind`` 3.
      - Bench runs config and random (opcode 5 about 6% of the random
        run's draws).
+   * - 20a
+     - A read and a write of one word at the same edge, with ``rclk`` and
+       ``wclk`` now on two gate outputs. The macro model only tests the
+       level of ``wclk`` when ``rclk`` rises, so a read whose edge is taken
+       before the write's returns the old word instead of unknown data.
+       With the edges forced into each order, the present model returned
+       the old word when the read came first. A model written as the plan
+       says, with ``rdata_out`` set to unknown from the write's process as
+       well, gets unknown data in both orders in the project's simulator.
+       Verilator reports the two processes as drivers of one signal and
+       lost a plain read of another word (0 instead of 0xAB) when the
+       write's edge came after the read's in the same time step.
+     - serious
+     - The model notes, at each port's edge, its time, enable and address,
+       and compares the stored values, never the other port's pins at the
+       second edge. ``rdata_out`` has one driver: the read process keeps
+       the data, each process stamps a collision with its own variable,
+       and the output is unknown while the last read's time equals either
+       stamp, which holds it until the next read. The model gets its own
+       ``timescale`` so that edges of different time steps never compare
+       equal. This rule is right only while every simulation is without
+       delay, which the plan should say. Such a model passed both orders
+       and a read of another word in both simulators.
+     - To write: a bench of the macro model alone, in the project's
+       simulator and in Verilator ``--binary --timing``, with read first,
+       write first, a read of another word, and a read one edge after the
+       write. It fails on the present model (read first). Bench run hazard
+       at distance 4 on release 1.3's RTL and netlist, and a copy without
+       the H2 forward that must fail it in the project's simulator.
+   * - 20b
+     - An ``ICGx1`` driving a macro clock pin (25 fF and its wire). At SS
+       the gate's output has a 385 ps transition and 189 ps of delay, over
+       the macro's 227 ps limit. At FF it has 161 ps and 79 ps. The gate
+       slows 2.4 times from FF to SS against about 1.6 times for the tree
+       buffers, so a macro matched to the registers' mean at SS arrives
+       about 40 ps before it at FF.
+     - serious
+     - A stronger cell at each macro pin, either a larger ICG of the same
+       family (``ICGx4`` gives 102 ps and 71 ps at SS, 44 ps and 32 ps at
+       FF) or a buffer after each ``ICGx1``. The plan must choose one and
+       say where it is set. A size that the layout swaps must then be
+       shown equal to the RTL's ``ICGx1`` (case 20i).
+     - To write: the clock tree report lists transition and arrival at
+       each of the 32 macro clock pins at SS and FF. Sign-off's electrical
+       group on the final layout.
+   * - 20c
+     - The macro clock hook-up in the clock tree step. The macro pins are
+       no longer on ``core_clk``, so the script stops with "no pin on a
+       clock port net". If the gates' clock pins are left on the net, the
+       tree builder gives them an early subtree of their own, which is
+       why the macro pins are taken off today. With the gate's delay in the
+       path, the feed net must be earlier than the mean by the buffer and
+       the gate (about 200 ps at SS with ``ICGx1``, against a mean arrival
+       of about 300 ps), but the script only tries the 16 tree nets
+       nearest the macro, which are leaf nets. The macro pins would then
+       arrive late by about the gate's delay, against the 80 ps skew that
+       counts them, the macro read into ``d_far_word`` and the hold of
+       the 80 inputs of each macro.
+     - serious
+     - The gates' clock pins, not the macro pins, are taken off the clock
+       net before the tree is built. Each macro's buffer feeds its two
+       gates, the gates are placed beside the macro pins with the buffer,
+       and buffer, gates and their nets are kept from repair. The feed is
+       chosen among the ungated tree nets by the arrival at the macro pin,
+       at any level of the tree, and the step fails when the best is more
+       than 20 ps off the registers' mean at SS. The FF error is reported
+       beside it.
+     - To write: the step's log per macro (feed, level, SS and FF arrival
+       against the mean) and a failing case with a macro pin 60 ps late
+       for the skew check. The own skew check, port registers and
+       timing at SS and FF after the tree and on the final layout.
+   * - 20d
+     - The gates' enable paths. The gate latch is closed at the rising
+       edge of its own clock pin, which is early by the gate's delay, so
+       the enable (``a_read_enable[m]`` or ``w_write_enable[m]``) has the
+       cycle less that delay and less the skew to its register. In shift
+       mode the enable is a scan flop that changes every cycle. The plan
+       says that a test input held at 1 leaves the macros untimed in
+       shift. In the flow's timer that is so only under case analysis.
+       With ``SE`` set to 1 a register behind an ``ICGx1`` had no timed
+       path, with ``SE`` at 0 it had. The shift constraints leave
+       ``scan_en`` free, so gates on ``scan_en`` would be timed too.
+     - medium
+     - The test input stays tied low, for other reasons than the plan
+       gives: the macros pulse only on their shifted enable bits instead
+       of all 32 pins in every shift cycle, ``scan_en`` gets no 32 more
+       loads, and the macro pins see the same gate in both modes. The
+       plan's reason should be reworded.
+     - To write: the clock gating checks at the 32 gates at SS and FF in
+       func and in shift, and no unclocked macro pin in either mode
+       (``check_setup``), in the flow's reports after the tree and after
+       routing.
+   * - 20e
+     - Reset and initialization. The gates start unknown and
+       ``a_read_enable`` and ``w_write_enable`` stay unknown until the
+       bank's own reset acts, about 12 core cycles after the pin falls.
+       After it both write gates of every bank are open for the 128
+       initialization writes (the 2nd to the 129th core edge after the
+       release) and no read gate opens before the first read, at the
+       130th. A core reset
+       in traffic lets the write of an op in W land at the reset edge, as
+       in release 1.1, and the initialization then rewrites every word. A
+       fabric reset touches no enable.
+     - medium
+     - None needed in the RTL.
+     - To write: in the four-state reset bench, the 32 macro clock pins
+       known from 16 core cycles after each core reset, in all four runs,
+       and a copy with one gate's enable left open that must fail it. In
+       a project bench, every bank's macros take exactly 128 write edges
+       and no read edge between the release and ``init_done``. Bench runs
+       reset_core, reset_fab and reset_both on the RTL and netlist.
+   * - 20f
+     - Scan shift. The macros are in no chain, and their gates follow the
+       enable flops, which shift. From the unknown start of the shift
+       bench, which applies no reset, the macro clock pins are unknown
+       until every chain has been flushed with known bits. In shift the
+       macros are read and written at random addresses, as in release
+       1.1, where the clocks ran free and the same enables were shifted.
+     - medium
+     - None needed. The macro contents are not kept across a scan test,
+       and a reset with its initialization follows one.
+     - To write: the shift bench checks that the 32 macro pins are known
+       after the longest chain's length plus two shifts, on every chain,
+       and still measures every chain as before.
+   * - 20g
+     - The power figure. The 32 gated nets are under 0.1% of the pins, so
+       the 95% annotation check cannot tell if they go unannotated, and
+       an unannotated pin behind a gate takes the clock's full activity
+       in the timer: about 77 mW again and a figure near 139 mW. The plan's
+       peak bound of two pulsing pins per bank holds in the RTL
+       (initialization writes both macros and reads none, traffic reads
+       one and writes one).
+     - medium
+     - None in the design. The release's run record gives each macro clock
+       pin's energy from sign-off's ``power/instances.tsv`` against 2.69 pJ
+       times the port's duty in the same run, and the gate cells' own
+       power.
+     - To write: a project bench assertion that no bank pulses more than
+       two macro clock pins in a cycle, over the workload and reset runs.
+       Sign-off's power check on the final layout.
+   * - 20h
+     - Mutants on the gates. Inverting the constant test input holds a gate
+       open and changes no output, since ``ren_in`` and ``wen_in`` still
+       gate the macro. Sign-off replaces it only if its proof finishes on
+       the whole block, or else it stays a survivor that no bench run of
+       the outputs can catch.
+     - medium
+     - None in the design.
+     - To write: an extra bench for sign-off's mutant check with
+       assertions at each macro that every ``rclk`` and ``wclk`` edge
+       comes with its enable high and every enabled cycle has one edge.
+       It counts for the mutant check but not at a release, so a survivor
+       there is listed.
+   * - 20i
+     - Equivalence through the gates. Equivalence compares the macros at
+       their pins. If it takes a macro clock pin as a clock rather than as
+       a point to compare, a read gate wired to ``write_enable`` would
+       pass, although the block would then read the macro only when
+       writing it.
+     - medium
+     - None in the design.
+     - To write: equivalence of the synthesized and routed netlists with
+       the RTL, and a copy of the netlist with one read gate on the write
+       enable that must fail. The same if the layout swaps the gate's size
+       (case 20b).
+   * - 20j
+     - The macro model's unknown read data in Verilator. Verilator keeps two
+       states, so the collision of case 20a reads as a known word there
+       (zero in the trial), and a forward that fails at distance 4 shows
+       on Verilator only where that word gives a wrong count.
+     - medium
+     - None in the design. The hazard run at distance 4 is also run in the
+       project's simulator, in four states, on the RTL and the netlist.
+     - To write: the four-state hazard run named in case 20a.
