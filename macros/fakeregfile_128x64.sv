@@ -12,26 +12,48 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] memory [128];
+  logic [63:0] read_value;
+
+  // The macro does not define a read of the word written at the same edge, so
+  // that read returns unknown data until the next read. Gated port clocks can
+  // rise in either order within one time step, so each port stamps the time
+  // and word of its own access, and whichever edge comes second marks the
+  // collision. The model holds only for simulations without delays.
+  realtime    read_time;
+  realtime    write_time;
+  realtime    collision_time;
+  bit         read_seen;
+  bit         write_seen;
+  bit         collision_seen;
+  bit         read_collided;
+  logic [6:0] read_word;
+  logic [6:0] write_word;
 
   // Bit-masked write
   always @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      write_time = $realtime;
+      write_word = waddr_in;
+      write_seen = 1'b1;
+      if (read_seen && read_time == $realtime && read_word == waddr_in) begin
+        collision_time = $realtime;
+        collision_seen = 1'b1;
+      end
     end
   end
 
-  // Registered read. The macro does not define a read of the word written at
-  // the same edge, so that case returns unknown data. With both clocks on one
-  // net, wclk is high at that edge.
+  // Registered read
   always @(posedge rclk) begin
     if (ren_in) begin
-      if (wen_in && wclk && (waddr_in == raddr_in)) begin
-        rdata_out <= 'x;
-      end
-      else begin
-        rdata_out <= memory[raddr_in];
-      end
+      read_time = $realtime;
+      read_word = raddr_in;
+      read_seen = 1'b1;
+      read_collided = write_seen && write_time == $realtime && write_word == raddr_in;
+      read_value <= memory[raddr_in];
     end
   end
+
+  assign rdata_out = (read_collided || (collision_seen && collision_time == read_time)) ? 'x : read_value;
 
 endmodule
