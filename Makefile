@@ -21,16 +21,19 @@ include tools/sim.mk
 include tests/proofs/proofs.mk
 include eco/eco.mk
 include grade/grade.mk
+include lp/lp.mk
 
 # CI: function checks, the flow through global placement, equivalence,
 # early sign-off on the placed layout and the floorplan check; for the ECO
 # the patches, the patched copy's lock, design and bench, and the patched
-# bench against the release's RTL; for the 1,100 MHz grade its lock, design
-# and bench, its flow through global placement with early sign-off, and the
-# equivalence of its placed netlist
+# bench against the release's RTL; for the 1,100 MHz grade and for release
+# 1.3 (gated macro clocks) their lock, design and bench, their flow through
+# global placement with early sign-off, and the equivalence of their placed
+# netlists
 CI_TARGETS := model-test function place equivalence-placed early check-floorplan check-floorplan-selftest own-checks-selftest trunk-coupling-selftest four-state-selftest proof-fab-flush proof-fab-flush-selftest \
   eco-patches eco-patches-selftest eco-function eco-model-test eco-bench-release-rtl \
-  grade-function grade-place grade-early grade-equivalence-placed
+  grade-function grade-place grade-early grade-equivalence-placed \
+  lp-function lp-place lp-early lp-equivalence-placed
 
 .PHONY: help test function early equivalence-placed
 help:
@@ -59,18 +62,19 @@ equivalence-placed: place
 layout-picture: place
 	python3 scripts/layout_picture.py $(BUILD)/flow/place/downy_vqm.def $(BUILD)/flow/layout_small.png
 
-# Every stage to GDS and the views, the ECO of release 1.1 on that layout and
-# the 1,100 MHz grade's own layout, the three sign-offs, then the project's
-# own checks of what sign-off does not measure on all three layouts. Each step
+# Every stage to GDS and the views, the ECO of release 1.1 on that layout, the
+# 1,100 MHz grade's own layout and release 1.3's, the four sign-offs, then the
+# project's own checks of what sign-off does not measure on all four layouts. Each step
 # runs even if one before it failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--record also writes the run's figures to runs/signoff.csv.
 SIGNOFF_OWN_CHECKS := own-checks scan-shift four-state proof-fab-flush check-abstract trunk-coupling own-checks-selftest trunk-coupling-selftest scan-shift-selftest four-state-selftest proof-fab-flush-selftest check-abstract-selftest
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: finish views eco-views eco-design eco-synth grade-views grade-design
+signoff: finish views eco-views eco-design eco-synth grade-views grade-design lp-views lp-design
 	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff.status
 	-signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(ECO_BUILD)/signoff.status
 	-signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(GRADE_BUILD)/signoff.status
-	scripts/run_tests.sh $(SIGNOFF_OWN_CHECKS) $(ECO_OWN_CHECKS) $(GRADE_OWN_CHECKS)
+	-signoff run $(LP_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(LP_BUILD)/signoff.status
+	scripts/run_tests.sh $(SIGNOFF_OWN_CHECKS) $(ECO_OWN_CHECKS) $(GRADE_OWN_CHECKS) $(LP_OWN_CHECKS)
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 && test "$$(cat $(ECO_BUILD)/signoff.status)" = 0 \
-	  && test "$$(cat $(GRADE_BUILD)/signoff.status)" = 0
+	  && test "$$(cat $(GRADE_BUILD)/signoff.status)" = 0 && test "$$(cat $(LP_BUILD)/signoff.status)" = 0

@@ -19,16 +19,21 @@ ECO_CONFIG := signoff/downy_vqm_eco.toml
 # Every patch must apply exactly, with no offset or fuzz, so that a change of
 # the release's sources stops here rather than in a silently moved hunk.
 $(eval $(call content_stamp,$(ECO_BUILD)/stamps/src.sha,$(ECO_COPIED) $(ECO_PATCHES)))
-$(ECO_BUILD)/src.done: $(ECO_BUILD)/stamps/src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SRC)
-	@for patch in $(ECO_PATCHES); do \
-	  out=$$(patch -p1 -d $(ECO_SRC) --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$patch 2>&1); status=$$?; \
+# $(1) the copy's folder, $(2) the patches in the order they apply
+define apply_patches
+	@for patch in $(2); do \
+	  out=$$(patch -p1 -d $(1) --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$patch 2>&1); status=$$?; \
 	  printf '%s\n' "$$out" | sed "s|^|$$patch: |"; \
 	  if [ $$status -ne 0 ] || printf '%s\n' "$$out" | grep -qv '^patching file '; then \
 	    echo "$$patch does not apply cleanly"; exit 1; fi; \
 	done
+endef
+
+$(ECO_BUILD)/src.done: $(ECO_BUILD)/stamps/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SRC)
+	$(call apply_patches,$(ECO_SRC),$(ECO_PATCHES))
 	touch $@
 
 $(ECO_RTL_FILES): $(ECO_BUILD)/src.done

@@ -11,7 +11,9 @@ file mkdir $report_dir
 # SRAM clock pins off the tree
 # The tree builder gives macros a tree of their own, which clocked them well
 # before the registers. Their clock pins are taken off the clock nets here and
-# hung on the register tree once it is built.
+# hung on the register tree once it is built. Where a macro pin is gated (release
+# 1.3), its gate's clock input is taken off instead, and the gate stays with
+# the pin.
 set clock_ports {core_clk fab_clk}
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
@@ -19,14 +21,25 @@ foreach inst [$block getInsts] {
   set found 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} { continue }
+    set entry $iterm
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [tree_cell_kind [$driver getInst]] eq "gate"} {
+      set entry ""
+      foreach gate_pin [[$driver getInst] getITerms] {
+        if {[$gate_pin isInputSignal] && [[$gate_pin getMTerm] getName] eq "CLK"} { set entry $gate_pin }
+      }
+      if {$entry eq ""} { error "cts: gate [[$driver getInst] getName] of [$inst getName] has no CLK pin" }
+      set net [$entry getNet]
+    }
     if {$net ne "NULL" && [$net getName] in $clock_ports} {
-      dict lappend sram_clock_pins [list $inst [$net getName]] $iterm
-      $iterm disconnect
+      dict lappend sram_clock_pins [list $inst [$net getName]] $entry
+      $entry disconnect
       incr found
     }
   }
   if {$found == 0} {
-    error "cts: macro [$inst getName] has no pin on a clock port net"
+    error "cts: macro [$inst getName] has no pin on a clock port net or behind a gate on one"
   }
 }
 puts "cts: [dict size $sram_clock_pins] macros taken off the clock nets"
@@ -65,10 +78,35 @@ foreach clock $clock_ports {
   puts [format "cts: %s registers' mean latency at SS %.1f ps" $clock $target($clock)]
 }
 
+# The macro's own clock pins, whether the entries are those pins or their gates' inputs
+proc macro_pins_of {macro entries} {
+  set pins {}
+  foreach entry $entries {
+    if {[$entry getInst] eq $macro} {
+      lappend pins $entry
+    } else {
+      foreach iterm [[[tree_cell_output [$entry getInst]] getNet] getITerms] {
+        if {[$iterm getInst] eq $macro} { lappend pins $iterm }
+      }
+    }
+  }
+  return $pins
+}
+
+# A gate that drives a macro pin takes the strongest LVT gate: an ICGx1
+# drove the pin's 25 fF with a 382 ps edge, 168 ps after its input, at SS.
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+
 set sram_buffer_index 0
 dict for {key iterms} $sram_clock_pins {
   lassign $key macro clock
-  lassign [[lindex $iterms 0] getAvgXY] -> pin_x pin_y
+  foreach entry $iterms {
+    set gate [$entry getInst]
+    if {$gate ne $macro} {
+      $gate swapMaster $sram_gate_master
+    }
+  }
+  lassign [[lindex [macro_pins_of $macro $iterms] 0] getAvgXY] -> pin_x pin_y
   set ranked {}
   foreach net $feeds($clock) {
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
@@ -83,7 +121,7 @@ dict for {key iterms} $sram_clock_pins {
   foreach iterm $iterms {
     $iterm connect $net
   }
-  set first_pin [lindex $iterms 0]
+  set first_pin [lindex [macro_pins_of $macro $iterms] 0]
   set probe [get_pins "[get_full_name [get_cells [[$first_pin getInst] getName]]]/[[$first_pin getMTerm] getName]"]
   # Beside the pins, outside the macro, so that the 50 fF hang on a short wire
   set macro_box [$macro getBBox]
@@ -110,8 +148,11 @@ dict for {key iterms} $sram_clock_pins {
   }
   lassign $best latency feed distance
   [tree_cell_input $buffer] connect $feed
-  # Repairs must not resize it away from the latency that was chosen.
+  # Repairs must not resize it, or the macro's gates, away from the latency that was chosen.
   set_dont_touch [list [get_cells [$buffer getName]] [get_nets [$net getName]]]
+  foreach entry $iterms {
+    if {[$entry getInst] ne $macro} { set_dont_touch [get_cells [[$entry getInst] getName]] }
+  }
   puts [format "cts: %s %s on %s from %s (%.1f um), %.1f ps at SS against %.1f" [$macro getName] $clock \
     [$buffer getName] [$feed getName] [um $distance] $latency $target($clock)]
   incr sram_buffer_index
