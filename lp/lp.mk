@@ -63,3 +63,4 @@ lp-pictures: lp-finish
 	$(PYTHON) scripts/congestion_map.py $(LP_FLOW)/route/downy_vqm.def $(LP_FLOW)/route/downy_vqm.guide \
 	  $(LP_FLOW)/congestion.png
 include lp/checks.mk
+include lp/tests.mk
