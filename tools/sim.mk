@@ -11,6 +11,7 @@ sim_run = taskset -c $(SIM_CPUS) $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 -n
 # Four-state reset runs on the RTL
 FOUR_STATE_DIR := $(BUILD)/dft/four_state
 FOUR_STATE_TESTS := both core core_again fab_again
+FOUR_STATE_PLUSARGS ?=
 FOUR_STATE_KIT_SEQ := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 $(FOUR_STATE_DIR)/rtl.f: design.json
@@ -29,7 +30,7 @@ $(FOUR_STATE_DIR)/mutant.f: design.json tests/reset/drop_reset.py
 four-state: $(FOUR_STATE_DIR)/rtl.f
 	@failed=0; for test in $(FOUR_STATE_TESTS); do \
 	  log=$(FOUR_STATE_DIR)/$$test.log; \
-	  timeout 600 $(call sim_run,$<,four_state_tb,+test=$$test) > $$log 2>&1; status=$$?; \
+	  timeout 600 $(call sim_run,$<,four_state_tb,+test=$$test $(FOUR_STATE_PLUSARGS)) > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q "FOUR-STATE PASS $$test" $$log; then echo "four-state $$test: pass"; \
 	  else echo "four-state $$test: FAIL (exit $$status, $$log)"; grep "FOUR-STATE FAIL" $$log; failed=1; fi; \
 	done; exit $$failed
@@ -37,7 +38,7 @@ four-state: $(FOUR_STATE_DIR)/rtl.f
 # The copy without the stat_valid reset must be caught on stat_valid itself.
 four-state-selftest: $(FOUR_STATE_DIR)/mutant.f
 	@log=$(FOUR_STATE_DIR)/mutant_both.log; \
-	timeout 600 $(call sim_run,$<,four_state_tb,+test=both) > $$log 2>&1; status=$$?; \
+	timeout 600 $(call sim_run,$<,four_state_tb,+test=both $(FOUR_STATE_PLUSARGS)) > $$log 2>&1; status=$$?; \
 	grep "FOUR-STATE" $$log; \
 	if [ $$status -ne 0 ] && grep -q "FAIL at .*stat_valid unknown" $$log; then echo "four-state-selftest: mutant caught"; \
 	else echo "four-state-selftest: FAIL, mutant not caught on stat_valid (exit $$status)"; exit 1; fi
