@@ -18,7 +18,8 @@ lp-scan-shift-selftest: lp-finish
 # Four-state reset on the gated RTL
 .PHONY: lp-four-state
 lp-four-state: $(LP_BUILD)/src.done
-	$(MAKE) --no-print-directory four-state FOUR_STATE_DIR=$(LP_BUILD)/dft/four_state RTL_FILES="$(LP_RTL_FILES)"
+	$(MAKE) --no-print-directory four-state FOUR_STATE_DIR=$(LP_BUILD)/dft/four_state RTL_FILES="$(LP_RTL_FILES)" \
+	  FOUR_STATE_PLUSARGS=+gated_macro_clocks
 
 LP_OWN_CHECKS := lp-own-checks lp-scan-shift lp-scan-shift-selftest lp-four-state \
   lp-check-abstract lp-check-abstract-selftest lp-trunk-coupling \

@@ -40,3 +40,35 @@ lp-macro-model-selftest: $(LP_MODEL_DIR)/no_stamp.sv
 	@if grep "FAIL at" $(LP_MODEL_DIR)/no_stamp_four.log $(LP_MODEL_DIR)/no_stamp_two.log | grep -qv ": read first"; then \
 	  echo "lp-macro-model-selftest: FAIL, a case other than read first failed"; exit 1; fi
 	@echo "lp-macro-model-selftest: copy without the stamp caught on read first"
+
+# Four-state reset, bad cases
+# A copy without the reset of a_read_enable must be caught on a read clock
+# pin. Release 1.1's free macro clocks, judged as gated, must be caught on
+# their initialization edge count, which shows that the count runs.
+LP_FOUR_STATE_DIR := $(LP_BUILD)/dft/four_state
+LP_KIT_SEQ := $(FOUR_STATE_KIT_SEQ)
+
+$(LP_FOUR_STATE_DIR)/enable_mutant.f: $(LP_BUILD)/src.done tests/lp/drop_enable_reset.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/lp/drop_enable_reset.py $(LP_FOUR_STATE_DIR)/enable_mutant $(LP_RTL_FILES)
+	( echo $(LP_KIT_SEQ); for f in $(LP_RTL_FILES); do echo $(LP_FOUR_STATE_DIR)/enable_mutant/$$(basename $$f); done; \
+	  echo $(LP_MODEL); echo tests/reset/four_state_tb.sv ) > $@
+
+$(LP_FOUR_STATE_DIR)/free_clocks.f: $(ECO_BUILD)/src.done
+	@mkdir -p $(@D)
+	( echo $(LP_KIT_SEQ); for f in $(ECO_RTL_FILES); do echo $$f; done; \
+	  echo $(LP_MODEL); echo tests/reset/four_state_tb.sv ) > $@
+
+.PHONY: lp-four-state-selftest
+lp-four-state-selftest: $(LP_FOUR_STATE_DIR)/enable_mutant.f $(LP_FOUR_STATE_DIR)/free_clocks.f
+	@log=$(LP_FOUR_STATE_DIR)/enable_mutant_both.log; \
+	timeout 600 $(call sim_run,$(LP_FOUR_STATE_DIR)/enable_mutant.f,four_state_tb,+test=both +gated_macro_clocks) > $$log 2>&1; status=$$?; \
+	grep -m 3 "FOUR-STATE" $$log; \
+	if [ $$status -ne 0 ] && grep -q "FAIL at .*: bank [0-7] macro [01] rclk unknown" $$log; then echo "lp-four-state-selftest: enable mutant caught"; \
+	else echo "lp-four-state-selftest: FAIL, enable mutant not caught on rclk (exit $$status)"; exit 1; fi
+	@log=$(LP_FOUR_STATE_DIR)/free_clocks_both.log; \
+	timeout 600 $(call sim_run,$(LP_FOUR_STATE_DIR)/free_clocks.f,four_state_tb,+test=both +gated_macro_clocks) > $$log 2>&1; status=$$?; \
+	grep -m 3 "FOUR-STATE" $$log; \
+	if [ $$status -ne 0 ] && grep -q "FAIL at .*: bank [0-7] macro [01]: [0-9]* wclk edges in initialization, expected 128" $$log; then \
+	  echo "lp-four-state-selftest: free clocks caught"; \
+	else echo "lp-four-state-selftest: FAIL, free clocks not caught on the edge count (exit $$status)"; exit 1; fi

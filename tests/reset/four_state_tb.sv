@@ -107,6 +107,159 @@ module four_state_tb;
     if (armed_fabric && req_valid === 1'b1 && $isunknown(req_voq)) report("req_voq unknown while req_valid is high");
   end
 
+  // Macro pins
+  // Gated releases clock a macro pin only with its enable, so +gated_macro_clocks
+  // also counts the raw clock edges. Other releases clock the macros freely.
+  localparam int BANKS = 8;
+  localparam int MACROS = 2;
+  localparam int PINS = BANKS * MACROS;
+  localparam int INIT_WORDS = 128;
+
+  logic [PINS-1:0]       macro_rclk;
+  logic [PINS-1:0]       macro_wclk;
+  logic [PINS-1:0]       macro_ren;
+  logic [PINS-1:0]       macro_wen;
+  logic [PINS-1:0][63:0] macro_rdata;
+  logic [BANKS-1:0]      bank_init_done;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_probe
+    assign bank_init_done[b] = dut.g_bank[b].u_bank.init_done;
+    for (genvar m = 0; m < MACROS; m++) begin : g_macro_probe
+      assign macro_rclk[b * MACROS + m] = dut.g_bank[b].u_bank.g_macro[m].u_sram.u_macro.rclk;
+      assign macro_wclk[b * MACROS + m] = dut.g_bank[b].u_bank.g_macro[m].u_sram.u_macro.wclk;
+      assign macro_ren[b * MACROS + m] = dut.g_bank[b].u_bank.g_macro[m].u_sram.u_macro.ren_in;
+      assign macro_wen[b * MACROS + m] = dut.g_bank[b].u_bank.g_macro[m].u_sram.u_macro.wen_in;
+      assign macro_rdata[b * MACROS + m] = dut.g_bank[b].u_bank.g_macro[m].u_sram.u_macro.rdata_out;
+    end
+  end
+
+  bit gated_clocks;
+  initial gated_clocks = $test$plusargs("gated_macro_clocks");
+
+  // A gated pin is low while the core clock is low whatever its enable, so
+  // the pins are sampled in both phases.
+  task automatic check_macro_pins(string phase);
+    for (int i = 0; i < PINS; i++) begin
+      if ($isunknown(macro_rclk[i])) report($sformatf("bank %0d macro %0d rclk unknown (%s)", i / MACROS, i % MACROS, phase));
+      if ($isunknown(macro_wclk[i])) report($sformatf("bank %0d macro %0d wclk unknown (%s)", i / MACROS, i % MACROS, phase));
+      if ($isunknown(macro_ren[i])) report($sformatf("bank %0d macro %0d ren_in unknown", i / MACROS, i % MACROS));
+      if ($isunknown(macro_wen[i])) report($sformatf("bank %0d macro %0d wen_in unknown", i / MACROS, i % MACROS));
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    #(CORE_PERIOD_NS / 4);
+    if (armed_stat) check_macro_pins("clock high");
+  end
+
+  always @(negedge core_clk) begin
+    #(CORE_PERIOD_NS / 4);
+    if (armed_stat) check_macro_pins("clock low");
+  end
+
+  // Initialization edges
+  // The window runs from the core reset's release to the first core edge after
+  // init_done rises, which carries the last initialization write.
+  logic [PINS-1:0]  ren_before;
+  logic [PINS-1:0]  wen_before;
+  bit [BANKS-1:0]   init_window;
+  bit [BANKS-1:0]   init_ending;
+  int               init_cycles [BANKS];
+  int               raw_writes [PINS];
+  int               enabled_writes [PINS];
+  int               raw_reads [PINS];
+  int               enabled_reads [PINS];
+  bit [PINS-1:0]    first_read_due;
+  bit [PINS-1:0]    first_read_taken;
+  int               first_reads;
+  bit               core_reset_pending;
+  int               core_releases;
+  int               windows_closed;
+  int               first_reads_total;
+
+  always @(negedge core_clk) begin
+    ren_before = macro_ren;
+    wen_before = macro_wen;
+  end
+
+  for (genvar i = 0; i < PINS; i++) begin : g_edge_count
+    always @(posedge macro_wclk[i]) begin
+      if (init_window[i / MACROS]) begin
+        raw_writes[i]++;
+        if (wen_before[i] === 1'b1) enabled_writes[i]++;
+      end
+    end
+
+    always @(posedge macro_rclk[i]) begin
+      if (init_window[i / MACROS]) begin
+        raw_reads[i]++;
+        if (ren_before[i] === 1'b1) enabled_reads[i]++;
+      end
+      else if (first_read_due[i] && ren_before[i] === 1'b1) begin
+        first_read_due[i] = 1'b0;
+        first_read_taken[i] = 1'b1;
+      end
+    end
+  end
+
+  task automatic open_init_window();
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_init_done[b] !== 1'b0) report($sformatf("bank %0d init_done not low at the core reset's release", b));
+      init_window[b] = 1'b1;
+      init_ending[b] = 1'b0;
+      init_cycles[b] = 0;
+    end
+    for (int i = 0; i < PINS; i++) begin
+      raw_writes[i] = 0;
+      enabled_writes[i] = 0;
+      raw_reads[i] = 0;
+      enabled_reads[i] = 0;
+    end
+    first_read_due = '1;
+    first_read_taken = '0;
+    first_reads = 0;
+    core_reset_pending = 1'b1;
+    core_releases++;
+  endtask
+
+  task automatic close_init_window(int b);
+    init_window[b] = 1'b0;
+    windows_closed++;
+    for (int i = b * MACROS; i < (b + 1) * MACROS; i++) begin
+      if (enabled_writes[i] != INIT_WORDS)
+        report($sformatf("bank %0d macro %0d: %0d enabled write edges in initialization, expected %0d",
+                         b, i % MACROS, enabled_writes[i], INIT_WORDS));
+      if (enabled_reads[i] != 0)
+        report($sformatf("bank %0d macro %0d: %0d enabled read edges in initialization", b, i % MACROS, enabled_reads[i]));
+      if (gated_clocks && raw_writes[i] != INIT_WORDS)
+        report($sformatf("bank %0d macro %0d: %0d wclk edges in initialization, expected %0d",
+                         b, i % MACROS, raw_writes[i], INIT_WORDS));
+      if (gated_clocks && raw_reads[i] != 0)
+        report($sformatf("bank %0d macro %0d: %0d rclk edges in initialization", b, i % MACROS, raw_reads[i]));
+    end
+  endtask
+
+  always @(negedge core_clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!init_window[b]) continue;
+      if (init_ending[b]) close_init_window(b);
+      else if (bank_init_done[b] === 1'b1) init_ending[b] = 1'b1;
+      else if (++init_cycles[b] == READY_TIMEOUT_CYCLES) begin
+        report($sformatf("bank %0d initialization not done %0d core cycles after the release", b, init_cycles[b]));
+        init_window[b] = 1'b0;
+      end
+    end
+    for (int i = 0; i < PINS; i++) begin
+      if (!first_read_taken[i]) continue;
+      first_read_taken[i] = 1'b0;
+      first_reads++;
+      first_reads_total++;
+      if (macro_rdata[i] !== 64'd0)
+        report($sformatf("bank %0d macro %0d: first read after the core reset gave %h, not the initialized word",
+                         i / MACROS, i % MACROS, macro_rdata[i]));
+    end
+  end
+
   // Output readies stay low until the first traffic, so that a valid which
   // only a transfer would clear keeps whatever value reset gave it, then
   // follow a fixed pseudo-random pattern
@@ -134,6 +287,7 @@ module four_state_tb;
         #(RESET_NS);
         core_rst_n = 1'b1;
         fab_rst_n = 1'b1;
+        if (core) open_init_window();
       end
     join
   endtask
@@ -198,6 +352,8 @@ module four_state_tb;
     enqueue(1'b1, 3'd3, 11'd9, '0, '0);
     for (int voq = 1; voq <= 4; voq++) grant(voq, 16'd100);
     repeat (200) @(posedge core_clk);
+    if (core_reset_pending && first_reads == 0) report("no macro read after the core reset");
+    core_reset_pending = 1'b0;
   endtask
 
   // Runs
@@ -237,6 +393,10 @@ module four_state_tb;
     endcase
 
     if (!(armed_core_ready && armed_stat && armed_fabric)) report("a check was never armed");
+    if (windows_closed != BANKS * core_releases)
+      report($sformatf("%0d bank initializations judged, expected %0d", windows_closed, BANKS * core_releases));
+    $display("FOUR-STATE macros: %0d core resets, %0d bank initializations judged, %0d first reads judged%s",
+             core_releases, windows_closed, first_reads_total, gated_clocks ? ", clock edges counted" : "");
     if (failures == 0) $display("FOUR-STATE PASS %s", test);
     else begin
       $display("FOUR-STATE FAIL %s: %0d unknown samples or errors", test, failures);
