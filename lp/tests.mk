@@ -48,9 +48,9 @@ lp-macro-model-selftest: $(LP_MODEL_DIR)/no_stamp.sv
 LP_FOUR_STATE_DIR := $(LP_BUILD)/dft/four_state
 LP_KIT_SEQ := $(FOUR_STATE_KIT_SEQ)
 
-$(LP_FOUR_STATE_DIR)/enable_mutant.f: $(LP_BUILD)/src.done tests/lp/drop_enable_reset.py
+$(LP_FOUR_STATE_DIR)/enable_mutant.f: $(LP_BUILD)/src.done tests/lp/rtl_mutant.py
 	@mkdir -p $(@D)
-	$(PYTHON) tests/lp/drop_enable_reset.py $(LP_FOUR_STATE_DIR)/enable_mutant $(LP_RTL_FILES)
+	$(PYTHON) tests/lp/rtl_mutant.py enable_reset $(LP_FOUR_STATE_DIR)/enable_mutant $(LP_RTL_FILES)
 	( echo $(LP_KIT_SEQ); for f in $(LP_RTL_FILES); do echo $(LP_FOUR_STATE_DIR)/enable_mutant/$$(basename $$f); done; \
 	  echo $(LP_MODEL); echo tests/reset/four_state_tb.sv ) > $@
 
@@ -72,3 +72,87 @@ lp-four-state-selftest: $(LP_FOUR_STATE_DIR)/enable_mutant.f $(LP_FOUR_STATE_DIR
 	if [ $$status -ne 0 ] && grep -q "FAIL at .*: bank [0-7] macro [01]: [0-9]* wclk edges in initialization, expected 128" $$log; then \
 	  echo "lp-four-state-selftest: free clocks caught"; \
 	else echo "lp-four-state-selftest: FAIL, free clocks not caught on the edge count (exit $$status)"; exit 1; fi
+
+# Locked bench with the macro monitor bound into it
+# Every run checks each macro clock pin against its enable and the bank's
+# pulse count. A collision run must also meet at least one same-word read and
+# write, whose read data the monitor wants unknown.
+LP_BENCH_DIR := $(LP_TEST_DIR)/bench
+LP_BENCH_FILES := $(addprefix $(LP_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+LP_FINAL_NETLIST := $(LP_FLOW)/final/$(TOP).v
+LP_MONITOR_FILES := tests/lp/macro_monitor.sv
+
+$(LP_BENCH_DIR)/probes_rtl.sv: tests/lp/macro_probes.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/lp/macro_probes.py --out $@
+
+$(LP_BENCH_DIR)/rtl.f: $(LP_BUILD)/src.done $(LP_BENCH_DIR)/probes_rtl.sv
+	( echo $(LP_KIT_SEQ); for f in $(LP_RTL_FILES) $(LP_MODEL) $(LP_BENCH_FILES) $(LP_BENCH_DIR)/probes_rtl.sv \
+	  $(LP_MONITOR_FILES); do echo $$f; done ) > $@
+
+$(LP_BENCH_DIR)/no_h2.f: $(LP_BUILD)/src.done $(LP_BENCH_DIR)/probes_rtl.sv tests/lp/rtl_mutant.py
+	$(PYTHON) tests/lp/rtl_mutant.py no_h2 $(LP_BENCH_DIR)/no_h2 $(LP_RTL_FILES)
+	( echo $(LP_KIT_SEQ); for f in $(LP_RTL_FILES); do echo $(LP_BENCH_DIR)/no_h2/$$(basename $$f); done; \
+	  for f in $(LP_MODEL) $(LP_BENCH_FILES) $(LP_BENCH_DIR)/probes_rtl.sv $(LP_MONITOR_FILES); do echo $$f; done ) > $@
+
+# netlist_list NETLIST, NAME: kit models, stand-ins for the netlist's other
+# cells, and probes named after the netlist's macros
+netlist_list = mkdir -p $(LP_BENCH_DIR); \
+  $(PYTHON) tests/scan/cell_aliases.py --kit $(SCAN_KIT) --skip dff.v --skip empty.v --netlist $(1) \
+    --out $(LP_BENCH_DIR)/$(2)_aliases.v > /dev/null && \
+  $(PYTHON) tests/lp/macro_probes.py --netlist $(1) --out $(LP_BENCH_DIR)/$(2)_probes.sv && \
+  ( for f in $(SCAN_KIT_FILES) $(LP_BENCH_DIR)/$(2)_aliases.v $(LP_MODEL) $(1) $(LP_BENCH_FILES) \
+    $(LP_BENCH_DIR)/$(2)_probes.sv $(LP_MONITOR_FILES); do echo $$f; done ) > $(LP_BENCH_DIR)/$(2).f
+
+# monitored_run LIST, NAME, TEST: exit 0 only if the bench passes, its last
+# line of its own being BENCH PASS, and the monitor finishes without a failure.
+monitored_run = log=$(LP_BENCH_DIR)/$(2).log; start=$$(date +%s); \
+  timeout 600 $(call sim_run,$(1),downy_vqm_tb,+test=$(3) +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1; status=$$?; \
+  last=$$(grep -v -e '^- ' -e '^MONITOR' $$log | tail -n 1); \
+  summary=$$(grep '^MONITOR SUMMARY' $$log); \
+  echo "$(2), $(3), $$(( $$(date +%s) - start )) s: exit $$status, $$last"; echo "$${summary:-no monitor summary}"; \
+  grep -m 5 -e 'BENCH FAIL' -e 'MONITOR FAIL' $$log; \
+  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log && \
+  printf '%s\n' "$$summary" | grep -q ' 0 failures$$'
+
+collided = grep -Eq '^MONITOR SUMMARY .* [1-9][0-9]* collisions' $(LP_BENCH_DIR)/$(1).log || \
+  { echo "$(1): no same-word read and write met"; false; }
+
+# Collisions: the hazard run at distances 1 to 6, on the RTL and netlists
+.PHONY: lp-collision-rtl lp-collision lp-collision-selftest
+lp-collision-rtl: $(LP_BENCH_DIR)/rtl.f
+	@$(call monitored_run,$<,rtl_hazard,hazard) && $(call collided,rtl_hazard)
+
+lp-collision: lp-collision-rtl $(LP_NETLIST) lp-finish
+	@$(call netlist_list,$(LP_NETLIST),synth) && $(call monitored_run,$(LP_BENCH_DIR)/synth.f,synth_hazard,hazard) && \
+	  $(call collided,synth_hazard)
+	@$(call netlist_list,$(LP_FINAL_NETLIST),final) && $(call monitored_run,$(LP_BENCH_DIR)/final.f,final_hazard,hazard) && \
+	  $(call collided,final_hazard)
+
+# Without the H2 forward the younger op of a colliding pair takes the macro's
+# unknown word, which the bench must report.
+lp-collision-selftest: $(LP_BENCH_DIR)/no_h2.f
+	@if $(call monitored_run,$<,no_h2_hazard,hazard); then echo "lp-collision-selftest: copy without H2 passed"; exit 1; fi
+	@grep -q 'BENCH FAIL' $(LP_BENCH_DIR)/no_h2_hazard.log && grep -q '^MONITOR SUMMARY' $(LP_BENCH_DIR)/no_h2_hazard.log || \
+	  { echo "lp-collision-selftest: FAIL, the copy without H2 did not end on the bench's own failure"; exit 1; }
+	@echo "lp-collision-selftest: copy without H2 caught: $$(grep -m 1 'BENCH FAIL' $(LP_BENCH_DIR)/no_h2_hazard.log)"
+
+# Macro clock pulses over the workload on the final netlist, with each pin's
+# duty
+.PHONY: lp-macro-clocks lp-macro-clocks-selftest
+lp-macro-clocks: lp-finish
+	@$(call netlist_list,$(LP_FINAL_NETLIST),final) && $(call monitored_run,$(LP_BENCH_DIR)/final.f,final_workload,workload) && \
+	  grep '^MONITOR DUTY' $(LP_BENCH_DIR)/final_workload.log
+
+# One read gate held open by its test input must be caught on that pin.
+LP_OPEN_GATE := g_bank[2].u_bank.g_macro[1].u_sram.u_read_gate.u_icg
+
+lp-macro-clocks-selftest: lp-finish
+	@mkdir -p $(LP_BENCH_DIR)
+	@$(PYTHON) tests/lp/open_macro_gate.py --gate '$(LP_OPEN_GATE)' $(LP_FINAL_NETLIST) $(LP_BENCH_DIR)/open_gate.v
+	@if $(call netlist_list,$(LP_BENCH_DIR)/open_gate.v,open_gate) && \
+	  $(call monitored_run,$(LP_BENCH_DIR)/open_gate.f,open_gate_workload,workload); then \
+	  echo "lp-macro-clocks-selftest: open gate passed"; exit 1; fi
+	@grep -q 'MONITOR FAIL at .*: bank 2 macro 1 rclk: 1 edges in a cycle with ren_in 0' $(LP_BENCH_DIR)/open_gate_workload.log || \
+	  { echo "lp-macro-clocks-selftest: FAIL, the open gate was not caught on its pin"; exit 1; }
+	@echo "lp-macro-clocks-selftest: open gate caught"
