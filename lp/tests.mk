@@ -149,10 +149,52 @@ LP_OPEN_GATE := g_bank[2].u_bank.g_macro[1].u_sram.u_read_gate.u_icg
 
 lp-macro-clocks-selftest: lp-finish
 	@mkdir -p $(LP_BENCH_DIR)
-	@$(PYTHON) tests/lp/open_macro_gate.py --gate '$(LP_OPEN_GATE)' $(LP_FINAL_NETLIST) $(LP_BENCH_DIR)/open_gate.v
+	@$(PYTHON) tests/lp/tie_gate_pin.py --gate '$(LP_OPEN_GATE)' --pin SE --value "1'b1" $(LP_FINAL_NETLIST) $(LP_BENCH_DIR)/open_gate.v
 	@if $(call netlist_list,$(LP_BENCH_DIR)/open_gate.v,open_gate) && \
 	  $(call monitored_run,$(LP_BENCH_DIR)/open_gate.f,open_gate_workload,workload); then \
 	  echo "lp-macro-clocks-selftest: open gate passed"; exit 1; fi
 	@grep -q 'MONITOR FAIL at .*: bank 2 macro 1 rclk: 1 edges in a cycle with ren_in 0' $(LP_BENCH_DIR)/open_gate_workload.log || \
 	  { echo "lp-macro-clocks-selftest: FAIL, the open gate was not caught on its pin"; exit 1; }
 	@echo "lp-macro-clocks-selftest: open gate caught"
+
+# Macro clock pins in scan shift
+# The shift bench applies no reset, so a gated pin is unknown until the
+# chains have flushed its enable register. Each pin must be known after the
+# longest chain's length plus two shifts. A copy with one gate's enable tied
+# to an unknown value must fail.
+LP_SCAN_DIR := $(LP_BUILD)/dft/scan
+LP_UNKNOWN_GATE := g_bank[5].u_bank.g_macro[0].u_sram.u_write_gate.u_icg
+
+# scan_clock_check NETLIST, NAME: exit 0 only with every chain measured and
+# every pin known
+scan_clock_check = $(PYTHON) tests/lp/macro_probes.py --netlist $(1) --root scan_shift_tb.dut \
+    --out $(LP_SCAN_DIR)/$(2)_probes.sv && \
+  ( for f in $(SCAN_KIT_FILES) $(LP_SCAN_DIR)/cell_aliases.v $(LP_MODEL) $(1) tests/scan/scan_shift_tb.sv \
+    $(LP_SCAN_DIR)/$(2)_probes.sv tests/lp/scan_macro_clocks.sv; do echo $$f; done ) > $(LP_SCAN_DIR)/$(2).f && \
+  { timeout 900 $(call sim_run,$(LP_SCAN_DIR)/$(2).f,scan_shift_tb,$$(cat $(LP_SCAN_DIR)/lengths.args)) \
+    > $(LP_SCAN_DIR)/$(2).log 2>&1; status=$$?; \
+  grep -E "SCAN (SUMMARY|FAIL|MACRO CLOCKS)" $(LP_SCAN_DIR)/$(2).log | head -n 8; \
+  [ $$status -eq 0 ] && grep -q "SCAN SUMMARY 16 chains, 0 failed" $(LP_SCAN_DIR)/$(2).log && \
+  grep -q "^SCAN MACRO CLOCKS PASS" $(LP_SCAN_DIR)/$(2).log; }
+
+.PHONY: lp-scan-macro-clocks lp-scan-macro-clocks-selftest
+lp-scan-macro-clocks: lp-scan-shift
+	@start=$$(date +%s); $(call scan_clock_check,$(LP_FINAL_NETLIST),macro_clocks); status=$$?; \
+	echo "lp-scan-macro-clocks: $$(( $$(date +%s) - start )) s"; exit $$status
+
+lp-scan-macro-clocks-selftest: lp-scan-shift
+	@$(PYTHON) tests/lp/tie_gate_pin.py --gate '$(LP_UNKNOWN_GATE)' --pin ENA --value "1'bx" \
+	  $(LP_FINAL_NETLIST) $(LP_SCAN_DIR)/unknown_gate.v
+	@if $(call scan_clock_check,$(LP_SCAN_DIR)/unknown_gate.v,unknown_gate); then \
+	  echo "lp-scan-macro-clocks-selftest: unknown enable passed"; exit 1; fi
+	@grep -q "SCAN MACRO CLOCKS FAIL after [0-9]* shifts (clock high): bank 5 macro 0 rclk 0 wclk x" $(LP_SCAN_DIR)/unknown_gate.log || \
+	  { echo "lp-scan-macro-clocks-selftest: FAIL, the unknown enable was not caught on its pin"; exit 1; }
+	@echo "lp-scan-macro-clocks-selftest: unknown enable caught"
+
+# Sign-off runs every test above. The RTL ones take seconds and need no
+# layout, so CI can run them too.
+LP_TEST_CHECKS := lp-macro-model lp-macro-model-selftest lp-four-state-selftest lp-collision lp-collision-selftest \
+  lp-macro-clocks lp-macro-clocks-selftest lp-scan-macro-clocks lp-scan-macro-clocks-selftest
+LP_RTL_CHECKS := lp-macro-model lp-macro-model-selftest lp-four-state lp-four-state-selftest lp-collision-rtl \
+  lp-collision-selftest
+LP_OWN_CHECKS += $(LP_TEST_CHECKS)
