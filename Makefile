@@ -33,7 +33,7 @@ include lp/lp.mk
 CI_TARGETS := model-test function place equivalence-placed early check-floorplan check-floorplan-selftest own-checks-selftest trunk-coupling-selftest four-state-selftest proof-fab-flush proof-fab-flush-selftest \
   eco-patches eco-patches-selftest eco-function eco-model-test eco-bench-release-rtl \
   grade-function grade-place grade-early grade-equivalence-placed \
-  lp-function lp-place lp-early lp-equivalence-placed
+  lp-function lp-place lp-early lp-equivalence-placed $(LP_RTL_CHECKS)
 
 .PHONY: help test function early equivalence-placed
 help:
