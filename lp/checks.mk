@@ -23,4 +23,5 @@ lp-four-state: $(LP_BUILD)/src.done
 
 LP_OWN_CHECKS := lp-own-checks lp-scan-shift lp-scan-shift-selftest lp-four-state \
   lp-check-abstract lp-check-abstract-selftest lp-trunk-coupling \
-  lp-pins-unchanged lp-pins-unchanged-selftest lp-view-changes lp-view-changes-selftest
+  lp-pins-unchanged lp-pins-unchanged-selftest lp-view-changes lp-view-changes-selftest \
+  lp-equivalence-final lp-equivalence-selftest
