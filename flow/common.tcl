@@ -98,7 +98,7 @@ proc apply_padding {} {
 # the lower leg above a band for the fabric domain along the south pins.
 proc create_regions {} {
   global core_margin region_gap macro_master macro_row_halo bank_beside_depth
-  global fabric_band status_width region_net_pins region_rounds
+  global fabric_band status_width region_net_pins region_rounds reply_merge_strip
   set block [ord::get_db_block]
 
   # Die and macros
@@ -122,9 +122,18 @@ proc create_regions {} {
     lassign [lsort -real -index 0 $boxes] west east
     lassign $west west_left macro_bottom west_right macro_top
     lassign $east east_left - east_right
+    set band [list [expr {$west_left + $gap}] [expr {$macro_bottom - $bank_beside_depth}] [expr {$east_right - $gap}] [expr {$macro_bottom - $gap}]]
+    # The upper group's merge cells of several banks take a strip along the
+    # foot of the last bank's band, so that the merge runs under the macros
+    # rather than over them on M6.
+    if {$reply_merge_strip > 0 && $bank > 0 && $bank < [dict size $macro_boxes] / 2} {
+      lassign $band x0 y0 x1 y1
+      dict set regions merge_$bank [list {} [list [list $x0 $y0 $x1 [expr {$y0 + $reply_merge_strip}]]]]
+      set band [list $x0 [expr {$y0 + $reply_merge_strip + $gap}] $x1 $y1]
+    }
     dict set regions bank_$bank [list "g_bank\[$bank\]." [list \
       [list [expr {$west_right + $macro_row_halo}] $macro_bottom [expr {$east_left - $macro_row_halo}] $macro_top] \
-      [list [expr {$west_left + $gap}] [expr {$macro_bottom - $bank_beside_depth}] [expr {$east_right - $gap}] [expr {$macro_bottom - $gap}]]]]
+      $band]]
     dict set band_top [expr {$bank < 4 ? "upper" : "lower"}] [expr {$macro_bottom - $bank_beside_depth - $gap}]
   }
 
@@ -177,7 +186,7 @@ proc create_regions {} {
     if {[llength $banks] == 1} {
       dict set label $id bank_$banks
     } elseif {$last < $group_banks} {
-      dict set label $id bank_$last
+      dict set label $id [expr {[dict exists $regions merge_$last] ? "merge_$last" : "bank_$last"}]
     } else {
       dict set label $id status
     }
@@ -227,6 +236,7 @@ proc create_regions {} {
   }
 
   dict for {region_name spec} $regions {
+    if {![dict exists $members $region_name] && [string match merge_* $region_name]} { continue }
     set region [odb::dbRegion_create $block $region_name]
     $region setRegionType INCLUSIVE
     set area 0.0

@@ -1,16 +1,21 @@
 # DOWNY-VQM layout settings, by stage
 
-# Speed grade
-# VQM_GRADE in the environment names the grade that is laid out: 900 for
-# releases 1.0.1 and 1.1 (the default), 1100 for release 1.2. A setting that
-# differs gives both values, [grade VALUE_AT_900 VALUE_AT_1100]; every other
-# setting serves both grades.
+# Layout
+# VQM_LAYOUT in the environment names the layout: release (releases 1.0.1 and
+# 1.1, the default), g1100 (release 1.2, the 1,100 MHz grade, also taken when
+# VQM_GRADE is 1100) or lp (release 1.3, gated macro clocks). A setting that
+# differs gives a value for each, [layout RELEASE G1100 LP]; every other
+# setting serves all three. VQM_GRADE gives the constraints their core clock.
 set vqm_grade [expr {[info exists ::env(VQM_GRADE)] ? $::env(VQM_GRADE) : 900}]
 if {$vqm_grade ni {900 1100}} {
   error "settings: VQM_GRADE is $vqm_grade, not 900 or 1100"
 }
-proc grade {at_900 at_1100} {
-  return [expr {$::vqm_grade == 1100 ? $at_1100 : $at_900}]
+set vqm_layout [expr {[info exists ::env(VQM_LAYOUT)] ? $::env(VQM_LAYOUT) : ($vqm_grade == 1100 ? "g1100" : "release")}]
+if {$vqm_layout ni {release g1100 lp}} {
+  error "settings: VQM_LAYOUT is $vqm_layout, not release, g1100 or lp"
+}
+proc layout {release g1100 lp} {
+  return [set $::vqm_layout]
 }
 
 # Platform and libraries
@@ -111,8 +116,9 @@ set scan_enable_fanout 16
 # The grade's netlist is denser in the bank bands and at the status merge, so
 # its placement spreads further and inflates cells in crowded bins (runs G3
 # to G5: 64 tracks over at global route with the release's values, 31 so).
-set place_density [grade 0.62 0.58]
-set place_routability_driven [grade 0 1]
+# Release 1.3 has release 1.1's denser bank logic as well (runs L1 and L2).
+set place_density [layout 0.62 0.58 0.58]
+set place_routability_driven [layout 0 1 0]
 set place_max_fanout 24
 set report_paths 10
 
@@ -122,7 +128,11 @@ set region_net_pins 16
 set region_rounds 12
 set bank_beside_depth 17.0
 set fabric_band 8.0
-set status_width [grade 80.0 90.0]
+set status_width [layout 80.0 90.0 80.0]
+# Release 1.3's merge cells of several upper banks crowded M6 over bank 2's
+# macros (run L1). A strip this high along the foot of the last bank's band
+# takes them, so that the merge runs under the macros; 0 leaves them in the bank.
+set reply_merge_strip [layout 0 0 4.0]
 
 # Global route
 set groute_adjust {M1 0.5 M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}

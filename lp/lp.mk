@@ -13,6 +13,10 @@ LP_RTL_FILES := $(addprefix $(LP_SRC)/,$(RTL_FILES))
 LP_DESIGN := $(LP_BUILD)/design.json
 LP_CONFIG := signoff/downy_vqm_lp.toml
 
+ifdef VQM_LAYOUT
+export VQM_LAYOUT
+endif
+
 # Patched copy: release 1.1's copy, then the gating patch
 $(eval $(call content_stamp,$(LP_BUILD)/stamps/src.sha,$(ECO_COPIED) $(ECO_PATCHES) $(LP_PATCHES)))
 $(LP_BUILD)/src.done: $(LP_BUILD)/stamps/src.sha $(ECO_BUILD)/src.done
@@ -31,8 +35,8 @@ $(LP_DESIGN): design.json scripts/make_design.py $(LP_BUILD)/src.done
 include tools/lp_synth.mk
 
 # Layout: the release's stages in the release's own folder, with release
-# 1.0.1's pins
-LP_STAGES := $(MAKE) --no-print-directory FLOW_BUILD=$(LP_FLOW) FLOW_NETLIST=$(LP_NETLIST) \
+# 1.0.1's pins, and VQM_LAYOUT=lp choosing its values in the layout settings
+LP_STAGES := $(MAKE) --no-print-directory VQM_LAYOUT=lp FLOW_BUILD=$(LP_FLOW) FLOW_NETLIST=$(LP_NETLIST) \
   FLOW_PIN_REFERENCE=$(GRADE_PIN_REFERENCE)
 
 .PHONY: lp-source lp-design lp-place lp-route lp-finish lp-views

@@ -13,21 +13,27 @@ SETTING_WORD = r'(?:\{(?:[^{}]|\{[^{}]*\})*\}|"[^"]*"|[^\s\[\]]+)'
 
 
 def read_settings(path):
-    """The layout settings for the grade that VQM_GRADE names (900 by default).
+    """The layout settings for the layout that VQM_LAYOUT names.
 
-    A setting written [grade VALUE_AT_900 VALUE_AT_1100] takes the grade's value.
+    Without VQM_LAYOUT, VQM_GRADE 1100 names the grade's layout and anything
+    else the release's. A setting written [layout RELEASE G1100 LP] takes the
+    layout's value.
     """
     grade = os.environ.get("VQM_GRADE", "900")
     if grade not in ("900", "1100"):
         raise ParseError(f"VQM_GRADE is {grade}, not 900 or 1100")
+    layout = os.environ.get("VQM_LAYOUT", "g1100" if grade == "1100" else "release")
+    layouts = ("release", "g1100", "lp")
+    if layout not in layouts:
+        raise ParseError(f"VQM_LAYOUT is {layout}, not release, g1100 or lp")
     settings = {}
     text = open(path).read()
-    pattern = (r'^set\s+(\w+)\s+(\[grade\s+(' + SETTING_WORD + r')\s+(' + SETTING_WORD + r')\]|'
-               + SETTING_WORD + r')')
+    pattern = (r'^set\s+(\w+)\s+(\[layout\s+(' + SETTING_WORD + r')\s+(' + SETTING_WORD + r')\s+('
+               + SETTING_WORD + r')\]|' + SETTING_WORD + r')')
     for match in re.finditer(pattern, text, re.M):
         value = match.group(2)
-        if value.startswith("[grade"):
-            value = match.group(3) if grade == "900" else match.group(4)
+        if value.startswith("[layout"):
+            value = match.group(3 + layouts.index(layout))
         if value[0] in '{"':
             value = value[1:-1]
         settings[match.group(1)] = value.strip()
