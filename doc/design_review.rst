@@ -31,8 +31,9 @@ macro model alone with the read and write edges of one time step forced
 into each order, in the project's simulator and in Verilator, and a timer
 run on the kit's SS and FF Liberty of one ``BUFx12f`` feeding an ``ICGx1``
 (and the larger ICG sizes) into 27 fF, the macro clock pin and a short
-wire. No test named in these rows exists yet, nothing of release 1.3 has
-been built, and the passing runs stated below are those of cases 1 to 19g. Every use of the macro's read data was also traced. Each
+wire. The tests named in the last column were written afterwards from
+these rows, by an author other than the RTL's, and pass on release 1.3
+(run L2). Every use of the macro's read data was also traced. Each
 is made in R, right after a read of that macro (``d_far_word`` is taken
 only when ``r_valid`` is set, and the ECC flags only when the SRAM word is
 the operand), so the held ``rdata_out`` of a closed read gate is never used
@@ -358,12 +359,17 @@ S6, where the trunk's distribution nets have double spacing again.
        equal. This rule is right only while every simulation is without
        delay, which the plan should say. Such a model passed both orders
        and a read of another word in both simulators.
-     - To write: a bench of the macro model alone, in the project's
-       simulator and in Verilator ``--binary --timing``, with read first,
-       write first, a read of another word, and a read one edge after the
-       write. It fails on the present model (read first). Bench run hazard
-       at distance 4 on release 1.3's RTL and netlist, and a copy without
-       the H2 forward that must fail it in the project's simulator.
+     - ``make lp-macro-model``: the model alone in the project's simulator
+       and in Verilator, read first, write first, another word, one edge
+       later, unknown data held until the next read. A copy without the
+       write port's stamp fails read first (``lp-macro-model-selftest``).
+       ``make lp-collision-rtl`` and ``lp-collision``: the bench's hazard
+       run in four states on the RTL, the synthesized and the final
+       netlist, 109 same-word collisions each, all read as unknown, bench
+       passed. A copy without the H2 forward fails it
+       (``lp-collision-selftest``). The model compares times as
+       ``realtime`` and has no time unit of its own (the simulator warns);
+       reads 0.5 ns apart were told apart in the model bench.
    * - 20b
      - An ``ICGx1`` driving a macro clock pin (25 fF and its wire). At SS
        the gate's output has a 385 ps transition and 189 ps of delay, over
@@ -377,9 +383,12 @@ S6, where the trunk's distribution nets have double spacing again.
        FF) or a buffer after each ``ICGx1``. The plan must choose one and
        say where it is set. A size that the layout swaps must then be
        shown equal to the RTL's ``ICGx1`` (case 20i).
-     - To write: the clock tree report lists transition and arrival at
-       each of the 32 macro clock pins at SS and FF. Sign-off's electrical
-       group on the final layout.
+     - The clock tree stage sizes every macro gate to ``ICGx8DC``
+       (*DOWNY-VQM design plan*, section "Release 1.3: gated macro
+       clocks"). In the first trial of run L1, with ``ICGx1``, the macros
+       arrived 56 to 153 ps late at SS. The finish stage's clock report
+       gives the macro pins' arrival at SS and FF, and sign-off's
+       electrical and timing groups judge the final layout (run L2).
    * - 20c
      - The macro clock hook-up in the clock tree step. The macro pins are
        no longer on ``core_clk``, so the script stops with "no pin on a
@@ -402,10 +411,13 @@ S6, where the trunk's distribution nets have double spacing again.
        at any level of the tree, and the step fails when the best is more
        than 20 ps off the registers' mean at SS. The FF error is reported
        beside it.
-     - To write: the step's log per macro (feed, level, SS and FF arrival
-       against the mean) and a failing case with a macro pin 60 ps late
-       for the skew check. The own skew check, port registers and
-       timing at SS and FF after the tree and on the final layout.
+     - Done as described, with the feed chosen among the 16 tree nets
+       nearest the macro. The stage logs each macro's SS and FF arrival
+       against the registers' mean and stops beyond 20 ps at SS (run L2:
+       at most 11.8 ps). The own skew check counts the macro pins
+       (``make lp-own-checks``) and has its bad case in the release's
+       selftest (``skew_bad.rpt``). No case with a late macro pin was
+       built.
    * - 20d
      - The gates' enable paths. The gate latch is closed at the rising
        edge of its own clock pin, which is early by the gate's delay, so
@@ -423,10 +435,11 @@ S6, where the trunk's distribution nets have double spacing again.
        of all 32 pins in every shift cycle, ``scan_en`` gets no 32 more
        loads, and the macro pins see the same gate in both modes. The
        plan's reason should be reworded.
-     - To write: the clock gating checks at the 32 gates at SS and FF in
-       func and in shift, and no unclocked macro pin in either mode
-       (``check_setup``), in the flow's reports after the tree and after
-       routing.
+     - Test inputs stay tied low, for the reasons the plan now gives.
+       The gates' enable checks are timing endpoints of sign-off's timing
+       check in both modes at SS and FF (run L2). The worst of them is
+       quoted in the L1 and L2 record. No own ``check_setup`` run was
+       made.
    * - 20e
      - Reset and initialization. The gates start unknown and
        ``a_read_enable`` and ``w_write_enable`` stay unknown until the
@@ -440,12 +453,14 @@ S6, where the trunk's distribution nets have double spacing again.
        fabric reset touches no enable.
      - medium
      - None needed in the RTL.
-     - To write: in the four-state reset bench, the 32 macro clock pins
-       known from 16 core cycles after each core reset, in all four runs,
-       and a copy with one gate's enable left open that must fail it. In
-       a project bench, every bank's macros take exactly 128 write edges
-       and no read edge between the release and ``init_done``. Bench runs
-       reset_core, reset_fab and reset_both on the RTL and netlist.
+     - ``make lp-four-state``: the 32 macro clock pins and enables known
+       from 16 core cycles after each core reset, exactly 128 write edges
+       and no read edge per macro up to ``init_done``, and the first read
+       of each macro after each reset gives the initialized word, in all
+       four runs. A copy without the ``a_read_enable`` reset and release
+       1.1's free clocks judged as gated both fail
+       (``lp-four-state-selftest``). Sign-off's bench and gate-level runs
+       include reset_core, reset_fab and reset_both.
    * - 20f
      - Scan shift. The macros are in no chain, and their gates follow the
        enable flops, which shift. From the unknown start of the shift
@@ -456,9 +471,10 @@ S6, where the trunk's distribution nets have double spacing again.
      - medium
      - None needed. The macro contents are not kept across a scan test,
        and a reset with its initialization follows one.
-     - To write: the shift bench checks that the 32 macro pins are known
-       after the longest chain's length plus two shifts, on every chain,
-       and still measures every chain as before.
+     - ``make lp-scan-macro-clocks``: the shift bench on the final
+       netlist, every chain measured, and the 32 pins known from the
+       longest chain plus two shifts. A copy with one gate's enable
+       unknown fails (``lp-scan-macro-clocks-selftest``).
    * - 20g
      - The power figure. The 32 gated nets are under 0.1% of the pins, so
        the 95% annotation check cannot tell if they go unannotated, and
@@ -472,9 +488,13 @@ S6, where the trunk's distribution nets have double spacing again.
        pin's energy from sign-off's ``power/instances.tsv`` against 2.69 pJ
        times the port's duty in the same run, and the gate cells' own
        power.
-     - To write: a project bench assertion that no bank pulses more than
-       two macro clock pins in a cycle, over the workload and reset runs.
-       Sign-off's power check on the final layout.
+     - ``make lp-macro-clocks``: over the workload on the final netlist,
+       every pin pulses exactly in the cycles its enable is high and no
+       bank pulses more than two pins at one edge; one gate held open
+       fails it (``lp-macro-clocks-selftest``). The reset runs were
+       checked once by hand with the same monitor. The L1 and L2 record
+       compares each macro's power in sign-off's ``power/instances.tsv``
+       with its duty.
    * - 20h
      - Mutants on the gates. Inverting the constant test input holds a gate
        open and changes no output, since ``ren_in`` and ``wen_in`` still
@@ -483,11 +503,10 @@ S6, where the trunk's distribution nets have double spacing again.
        the outputs can catch.
      - medium
      - None in the design.
-     - To write: an extra bench for sign-off's mutant check with
-       assertions at each macro that every ``rclk`` and ``wclk`` edge
-       comes with its enable high and every enabled cycle has one edge.
-       It counts for the mutant check but not at a release, so a survivor
-       there is listed.
+     - Sign-off's mutant check on release 1.3 draws its own mutants; any
+       survivor is listed in the L1 and L2 record. The assertions of case
+       20h are in ``make lp-macro-clocks``, which sign-off does not run, so
+       they catch a gate held open in the project's own checks only.
    * - 20i
      - Equivalence through the gates. Equivalence compares the macros at
        their pins. If it takes a macro clock pin as a clock rather than as
@@ -496,10 +515,12 @@ S6, where the trunk's distribution nets have double spacing again.
        writing it.
      - medium
      - None in the design.
-     - To write: equivalence of the synthesized and routed netlists with
-       the RTL, and a copy of the netlist with one read gate on the write
-       enable that must fail. The same if the layout swaps the gate's size
-       (case 20b).
+     - ``make lp-equivalence-placed`` and ``lp-equivalence-final``: the
+       placed and routed netlists are equivalent to the RTL, with the 32
+       macro clock pins among the 2,336 macro pins compared.
+       ``make lp-equivalence-selftest``: a copy with one read gate on the
+       write enable is refused at that macro's ``rclk``, with ``ICGx1``
+       and with ``ICGx8DC`` gates.
    * - 20j
      - The macro model's unknown read data in Verilator. Verilator keeps two
        states, so the collision of case 20a reads as a known word there
@@ -508,4 +529,4 @@ S6, where the trunk's distribution nets have double spacing again.
      - medium
      - None in the design. The hazard run at distance 4 is also run in the
        project's simulator, in four states, on the RTL and the netlist.
-     - To write: the four-state hazard run named in case 20a.
+     - ``make lp-collision-rtl`` and ``lp-collision`` (case 20a).

@@ -69,12 +69,15 @@ foreach clock $clock_ports {
       lappend feeds($clock) $net
     }
   }
-  set latencies {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set latency [clock_pin_latency $pin $clock ss]
-    if {$latency ne ""} { lappend latencies $latency }
+  foreach corner {ss ff} {
+    set latencies {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set latency [clock_pin_latency $pin $clock $corner]
+      if {$latency ne ""} { lappend latencies $latency }
+    }
+    set mean($clock,$corner) [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
   }
-  set target($clock) [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set target($clock) $mean($clock,ss)
   puts [format "cts: %s registers' mean latency at SS %.1f ps" $clock $target($clock)]
 }
 
@@ -155,6 +158,13 @@ dict for {key iterms} $sram_clock_pins {
   }
   puts [format "cts: %s %s on %s from %s (%.1f um), %.1f ps at SS against %.1f" [$macro getName] $clock \
     [$buffer getName] [$feed getName] [um $distance] $latency $target($clock)]
+  # A macro far off the registers' mean eats into the skew bound, the read
+  # into the bank registers and the macro's hold.
+  estimate_parasitics -placement
+  puts [format "cts: %s at FF %.1f ps against %.1f" [$macro getName] [clock_pin_latency $probe $clock ff] $mean($clock,ff)]
+  if {abs($latency - $target($clock)) > 20.0} {
+    error "cts: [$macro getName] arrives [format %.1f [expr {$latency - $target($clock)}]] ps off the registers' mean at SS"
+  }
   incr sram_buffer_index
 }
 
