@@ -71,11 +71,12 @@ grade-pictures: grade-finish
 	$(PYTHON) scripts/congestion_map.py $(GRADE_FLOW)/route/downy_vqm.def $(GRADE_FLOW)/route/downy_vqm.guide \
 	  $(GRADE_FLOW)/congestion.png
 
-# Leakage of release 1.1 and of the grade at each corner, cells and macros apart
+# Leakage of release 1.1, the grade and release 1.3 at each corner, cells and
+# macros apart
 LEAKAGE_CORNERS := ss tt ff
 .PHONY: leakage
-leakage: eco-finish grade-finish
-	@for layout in $(ECO_FLOW):900 $(GRADE_FLOW):1100; do \
+leakage: eco-finish grade-finish lp-finish
+	@for layout in $(ECO_FLOW):900 $(GRADE_FLOW):1100 $(LP_FLOW):900; do \
 	  folder=$${layout%:*}; \
 	  for corner in $(LEAKAGE_CORNERS); do \
 	    VQM_GRADE=$${layout#*:} FLOW_SDC=constraints/func.sdc LEAKAGE_CORNER=$$corner \
