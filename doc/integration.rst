@@ -128,6 +128,108 @@ At FF the same changes are about 40% of these. A top balanced to release
 1.1's models must take the grade's models again, above all for hold on the
 core inputs.
 
+Release 1.3, gated macro clocks
+-------------------------------
+
+Release 1.3 clocks each macro pin only in cycles where its port's
+registered enable is high (*DOWNY-VQM design plan*, section "Release 1.3:
+gated macro clocks"). Its power therefore follows the traffic, and the chip's
+budget needs its peak as well as the workload figure. Run W1 (*W1: power in
+three windows of the workload run*) measured both releases' final layouts at
+TT with ``make peak-power``, on the bench's workload test simulated on each
+final netlist, in three windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - core cycles
+     - time (ns)
+     - what runs
+   * - whole run
+     - 10,556
+     - 0 to 11,738.8
+     - the workload test from reset to its end, as sign-off measures it
+   * - heaviest traffic
+     - 389
+     - 3,183.9 to 3,616.5
+     - a profile sweep while every source is at full rate, so every bank
+       reads one macro and writes one in each cycle
+   * - initialization
+     - 128
+     - 42.5 to 184.9
+     - the first cycles after the core reset, where every bank writes both
+       macros in each cycle and reads none
+
+Power in mW, with 3 mW added for each of the 16 macros as sign-off does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - 1.1, whole run
+     - 1.1, heaviest
+     - 1.1, initialization
+     - 1.3, whole run
+     - 1.3, heaviest
+     - 1.3, initialization
+   * - macros (Liberty)
+     - 79.58
+     - 79.68
+     - 79.54
+     - 10.91
+     - 40.94
+     - 40.77
+   * - macro estimate
+     - 48.00
+     - 48.00
+     - 48.00
+     - 48.00
+     - 48.00
+     - 48.00
+   * - clock tree
+     - 5.73
+     - 7.99
+     - 5.42
+     - 6.25
+     - 8.61
+     - 6.13
+   * - registers
+     - 4.34
+     - 9.69
+     - 3.46
+     - 4.36
+     - 9.69
+     - 3.47
+   * - logic
+     - 1.57
+     - 5.31
+     - 0.73
+     - 1.62
+     - 5.44
+     - 0.81
+   * - total
+     - 139.22
+     - 150.68
+     - 137.16
+     - 71.14
+     - 112.68
+     - 99.17
+
+The block's peak is 112.7 mW for release 1.3 and 150.7 mW for release 1.1.
+In the heaviest window each bank pulses two of its four macro clock pins in
+every cycle, which gives 38.8 mW of the macros' internal power in release
+1.3 against 77.6 mW in release 1.1, whose pins pulse in every cycle at any
+traffic. The clock tree, registers and logic together take 23.7 mW there in
+release 1.3, about twice their 12.2 mW over the whole run, and nearly as
+much in release 1.1 (23.0 mW against 11.6 mW). The initialization also
+pulses two pins a bank, but with little logic moving, so it stays 13.5 mW
+under the peak.
+
+W1's whole run of release 1.1 gives 139.22 mW, 0.13% above sign-off's
+139.04 mW (run R4). The workload figure of record for each release is
+sign-off's.
+
 Footprint
 ---------
 

@@ -396,7 +396,8 @@ rebuilt from a clean clone*, *ECO1: release 1.1, VOQ read and clear on
 release 1.0.1's layout*, which also records S9, *R3: release 1.1 rebuilt
 from a clean clone*, *G1 to G5: the 1,100 MHz grade*, which also gives the trials
 G2, G4a, G4b, G5b, G6a and G6b, *S10: releases 1.0.1, 1.1 and 1.2 from a
-clean clone*, *R4: release 1.2 rebuilt from a clean clone*). Trials T14 and T15 are
+clean clone*, *R4: release 1.2 rebuilt from a clean clone*, *W1: power in three windows
+of the workload run*). Trials T14 and T15 are
 described in *DOWNY-VQM integration notes*, section "Trunk wires beside the
 reserved tracks".
 Rows S1 to S10, T10, R1 to R4, E1 to E3, ECO1, G1 and G5 give sign-off's own slacks over every
