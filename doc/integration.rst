@@ -131,9 +131,98 @@ core inputs.
 Release 1.3, gated macro clocks
 -------------------------------
 
-Release 1.3 clocks each macro pin only in cycles where its port's
-registered enable is high (*DOWNY-VQM design plan*, section "Release 1.3:
-gated macro clocks"). Its power therefore follows the traffic, and the chip's
+Release 1.3 is the low-power block for the 900 MHz bin. It clocks each
+macro pin only in cycles where its port's registered enable is high
+(*DOWNY-VQM design plan*, section "Release 1.3: gated macro clocks"), with
+release 1.1's function and its own layout, built from release 1.1's RTL
+with the gating patch in release 1.0.1's outline and pins (*L1 and L2:
+release 1.3, gated macro clocks*). Its views are written by ``make
+lp-views`` into ``build/lp/flow/views``. Figures below are sign-off's on
+release 1.3's layout (run L2, equal in S11) beside release 1.1's (runs S9
+and S10). What does not change for the top:
+
+- Pins and pin order. ``make lp-pins-unchanged`` finds the abstract's pin
+  blocks and the 281 rows of the pin order equal to release 1.0.1's.
+- The outline, the abstract's reserved tracks (``make lp-check-abstract``),
+  the supply pins on M9 and the grid, which the release's floorplan and
+  power grid stages draw from the same settings as release 1.0.1's.
+- The clocks, the port budgets and the function at the ports.
+
+What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (S9)
+     - release 1.3 (L2)
+   * - power on the workload (TT, 3 mW a macro added)
+     - 139.0 mW
+     - 71.0 mW
+   * - of which the macros (Liberty, then the 48 mW estimate)
+     - 79.5 + 48.0 mW
+     - 10.9 + 48.0 mW
+   * - of which clock tree, registers and logic
+     - 5.66 + 4.34 + 1.52 mW
+     - 6.18 + 4.35 + 1.57 mW
+   * - ``core_clk`` mean arrival at the registers, SS / TT / FF
+     - 289.8 / 214.9 / 173.5 ps
+     - 263.1 / 197.4 / 160.9 ps
+   * - ``fab_clk`` mean arrival, SS / TT / FF
+     - 89.5 / 65.8 / 52.9 ps
+     - 96.5 / 70.7 / 56.4 ps
+   * - macro clock pins' arrival at SS (finish stage)
+     - 276.8 to 292.4 ps
+     - 251.6 to 271.4 ps, through the gates
+   * - skew, worst domain and corner, macro pins counted
+     - 31.6 ps
+     - 20.7 ps
+   * - port registers from their domain's mean
+     - 17.0 ps
+     - 10.4 ps
+   * - static drop, VDD / VSS, macros at 3 mW
+     - 0.87% / 0.68%
+     - 0.43% / 0.29%
+   * - cell area
+     - 10,937.7 um2
+     - 10,929.7 um2
+   * - SLVT share of cells (own check)
+     - 4.77%
+     - 5.34%
+   * - hold buffers, share of cell area (own check)
+     - 1.52%
+     - 1.60%
+   * - cell leakage at SS / TT / FF (the flow's timer, ``make leakage``)
+     - 0.456 / 0.059 / 0.037 mW
+     - 0.477 / 0.063 / 0.040 mW
+
+The macros' leakage (2.06 mW for the 16) comes from their typical-only view
+and is the same at every corner. The drop halves because each macro's own
+power falls from 5.0 to 0.7 mW, while sign-off's 3 mW a macro stays.
+
+The timing models keep every pin and arc (``make lp-view-changes``). At SS,
+at the first index point of each table, against release 1.1's models:
+
+- Core inputs: setup changes by -56 to +51 ps on ``enq_`` and -21 to +37 ps
+  on ``deq_``, hold by -57 to +22 ps and -42 to +15 ps.
+- Core outputs: ``stat_`` leaves 73 ps earlier to 36 ps later,
+  ``enq_ready`` and ``deq_ready`` 9 to 29 ps earlier.
+- Fabric ports: ``req_`` leaves 38 to 69 ps later and ``grant_ready`` 14 ps
+  later, inside the unchanged fabric budget. ``grant_`` setup changes by
+  -18 to +58 ps and hold by -56 to +17 ps.
+- Scan ports change by up to 107 ps, and ``core_rst_n``'s setup grows by
+  146 ps, which the reset's own bound of one core period covers.
+- The clock ports' insertion in the models falls by 5 to 18 ps
+  (``core_clk``) and grows by 2 to 7 ps (``fab_clk``).
+
+A top balanced to release 1.1's models must take release 1.3's models
+again, above all for hold on the core and grant inputs.
+
+Power follows the macros' duty. Each macro pin takes 2.69 pJ a cycle in
+which its port is enabled, 2.42 mW at full duty. On the workload the ports'
+duty gives 8.8 mW for the 32 pins, and sign-off's per-macro figures equal
+2.69 pJ times each pin's duty within 0.004 mW (run L2). Its power therefore
+follows the traffic, and the chip's
 budget needs its peak as well as the workload figure. Run W1 (*W1: power in
 three windows of the workload run*) measured both releases' final layouts at
 TT with ``make peak-power``, on the bench's workload test simulated on each

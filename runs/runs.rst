@@ -381,6 +381,36 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 0
      - 11,076
 
+   * - L1
+     - 93cb530 (release 1.3, the release's settings)
+     - routed, the flow's own figures
+     - +90.2
+     - 0
+     - +8.6
+     - 77
+     - 0
+     - not read
+   * - L2
+     - c6bf31a (merge strip, density 0.58)
+     - whole sign-off of release 1.3: every check passed but the record,
+       which needs its first ``--record``; power 70.99 mW
+     - +142.9
+     - 0
+     - +7.8
+     - 35
+     - 0
+     - 10,930
+   * - W1
+     - 020297a, on the final layouts of S10 (release 1.1) and L2
+     - own power at TT over the workload run, its heaviest 389 cycles and
+       the initialization (139.2, 150.7, 137.2 and 71.1, 112.7, 99.2 mW)
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 
+
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
 timing fixes*, *P3: unit regions, margin in synthesis, two-level arbitration*, *S1 and S2:
@@ -396,11 +426,12 @@ rebuilt from a clean clone*, *ECO1: release 1.1, VOQ read and clear on
 release 1.0.1's layout*, which also records S9, *R3: release 1.1 rebuilt
 from a clean clone*, *G1 to G5: the 1,100 MHz grade*, which also gives the trials
 G2, G4a, G4b, G5b, G6a and G6b, *S10: releases 1.0.1, 1.1 and 1.2 from a
-clean clone*, *R4: release 1.2 rebuilt from a clean clone*, *W1: power in three windows
-of the workload run*). Trials T14 and T15 are
+clean clone*, *R4: release 1.2 rebuilt from a clean clone*, *L1 and L2: release 1.3,
+gated macro clocks*, which also gives the trials L1b, L1c and L2a to L2e,
+*W1: power in three windows of the workload run*). Trials T14 and T15 are
 described in *DOWNY-VQM integration notes*, section "Trunk wires beside the
 reserved tracks".
-Rows S1 to S10, T10, R1 to R4, E1 to E3, ECO1, G1 and G5 give sign-off's own slacks over every
-mode and corner. Rows T1 to T9 and T12 to T15 give the flow's own figures after its
+Rows S1 to S10, T10, R1 to R4, E1 to E3, ECO1, G1, G5 and L2 give sign-off's own slacks over every
+mode and corner. Rows T1 to T9, T12 to T15, G3 and L1 give the flow's own figures after its
 extraction (routed) or at global route, where the overflow is the one after
 the route stage's repair.

@@ -1,0 +1,133 @@
+L1 and L2: release 1.3, gated macro clocks
+==========================================
+
+Release 1.3 is release 1.1's RTL with each macro's ``rclk`` and ``wclk``
+gated by its port's registered enable (*DOWNY-VQM design plan*, section
+"Release 1.3: gated macro clocks"), laid out anew in release 1.0.1's outline
+and with its pins. Every stage is the release's own script, run with
+``VQM_LAYOUT=lp`` in ``build/lp`` on the same 6 threads. Each trial was
+judged at placement and at the route stage's global route.
+
+L1: the release's settings
+--------------------------
+
+Synthesis gave 56,842 cells (the 32 gates and their tie cells over release
+1.1's RTL) and placement a worst setup slack of -10.8 ps at SS, within 1% of
+the period, against +28.5 ps on the release.
+
+In the first trial the clock tree stage hung each macro's two ``ICGx1``
+gates on the register tree. The gates drove the macro pins' 25 fF with a
+382 ps edge, 168 ps after their clock at SS, so every macro arrived 56 to
+153 ps after the registers' mean of 337.6 ps, whichever of its 16 nearest
+tree nets fed it:
+
+.. code-block:: text
+
+   1328.5 ^ sram_clock_buffer_0/Y (BUFx12f_ASAP7_75t_L)
+   1496.7 ^ g_bank[0].u_bank.g_macro[0].u_sram.u_read_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+            slew 382.0 ps
+
+The stage now sizes the macro gates to ``ICGx8DC`` (LVT) before it picks the
+feed. With that, every macro landed within 11.8 ps of the mean, and the
+layout routed with +90.2 ps of setup and +8.6 ps of hold (flow's extraction,
+SS and FF). Its global route ended 77 tracks over the derated capacity,
+against the release's 17. 46 of them sat along the west edge of bank 2's
+east macro (x 96 to 100 um, y 98 to 123 um), where the macro's read and
+write data pins are, and 82 of the 120 congested gcell edges were on M6.
+The nets there were mostly the upper group's reply merge (``d_far_word``,
+``w_code`` and ``h1_word`` into chains of ``AO32`` cells) running from bank 1
+to bank 3. Their merge cells sat between the macros, so the merge crossed
+bank 2's macros on M6, the only horizontal layer open over a macro.
+
+L2: the merge under the macros
+------------------------------
+
+The placement regions now give the upper group's merge cells of several
+banks a strip 4 um high at the foot of the last bank's band
+(``reply_merge_strip``), so that the merge runs below the macros. Trials
+with it and with the grade's placement settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - placement settings
+     - placed WNS
+     - overflow (tracks)
+   * - L1
+     - release's
+     - -10.8 ps
+     - 77
+   * - L1b
+     - density 0.58, routability-driven, status region 90 um
+     - -21.1 ps
+     - 107 (route stage stopped)
+   * - L1c
+     - routability-driven
+     - +30.3 ps
+     - 68
+   * - L2a
+     - merge strip
+     - +62.3 ps
+     - 66
+   * - L2b
+     - merge strip, routability-driven
+     - +114.2 ps
+     - 120
+   * - L2c
+     - merge strip, status region 90 um
+     - +45.8 ps
+     - 41
+   * - **L2**
+     - **merge strip, density 0.58**
+     - **+44.1 ps**
+     - **35**
+   * - L2d
+     - merge strip, density 0.58, status region 90 um
+     - +98.0 ps
+     - 63
+   * - L2e
+     - merge strip 6 um, density 0.58
+     - +85.5 ps
+     - 57
+
+The strip took the bank 2 edge from 46 tracks to 4 and M6's congested edges
+from 82 to 26 (L2). What is left lies where the lower profile copy meets
+banks 4 and 5 and the status merge (x 160 to 200 um, y 0 to 40 um, 15
+tracks) and in the strip of bank 3 (x 100 to 120 um, y 80 to 100 um, 11
+tracks), where 530 merge cells fill 60% of the strip. The grade's layout has
+its overflow in the same lower corner. The other trials show how much the
+count moves between placements of nearly the same netlist (35 to 120), so
+L2's settings were kept for the reason above, not for the count. L2
+repeats exactly from a clean build folder at 6 threads.
+
+L2 routed with 0 detailed-route violations. The ECO stage found no trunk
+wire below M6 and no timing miss and kept the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1's layout, release 1.1's final (S10)
+     - release 1.3 (L2)
+   * - placed WNS (SS, ideal clocks)
+     - +28.5 ps
+     - +44.1 ps
+   * - setup after the global-route repair (SS)
+     - +99.1 ps
+     - +117.7 ps
+   * - routed setup / hold (flow's extraction)
+     - +114.5 / +9.1 ps
+     - +124.3 / +9.0 ps
+   * - global-route overflow
+     - 17 tracks
+     - 35 tracks
+   * - cells after layout / cell area
+     - 66,046 / 10,892.2 um2
+     - 65,953 / 10,882.8 um2
+   * - SLVT share / hold-buffer share (finish stage)
+     - 4.85% / 1.52%
+     - 5.43% / 1.60%
+   * - core_clk skew at SS, macro pins counted (finish stage)
+     - 31.8 ps (macros 276.8 to 292.4 ps)
+     - 21.1 ps (macros 251.6 to 271.4 ps)
