@@ -131,3 +131,93 @@ wire below M6 and no timing miss and kept the routed database.
    * - core_clk skew at SS, macro pins counted (finish stage)
      - 31.8 ps (macros 276.8 to 292.4 ps)
      - 21.1 ps (macros 251.6 to 271.4 ps)
+
+Sign-off of L2
+--------------
+
+The whole sign-off of release 1.3 on L2 (``signoff run
+signoff/downy_vqm_lp.toml``, 34 minutes at ``-j 8``) passed every check but
+the record, which needs the configuration's first ``--record``:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1097 s
+   PASS  goals        7 of 7 items passed, 0 s   (power_mw 70.989, at most 90)
+   PASS  mutants      2 of 2 items passed, 1852 s
+           note: survivor 97 (control): vqm_request.sv:402: '~fab_flush' stuck at 1
+   SIGNOFF FAIL downy_vqm_lp (not signed off): 28 passed; failed: record;
+     not applicable: frozen, antenna, rebuilt, levels, faults
+
+Mutants were drawn from release 1.3's RTL: 30 of 30 caught over the whole
+design, 19 of 20 in control logic, with the release's survivor 97, which
+the committed proof covers.
+
+Power on the workload at TT, by part (``power/instances.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.1 (S10)
+     - release 1.3 (L2)
+   * - macros' clock and data pins
+     - 77.44 mW
+     - 8.81 mW
+   * - macros' leakage
+     - 2.06 mW
+     - 2.06 mW
+   * - sign-off's 3 mW a macro
+     - 48.00 mW
+     - 48.00 mW
+   * - clock tree buffers, clock gates, macro clock buffers and gates
+     - 4.64 + 0.57 + 0.44 mW
+     - 5.36 + 0.57 + 0.17 + 0.08 mW
+   * - registers
+     - 4.34 mW
+     - 4.35 mW
+   * - combinational cells
+     - 1.52 mW
+     - 1.57 mW
+   * - total
+     - 139.04 mW
+     - 70.99 mW
+
+Each macro's internal power equals 2.69 pJ times its read and write duty
+from sign-off's activity, within 0.004 mW (the data pins), so the gated
+clock nets were annotated (*DOWNY-VQM design review*, case 20g). The clock
+tree grew by 84 buffers and 0.72 mW, against the plan's estimate of no
+change.
+
+Timing around the macros, sign-off's ``sta.tsv`` in func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - release 1.1 (S10), SS / FF
+     - release 1.3 (L2), SS / FF
+   * - macro read into ``d_far_word``, setup
+     - +161.8 / +482.3 ps
+     - +152.9 / +497.1 ps
+   * - into a macro pin, setup
+     - +232.1 / +646.3 ps
+     - +248.9 / +615.1 ps
+   * - into a macro pin, hold
+     - +86.6 / +15.5 ps
+     - +55.5 / +9.3 ps
+   * - into a macro gate's enable, setup (func and shift)
+     - no gate
+     - +668.3 / +889.0 ps, shift +9,290.7 / +9,511.4 ps
+   * - into a macro gate's enable, hold (func and shift)
+     - no gate
+     - +120.3 / +47.0 ps
+
+Unchecked
+---------
+
+- The overflow of 35 tracks stays over the release's 17 (pending,
+  ``lp_route_overflow``). No seed study of the placement was made.
+- The trials L1b to L2e were global routes only, and their layouts were not
+  kept.
+- The first trial of L1 (``ICGx1`` gates) was stopped in the ECO stage,
+  and only its global route (62 tracks over) was read.
