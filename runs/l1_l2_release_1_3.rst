@@ -148,6 +148,27 @@ the record, which needs the configuration's first ``--record``:
    SIGNOFF FAIL downy_vqm_lp (not signed off): 28 passed; failed: record;
      not applicable: frozen, antenna, rebuilt, levels, faults
 
+The worst paths, from sign-off's ``sta.tsv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - worst setup
+     - worst hold
+   * - func SS
+     - +142.9 ps, ``c_word[3]`` to ``w_code[63]``, bank 3
+     - +23.3 ps, scan path ``a_deq_len[0]`` to ``a_deq_len[9]``, bank 1
+   * - func FF
+     - +346.8 ps, ``deq_voq[3]`` to ``u_crossbar.deq_ready_q``
+     - +8.6 ps, scan path between two ``eligible_word_q`` registers
+   * - shift FF
+     - +869.9 ps
+     - +7.8 ps, ``scan_en`` to an ``eligible_word_q`` scan enable
+
+At placement, L2's worst path runs from ``d_depth_delta[0]`` to
+``c_word[22]`` in bank 7, the forwarding loop in C, as on the release.
+
 Mutants were drawn from release 1.3's RTL: 30 of 30 caught over the whole
 design, 19 of 20 in control logic, with the release's survivor 97, which
 the committed proof covers.
