@@ -4,12 +4,14 @@ PROOF_DIR := $(BUILD)/proofs
 PROOF_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PROOF_WALL_S ?= 900
 
-# proof_prepare FOLDER, RTL: a fresh run folder with the job, the cell box and
-# the list of sources, checker last
+# proof_prepare FOLDER, RTL: a fresh run folder with the job, the cell and
+# macro boxes and the list of sources, checker last. The banks are cut, so
+# the macro needs only its ports; its model keeps times in realtime
+# variables, which the proof's reader does not take.
 define proof_prepare
 rm -rf $(1) && mkdir -p $(1)
 cp tests/proofs/fab_flush.sby tests/proofs/cell_boxes.v $(1)/
-realpath $(2) macros/fakeregfile_128x64.sv tests/proofs/fab_flush_check.sv > $(1)/files.f
+realpath $(2) tests/proofs/fab_flush_check.sv > $(1)/files.f
 endef
 
 # proof_run FOLDER: run the job and leave its exit code in FOLDER/exit
