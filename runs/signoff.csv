@@ -50,3 +50,20 @@ downy_vqm_1100,setup_slack_ns,0.042901
 downy_vqm_1100,synth_cells,59415
 downy_vqm_1100,timed_endpoints,81099
 downy_vqm_1100,wire_length_um,610892
+downy_vqm_lp,bench_deq_per_cycle,1
+downy_vqm_lp,bench_enq_per_cycle,1
+downy_vqm_lp,bench_grant_per_fabric_cycle,1
+downy_vqm_lp,bench_status_latency_cycles,9
+downy_vqm_lp,cell_area_um2,10929.7
+downy_vqm_lp,core_area_um2,39121.1
+downy_vqm_lp,die_area_um2,40033.2
+downy_vqm_lp,excepted_endpoints,260
+downy_vqm_lp,exceptions,11
+downy_vqm_lp,hold_slack_ns,0.007813
+downy_vqm_lp,max_delays_ns,1.111
+downy_vqm_lp,period_ns,1.111
+downy_vqm_lp,power_mw,70.9892
+downy_vqm_lp,setup_slack_ns,0.142894
+downy_vqm_lp,synth_cells,56826
+downy_vqm_lp,timed_endpoints,81163
+downy_vqm_lp,wire_length_um,578480
