@@ -441,7 +441,11 @@ it, until the first one's reply has been sent.
      - VOQ
      - the word's data bits 56:0 as a VOQ read would write them back, with
        the sticky flags as they stood
-   * - 6 and 7
+   * - 6
+     - request pause (from release 1.4)
+     - any, returned in ``stat_voq``
+     - 0
+   * - 7
      - reserved
      - 
      - rejected
@@ -484,6 +488,58 @@ its own, never merged with events, and is evaluated against the thresholds.
   issue slots, and also one slot in 16 (in 8 with four banks) when the bank
   has had no idle slot, so a sweep ends within 4,096 cycles under any
   load.
+
+Request pause
+~~~~~~~~~~~~~
+
+From release 1.4 on, software can stop the block's credit requests while
+the fabric scheduler is reconfigured, without a reset and without losing any
+VOQ's state. Opcode 6 writes the request pause bit from ``enq_data[0]``: 1
+pauses and 0 resumes. The other data bits and the address are not used. The
+beat is answered with ``stat_kind`` 1, the beat's address in ``stat_voq``
+and ``stat_data`` 0, and it starts no op on any word. A pause written while
+the block is paused, or a resume while it runs, changes nothing but is
+answered the same way.
+
+While the bit is set, no VOQ request is written into the request crossing.
+The bit is written at least one core edge before the reply is presented.
+Counting the core edge at which the reply is first presented on ``stat_``
+(``stat_valid`` high with that record) as edge 0, no request enters the
+crossing at edge 0 or later until a resume clears the bit. Requests already
+in the crossing are still presented on ``req_`` as usual, so at most nine
+requests appear on ``req_`` after edge 0: the eight that the crossing holds
+and the one on ``req_``. After a resume, requests enter the crossing again
+from edge 0 of the resume's reply, or earlier when ``stat_`` was busy.
+
+Everything else goes on during a pause. Every op writes ``eligible`` as
+usual, grants are applied and clear ``pending`` as usual, and enqueues,
+dequeues, grants and status records keep their throughput and latency. A
+request that was in the pick or the output register in front of the
+crossing when the bit was set stays there, with its VOQ's ``pending`` set,
+and enters the crossing after the resume. A picked VOQ can still move into
+an empty output register during the pause and wait there, so at most one
+VOQ has ``pending`` set for a request that has not yet entered the crossing.
+After the resume, every VOQ that is eligible and not pending is requested
+under the usual rules, including one that became eligible, or whose grant
+arrived, during the pause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event during a pause
+     - outcome
+   * - core reset
+     - the bit clears with the rest of the core state; a pause beat not yet
+       answered is discarded without a reply
+   * - fabric reset
+     - the bit stays set; the reset clears ``pending``, the crossing and the
+       request in the output register as usual, and the VOQs are requested
+       again after the resume
+   * - a second configuration beat
+     - waits at the port until the pause beat's reply has been sent, as
+       behind any configuration beat
+   * - opcode 7, or a profile access to level 3
+     - rejected, as outside a pause
 
 Uncorrectable errors
 --------------------
@@ -650,30 +706,45 @@ Hazards
      - the grant is stale: credits added, ``pending`` kept
    * - a reset during a transfer between the clocks
      - the transfer is discarded whole; no half of it arrives
+   * - a pause beat and a request in the pick or the output register
+     - the request waits in the block, ``pending`` set, and enters the
+       crossing after the resume
+   * - a pause beat and a core reset
+     - the reset wins: the beat is discarded unanswered and the bit is clear
 
 Releases
 --------
 
-This document describes release 1.1. Release 1.0.1 behaves the same at
-every port except for opcode 5. Release 1.2 is release 1.1 for a core clock
-of 1,100 MHz: the same function, cycle for cycle, the same ports and pins,
-and the same port budgets in picoseconds, which leave less of the shorter
-core cycle inside the block (*DOWNY-VQM integration notes*, section
-"Release 1.2, the 1,100 MHz grade").
+This document describes release 1.4. Release 1.1 behaves the same at every
+port except for opcode 6, and release 1.0.1 also differs in opcode 5.
+Release 1.2 is release 1.1 for a core clock of 1,100 MHz: the same function,
+cycle for cycle, the same ports and pins, and the same port budgets in
+picoseconds, which leave less of the shorter core cycle inside the block
+(*DOWNY-VQM integration notes*, section "Release 1.2, the 1,100 MHz grade").
+Releases 1.3 and 1.3.1 have release 1.1's function, cycle for cycle, with
+gated macro clocks and, in release 1.3.1, spare cells.
 
 .. list-table::
    :header-rows: 1
 
    * - ``enq_op``
      - release 1.0.1
-     - release 1.1
+     - releases 1.1 to 1.3.1
+     - release 1.4
    * - 0 to 4
+     - as described above
      - as described above
      - as described above
    * - 5
      - rejected: one record with ``stat_kind`` 3 and ``stat_data`` 0, and
        no op on any word
      - VOQ read and clear
-   * - 6 and 7
+     - VOQ read and clear
+   * - 6
+     - rejected
+     - rejected
+     - request pause
+   * - 7
+     - rejected
      - rejected
      - rejected
