@@ -39,6 +39,20 @@ only when ``r_valid`` is set, and the ECC flags only when the SRAM word is
 the operand), so the held ``rdata_out`` of a closed read gate is never used
 and needs no row.
 
+Cases 24a to 24o come from a review of the release 1.4 plan (*DOWNY-VQM
+design plan*, section "Release 1.4: the request pause") and of *DOWNY-VQM
+interface*, section "Request pause", made before the release's RTL was
+written. They were worked cycle by cycle on release 1.3's RTL (release
+1.1's patched copy with the gated macro clocks), with the planned bit
+``pause_q``, the reply kind for opcode 6 and the two masks at the top read
+in. No simulation was run. Release 1.3's final netlist and its SS timing
+from run S11 were read for the request FIFO's full comparison, the
+configuration unit's registers and the slack around them. The plan's section
+on release 1.3.1's spare cells is not yet written, so cases 24h and 24k were
+judged against the gate table in "Size of the change". The bench runs and
+checks named in their last column do not exist yet, unless a row says
+otherwise, and the statement below about runs that pass does not cover them.
+
 Every bench run named below passes on the RTL of commit cd62683 (sign-off's
 bench check, all twelve runs), and both Murphi models pass with every
 variant of the plan's earlier readings failing as it should (*Protocol
@@ -530,3 +544,266 @@ S6, where the trunk's distribution nets have double spacing again.
      - None in the design. The hazard run at distance 4 is also run in the
        project's simulator, in four states, on the RTL and the netlist.
      - ``make lp-collision-rtl`` and ``lp-collision`` (case 20a).
+   * - 24a
+     - A pause written while a request sits in the output register or a VOQ
+       sits in the pick. The output register keeps its request with
+       ``pending`` set, because ``req_ready`` is low and ``output_free``
+       follows it. The pick is different. A picked VOQ still has
+       ``pending`` clear, since ``pending`` is set from ``issued_q`` one
+       edge after the issue into the output register. It moves into an
+       empty output register during the pause and then holds. While the
+       output register is full it holds only as long as its slot is live.
+       An op that clears its ``eligible`` bit (a grant that lifts the
+       balance) empties the slot, and the pick moves to another bank. The
+       interface says that a request in the pick stays there with
+       ``pending`` set, in section "Request pause" and in the hazards row.
+     - medium
+     - Interface, section "Request pause" and the hazards row: only the
+       request in the output register waits with ``pending`` set and
+       enters the crossing after the resume. A VOQ chosen but not yet
+       issued keeps ``pending`` clear and is requested after the resume
+       only if it is still eligible. The sentence that at most one VOQ has
+       ``pending`` set for a request outside the crossing holds.
+     - Bench pause run, to be added: a pause with ``req_ready`` low so that
+       the output register is full, an op during the pause that makes the
+       picked VOQ ineligible, then the resume, counting requests per VOQ.
+   * - 24b
+     - A pause beat accepted in the cycle in which ``core_rst_n`` falls, or
+       up to four cycles later while ``enq_ready`` is still high. The
+       configuration unit starts it one edge after acceptance (edge s),
+       ``reply_valid_q`` rises at s+1, ``pause_q`` and the status unit's
+       reply register load at s+2, and the reply is on ``stat_`` from s+3.
+       The core logic enters reset only after the fabric handshake, about
+       12 core cycles after the fall (16 at most). So the reply is normally
+       presented, and sent when ``stat_ready`` is high, and the bit is set
+       for a few cycles before ``reset_q`` clears it. No request enters
+       meanwhile, and from ``core_rst`` on the FIFO's write half is in
+       reset anyway. The hazards row says that the beat is discarded
+       unanswered.
+     - medium
+     - Interface, hazards row "a pause beat and a core reset": the bit is
+       clear after the reset whether or not the beat was answered. A pause
+       beat accepted before ``enq_ready`` fell can still be answered before
+       the core logic enters reset, and one whose reply has not left by
+       then is discarded without a reply. Software treats every core reset
+       as a resume. The row in section "Request pause" already reads so.
+     - Bench reset_core run, to be added: a pause beat at each of the
+       cycles 0 to 4 after the fall, with ``stat_ready`` high and low, and
+       requests after the reset without a resume.
+   * - 24c
+     - A fabric reset during a pause. ``fab_held_at_core`` resets the core
+       half of each FIFO, ``fab_flush`` clears ``pending`` in every cycle,
+       drops ``output_valid_q`` and holds ``issue_go`` low, and grants
+       inside the core become stale. ``pause_q`` is cleared only by the
+       configuration unit's own reset copy, so it stays set. After the
+       flush the pick issues one VOQ into the empty output register, which
+       sets its ``pending`` and waits for the resume. This is what the
+       interface says.
+     - minor
+     - None needed.
+     - Bench reset_fab run, to be added: a fabric reset inside a pause,
+       grants in the bank queues, then the resume, counting outstanding
+       requests per VOQ.
+   * - 24d
+     - A grant during the pause for a VOQ that was requested before it. The
+       grant clears ``pending`` at W, the VOQ is open again if it is still
+       eligible, and it is scanned, picked and requested after the resume,
+       as the interface says. A grant for the VOQ whose request waits in the
+       output register also clears its ``pending``, since the block cannot
+       tell it from an answer. The VOQ can then be picked again and is
+       requested twice after the resume. The base has the same window
+       while ``req_ready`` is low, but a pause makes it as long as software
+       wants.
+     - minor
+     - Interface, hazards table: one more row saying that a grant for a VOQ
+       whose request has not yet reached ``req_`` clears ``pending`` all the
+       same, so a scheduler that grants without a request during a pause
+       can get a second request for that VOQ after the resume.
+     - Bench pause run, to be added: grants during the pause for VOQs
+       requested before it, balance kept below the request level, each
+       requested exactly once after the resume.
+   * - 24e
+     - A resume with eligible VOQs in every bank. During the pause
+       ``pick_q`` and ``pointer_q`` hold (``pick_hold``), and each bank's
+       scan holds its word while its slot is full, so no slot or VOQ is
+       lost. If the bit clears at edge r, the output register's request is
+       written into the FIFO at r+1 when the FIFO has room, the pick issues
+       at the same edge, and the round robin goes on from ``pointer_q`` at
+       one issue per core cycle until the FIFO fills. This is the state
+       that ``req_ready`` held low as long would leave. The interface's
+       sentence on the resume gives no bound a test can check.
+     - minor
+     - Interface, section "Request pause": the bit also clears at least one
+       core edge before the resume's reply is presented, so the request
+       held in the output register enters the crossing at edge 0 of that
+       reply at the latest, when the crossing has room and no fabric reset
+       is in progress.
+     - Bench pause run, to be added: eight banks with several eligible VOQs
+       each, a pause of 2,000 cycles, then the resume, every eligible VOQ
+       requested once and the held one by edge 0 of the resume's reply.
+   * - 24f
+     - Opcode 7 and a profile access to level 3. Both reach ``REJECT`` with
+       ``op_q`` 7, 3 or 4, so the reply kind stays 3 and the bit is not
+       loaded. Opcode 6 at an address with bits 4:3 equal to 3 gets kind 1
+       and loads the bit, as the interface wants. The decode must use all
+       three bits of ``op_q``. One on bits 2:1 alone would turn opcode 7
+       into a pause with kind 1.
+     - minor
+     - None needed.
+     - Bench config run, to be added in release 1.4's bench: opcode 7 and
+       level-3 profile accesses with ``enq_data[0]`` set, each rejected and
+       followed by requests, and opcode 6 at addresses whose bits 4:3 are 3.
+   * - 24g
+     - A second configuration beat right behind the pause beat. With the
+       start at edge s, the reply can be taken at s+4 at the earliest,
+       ``reply_sent`` is high after it, ``busy_q`` clears at s+5, and the
+       next start comes at s+6. ``op_q`` and ``data_q`` change only at a
+       start, through the access gate, so they hold the pause beat from s to
+       s+6 and the load at s+2 has four edges in hand. ``reply_valid_q`` is
+       high in exactly one cycle, and only ``REJECT`` loads a reply while
+       ``op_q`` is 6. The second beat waits at the port, with the enqueues
+       behind it, as behind any configuration beat.
+     - minor
+     - None needed.
+     - Bench config run, to be added: pause, resume and pause beats back to
+       back with ``stat_ready`` high, and again with it low.
+   * - 24h
+     - Scan. In run S11's release 1.3 netlist every register is an SDFH
+       cell with a ``QN`` output only. ``u_config.reply_valid_q`` and
+       ``reset_q`` are on free core clock leaves, while ``data_q[0]`` and
+       ``reply_kind_q[1]`` are on the access and reply gates' leaves. The
+       bit must sit on a free leaf, or it loads only when that gate opens.
+       If release 1.3.1's spare flops are not already in the core chains,
+       the change either restitches a chain, which changes its length from
+       1,001 or 1,002 flops and the shift check with it, or leaves the bit
+       out of scan, against the plan's rule that every functional flop has
+       a scan equivalent.
+     - medium
+     - Plan, spare cells of release 1.3.1: every spare flop is stitched into
+       a core chain with ``SE`` on ``scan_en``, and the spares near
+       ``vqm_config`` are clocked from a free core clock leaf when the tree
+       is built. The change then moves only ``D`` and ``QN``.
+     - Scan shift through every chain on the change's final layout, with
+       release 1.3.1's chain lengths, to be added for release 1.4.
+   * - 24i
+     - Reset of the bit. Its next value is ``data_q[0]`` when loaded,
+       itself otherwise, and 0 while the configuration unit's ``reset_q``
+       is high. From an unknown start it is known one edge after
+       ``reset_q`` first rises, two edges after ``core_rst``. The FIFO's
+       write half is in reset from ``core_rst`` on, so the unknown bit never
+       reaches a write. The four-state check of release 1.3 watches ports
+       and macro pins only. A bit without its reset term would show there
+       only as ``req_valid`` unknown after the first request that follows a
+       reset.
+     - minor
+     - None in the plan.
+     - Four-state reset check on release 1.4's RTL and on the change's
+       netlist, to be added: the bit (under its spare's instance name in the
+       netlist) known after every core reset, with a pause beat just before
+       one. A copy without the reset term must fail.
+   * - 24j
+     - Equivalence. The change puts the bit on a spare flop with the
+       spare's instance name, so matching by name leaves ``pause_q``
+       unmatched in the RTL and the spare unmatched in the netlist. The
+       other spares stay constant registers, as in release 1.3.1. The RTL
+       masks ``wr_valid`` and ``req_ready`` apart, while the change ORs the
+       bit into the one full net. The two are equal, because the FIFO
+       writes on ``req_valid`` and not full and not paused in both, and
+       the manager's ready is not full and not paused in both. Equivalence
+       has to prove it rather than assume it.
+     - medium
+     - Plan, section "Metal-only change": equivalence of the changed
+       netlist against release 1.4's RTL gets one register map, the bit to
+       its spare, kept with the equivalence settings. A selftest copy in
+       which the spare's ``D`` comes from ``data_q[1]`` must be refused at
+       that register.
+     - Equivalence of the change's routed netlist and its selftest, to be
+       added.
+   * - 24k
+     - Spare cells. The plan's section on release 1.3.1's spares is missing,
+       so only the gate table could be checked. The full comparison is one
+       net in run S11's netlist, as the plan says. The output of one AND3 is
+       the only net that reads all eight pointer bits of the FIFO's write
+       side. It has three loads (an inverter, an OR3 and an O2A1O1I), and
+       every register that depends on readiness lies behind it: the FIFO's
+       entries and pointers, ``pick_q``, ``pointer_q``, ``output_valid_q``,
+       ``issued_q``, ``req_voq`` and the slot registers of all eight banks.
+       Those endpoints had at least 188 ps of setup slack at SS
+       (``u_request.g_bank[5].slot_q``). Three points are open. The plan
+       speaks of "the plan's distance" but gives none. Every input of the
+       new logic arrives as ``QN``, so the table's polarities and its count
+       of about ten gates must be redone, and more inverters are likely.
+       And a spare flop whose clock is not already on a leaf would add a
+       sink to the clock tree that the frozen check keeps.
+     - serious
+     - Plan, sections "Size of the change" and "Metal-only change": give the
+       largest distance from a spare to the pins it drives, write the table
+       on the ``QN`` nets, and name what each cluster holds. The cluster
+       near ``vqm_config`` holds at least three NAND2, three NOR2, one
+       OAI21, one AOI22, four inverters and one scan flop on a free core
+       clock leaf. The cluster at the FIFO's full comparison holds at least
+       one NAND2 and two inverters, close enough to the AND3 to keep that
+       path's slack. The full comparison must be traced again on release
+       1.3.1's netlist.
+     - The change's own spare check, which fails when a function has no free
+       spare within the distance, with a bad case, to be added. Sign-off's
+       frozen check and its timing at SS and FF on the changed layout.
+   * - 24l
+     - The edge claim. With the start at edge s, ``pause_q`` and the status
+       unit's reply register both load at s+2, and the record reaches
+       ``stat_`` at s+3 at the earliest. The mask acts from s+3, so no
+       request is written at edge 0 or later, with no edge to spare when
+       ``stat_`` is free. The last write can come at s+2. The write side
+       sees the read pointer late, so at most eight entries are unread, and
+       the ``req_`` register is refilled only when it is empty or taken. At
+       most nine requests therefore reach ``req_`` after edge 0, counting
+       the one already there. The bit stays in the core domain and adds no
+       crossing.
+     - minor
+     - None needed.
+     - Bench pause run, to be added: ``req_ready`` held low before the pause
+       so that eight requests wait in the crossing and one on ``req_``,
+       then high, expecting nine requests and no more until the resume.
+       Once more with ``stat_ready`` low during the pause beat.
+   * - 24m
+     - The FIFO with its write handshake masked, and the manager behind it.
+       The FIFO moves its pointers and entries on ``wr_fire`` alone, and the
+       write side's Gray pointer stays still while the read side drains.
+       Nothing counts cycles, so many cycles of ``wr_valid`` low (the RTL)
+       or high against a forced full (the change) do no harm. The manager
+       reads only ``req_ready``, through ``output_free`` and ``issue_go``, so
+       it acts exactly as when the fabric stops reading. Neither mask alone
+       would do, as the plan says. The fab_flush proof binds into the
+       manager and checks its own ``req_valid`` and ``req_ready``, and the
+       FIFO's write is still their AND, so the proof carries over.
+     - minor
+     - None needed.
+     - Bench pause and backpressure runs, and ``make proof-fab-flush`` on
+       release 1.4's RTL, to be added.
+   * - 24n
+     - Other units that might assume opcode 6 is rejected. The crossbar
+       counts opcode 6 as no VOQ access, so it needs no bank credit and no
+       bank sees the beat. The status unit takes kind, data and address
+       from the configuration unit and branches on none of them. The banks
+       decode ``cfg_op`` only for opcodes 1, 2 and 5, and ``op_q`` stays 6
+       after the beat, as it does after a rejected beat today.
+       ``reply_kind_q[0]`` is a constant register tied high in run S11, so
+       only bit 1's ``D`` net changes.
+     - minor
+     - None needed in the RTL.
+     - Bench config and random runs on release 1.4, to be added.
+   * - 24o
+     - Release 1.4's tests. The plan's section names no test of its own.
+       The locked bench rejects opcodes above 4 (5 and up in release 1.1's
+       patch), and its config run sends four opcode 6 beats with random
+       data, so on release 1.4 it fails at the first of them. A beat with
+       bit 0 set can also leave the block paused at the drain, so every
+       later request check fails.
+     - medium
+     - Plan, section "Release 1.4: the request pause": a bench patch as for
+       release 1.1, with opcode 6 out of the rejected set, the pause in the
+       model's request checks, a config run that ends on a resume and a new
+       pause run, with sign-off run on the patched bench. The locked bench's
+       config run on release 1.4 is listed as an expected miss.
+     - The release 1.4 bench patch's config, pause and random runs, to be
+       added.
