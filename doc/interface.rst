@@ -508,20 +508,27 @@ Counting the core edge at which the reply is first presented on ``stat_``
 crossing at edge 0 or later until a resume clears the bit. Requests already
 in the crossing are still presented on ``req_`` as usual, so at most nine
 requests appear on ``req_`` after edge 0: the eight that the crossing holds
-and the one on ``req_``. After a resume, requests enter the crossing again
-from edge 0 of the resume's reply, or earlier when ``stat_`` was busy.
+and the one on ``req_``. The bit clears at the same point of a resume's reply, so
+requests can enter the crossing again before that reply is presented.
 
 Everything else goes on during a pause. Every op writes ``eligible`` as
 usual, grants are applied and clear ``pending`` as usual, and enqueues,
 dequeues, grants and status records keep their throughput and latency. A
-request that was in the pick or the output register in front of the
-crossing when the bit was set stays there, with its VOQ's ``pending`` set,
-and enters the crossing after the resume. A picked VOQ can still move into
-an empty output register during the pause and wait there, so at most one
-VOQ has ``pending`` set for a request that has not yet entered the crossing.
+request in the output register in front of the crossing stays there, with
+its VOQ's ``pending`` set, and enters the crossing after the resume. A VOQ
+that has been picked but not yet issued still has ``pending`` clear. It
+moves into the output register if that is empty and then waits there, and
+otherwise waits in the pick, which lets it go if an op clears its
+``eligible`` bit. So at most one VOQ has ``pending`` set for a request that
+has not yet entered the crossing. A grant for that VOQ clears ``pending``
+all the same, so a scheduler that grants it during the pause gets a second
+request for it after the resume.
+
 After the resume, every VOQ that is eligible and not pending is requested
 under the usual rules, including one that became eligible, or whose grant
-arrived, during the pause.
+arrived, during the pause. The request held in the output register enters
+the crossing at edge 0 of the resume's reply at the latest, when the
+crossing has room and no fabric reset is in progress.
 
 .. list-table::
    :header-rows: 1
@@ -529,8 +536,9 @@ arrived, during the pause.
    * - event during a pause
      - outcome
    * - core reset
-     - the bit clears with the rest of the core state; a pause beat not yet
-       answered is discarded without a reply
+     - the bit clears with the rest of the core state, so software takes
+       every core reset as a resume; a pause beat whose reply has not left
+       when the core logic enters reset is discarded without a reply
    * - fabric reset
      - the bit stays set; the reset clears ``pending``, the crossing and the
        request in the output register as usual, and the VOQs are requested
@@ -706,11 +714,18 @@ Hazards
      - the grant is stale: credits added, ``pending`` kept
    * - a reset during a transfer between the clocks
      - the transfer is discarded whole; no half of it arrives
-   * - a pause beat and a request in the pick or the output register
-     - the request waits in the block, ``pending`` set, and enters the
-       crossing after the resume
+   * - a pause beat and a request in the output register
+     - the request waits there, ``pending`` set, and enters the crossing
+       after the resume
+   * - a pause beat and a VOQ in the pick
+     - ``pending`` stays clear until the VOQ is issued into the output
+       register; it is dropped from the pick if it stops being eligible
    * - a pause beat and a core reset
-     - the reset wins: the beat is discarded unanswered and the bit is clear
+     - the bit is clear after the reset whether or not the beat was
+       answered; a beat accepted before ``enq_ready`` fell can still be
+       answered before the core logic enters reset
+   * - a grant during a pause for the VOQ held in the output register
+     - ``pending`` clears, and the VOQ is requested again after the resume
 
 Releases
 --------
