@@ -10,7 +10,7 @@ PAUSE_FLOW := $(PAUSE_BUILD)/flow
 PAUSE_ECO := $(PAUSE_BUILD)/eco
 PAUSE_BASE := $(SPARES_FLOW)/final
 PAUSE_VIEWS := $(PAUSE_FLOW)/views
-SPARE_REACH := $(shell sed -n 's/^set spare_reach \([0-9.]*\).*/\1/p' flow/settings.tcl)
+SPARE_REACH := $(shell sed -n 's/^set spare_distance \([0-9.]*\).*/\1/p' flow/settings.tcl)
 ECO_CELL_LIBS := $(filter-out %fakeregfile_128x64.lib,$(FLOW_LIBS_SS))
 PAUSE_ECO_SCRIPTS := pause/eco/binding.txt pause/eco/edit.tcl pause/eco/route_held.tcl pause/eco/load.tcl \
   scripts/eco_spares.py scripts/def_hold.py
@@ -33,7 +33,7 @@ PAUSE_ECO_STEP = @start=$$(date +%s); ECO_DIR=$(PAUSE_ECO) ECO_BASE=$(PAUSE_BASE
 $(eval $(call content_stamp,$(PAUSE_ECO)/stamps/eco.sha,$(PAUSE_ECO_SCRIPTS) $(BACKEND_SCRIPTS) $(PAUSE_ECO)/patch.v \
   $(PAUSE_BASE)/downy_vqm.def $(PAUSE_BASE)/downy_vqm.odb))
 $(PAUSE_FLOW)/eco/downy_vqm.odb: $(PAUSE_ECO)/stamps/eco.sha
-	@test -n "$(SPARE_REACH)" || { echo "flow/settings.tcl sets no spare_reach"; exit 1; }
+	@test -n "$(SPARE_REACH)" || { echo "flow/settings.tcl sets no spare_distance"; exit 1; }
 	$(PAUSE_MAP) --edits $(PAUSE_ECO)/edits.txt --nets $(PAUSE_ECO)/nets.txt --report $(PAUSE_ECO)/changes.txt
 	$(call PAUSE_ECO_STEP,edit)
 	$(PYTHON) scripts/def_hold.py hold --def-in $(PAUSE_ECO)/edited.def --nets $(PAUSE_ECO)/nets.txt \

@@ -44,10 +44,12 @@ class Layout:
                 self.place[name] = (int(placed.group(1)) / self.units, int(placed.group(2)) / self.units)
         self.pins = defaultdict(list)
         self.net_of = {}
+        self.layers = {}
         nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S).group(1)
         for match in re.finditer(r"\n    - (\S+)(.*?)(?=\n    - |\Z)", nets, re.S):
             name, body = match.groups()
             header = body.split("+ ROUTED")[0]
+            self.layers[name] = set(re.findall(r"\b(M\d)\b", body[len(header):]))
             for inst, pin in re.findall(r"\( (\S+) (\S+) \)", header):
                 if inst == "PIN":
                     continue
@@ -396,15 +398,23 @@ def main():
         return f"{args.prefix}_net_{re.sub(r'[^A-Za-z0-9]', '_', name.strip('_'))}"
 
     # Map each gate, those with base pins first
+    # A gate joins the driver of each base net that it reads, the pins that
+    # its outputs take over, and the spares already mapped next to it
+    def driver_point(net):
+        for inst, pin in layout.pins[net]:
+            if pin in OUTPUT_PINS and inst in layout.place:
+                return layout.place[inst]
+        return None
+
     def base_points(gate, mapped):
         _, _, pins = gate
         points = []
         for pin, net in pins.items():
             base = port_net.get(net)
-            if base:
-                for inst, _ in layout.pins[base]:
-                    if inst in layout.place:
-                        points.append(layout.place[inst])
+            if base and pin not in OUTPUT_PINS:
+                point = driver_point(base)
+                if point:
+                    points.append(point)
             if net in drives:
                 points.append(layout.where(drives[net][0]))
             if net in takeovers:
@@ -494,6 +504,12 @@ def main():
         changed.update((base, resolve(port)))
     changed.discard(None)
     edits += connects
+
+    # Only M1 to M5 may change, so a net to route again must have no wire above
+    for net in sorted(changed):
+        high = sorted(layer for layer in layout.layers.get(net, ()) if int(layer[1:]) > 5)
+        if high:
+            fail(f"net {net} has wires on {' '.join(high)}, which a change of M1 to M5 cannot route again")
     new_nets = sorted({line.split()[3] for line in edits if line.startswith("connect")} - set(layout.pins))
     with open(args.edits, "w") as handle:
         for net in new_nets:
@@ -507,7 +523,7 @@ def main():
         handle.write(f"nets routed again: {len(changed)}\n")
         for net in sorted(changed):
             handle.write(f"  {net}\n")
-    print("\n".join(report))
+    print("\n".join(line for line in report if not line.startswith(("bound", "every path"))))
     print(f"eco_spares: {len(mapped)} spares used, {len(new_nets)} new nets, {len(changed)} nets to route")
 
 

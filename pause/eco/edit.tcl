@@ -22,6 +22,17 @@ proc pin_of {name pin} {
   return $iterm
 }
 
+# Spares and their ties are kept from the flow's repairs by dont_touch, which
+# also refuses these edits: it is lifted for the edit and set again after it.
+set held {}
+proc lift {object} {
+  global held
+  if {$object ne "NULL" && [$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend held $object
+  }
+}
+
 # Edits
 set edits [open $work_dir/edits.txt]
 set count 0
@@ -33,19 +44,28 @@ while {[gets $edits line] >= 0} {
       odb::dbNet_create $block [lindex $fields 1]
     }
     disconnect {
-      [pin_of [lindex $fields 1] [lindex $fields 2]] disconnect
+      set iterm [pin_of [lindex $fields 1] [lindex $fields 2]]
+      lift [$iterm getInst]
+      lift [$iterm getNet]
+      $iterm disconnect
     }
     connect {
       set net [$block findNet [lindex $fields 3]]
       if {$net eq "NULL"} { error "edit: no net [lindex $fields 3]" }
-      [pin_of [lindex $fields 1] [lindex $fields 2]] connect $net
+      set iterm [pin_of [lindex $fields 1] [lindex $fields 2]]
+      lift [$iterm getInst]
+      lift $net
+      $iterm connect $net
     }
     default { error "edit: line not understood: $line" }
   }
   incr count
 }
 close $edits
-puts "edit: $count edits"
+foreach object $held {
+  $object setDoNotTouch 1
+}
+puts "edit: $count edits, dont_touch lifted and set again on [llength $held] objects"
 
 # Wires of the changed nets
 set nets [open $work_dir/nets.txt]
