@@ -3,18 +3,19 @@
 # Layout
 # VQM_LAYOUT in the environment names the layout: release (releases 1.0.1 and
 # 1.1, the default), g1100 (release 1.2, the 1,100 MHz grade, also taken when
-# VQM_GRADE is 1100) or lp (release 1.3, gated macro clocks). A setting that
-# differs gives a value for each, [layout RELEASE G1100 LP]; every other
-# setting serves all three. VQM_GRADE gives the constraints their core clock.
+# VQM_GRADE is 1100), lp (release 1.3, gated macro clocks) or spares (release
+# 1.3.1, release 1.3 with spare cells). A setting that differs gives a value
+# for each, [layout RELEASE G1100 LP SPARES]; every other setting serves all
+# four. VQM_GRADE gives the constraints their core clock.
 set vqm_grade [expr {[info exists ::env(VQM_GRADE)] ? $::env(VQM_GRADE) : 900}]
 if {$vqm_grade ni {900 1100}} {
   error "settings: VQM_GRADE is $vqm_grade, not 900 or 1100"
 }
 set vqm_layout [expr {[info exists ::env(VQM_LAYOUT)] ? $::env(VQM_LAYOUT) : ($vqm_grade == 1100 ? "g1100" : "release")}]
-if {$vqm_layout ni {release g1100 lp}} {
-  error "settings: VQM_LAYOUT is $vqm_layout, not release, g1100 or lp"
+if {$vqm_layout ni {release g1100 lp spares}} {
+  error "settings: VQM_LAYOUT is $vqm_layout, not release, g1100, lp or spares"
 }
-proc layout {release g1100 lp} {
+proc layout {release g1100 lp spares} {
   return [set $::vqm_layout]
 }
 
@@ -112,13 +113,43 @@ set scan_sync_pattern {*stage1*}
 set scan_enable_port scan_en
 set scan_enable_fanout 16
 
+# Spare cells
+# Release 1.3.1 only. The scan stage fixes clusters of spare cells at grid
+# points of the placement regions after its first placement, so that the real
+# placement fills in around them, the spare flops join the chains and the
+# clock tree reaches them. Each box of a region listed here is cut into
+# columns x rows equal parts, with a cluster at the centre of each part.
+set spare_grid [layout {} {} {} {
+  hub {4 4} fabric {1 1} profiles_u {2 1} profiles_l {1 1} status {2 1}
+  bank_0 {1 1} bank_1 {1 1} bank_2 {1 1} bank_3 {1 1}
+  bank_4 {1 1} bank_5 {1 1} bank_6 {1 1} bank_7 {1 1}
+}]
+# Cells of one cluster: function, master, count and the tie cell on every
+# input, chosen for the least leakage in that state. The flops' D is tied,
+# their SE, SI and QN go into the chain and CLK onto core_clk.
+set spare_mix {
+  inv   INVx1    2 tielo
+  buf   BUFx2    2 tielo
+  nand2 NAND2xp5 2 tielo
+  nor2  NOR2xp67 2 tiehi
+  aoi21 AOI21xp5 2 tiehi
+  oai21 OAI21xp5 2 tielo
+  aoi22 AOI22xp5 2 tiehi
+  xor2  XOR2xp5  2 tiehi
+  flop  SDFHx1   2 tielo
+}
+set spare_ties {tielo TIELOx1 tiehi TIEHIx1}
+set spare_vt R
+# Every register has a complete cluster within this Manhattan distance, in um
+set spare_distance 40.0
+
 # Placement
 # The grade's netlist is denser in the bank bands and at the status merge, so
 # its placement spreads further and inflates cells in crowded bins (runs G3
 # to G5: 64 tracks over at global route with the release's values, 31 so).
 # Release 1.3 has release 1.1's denser bank logic as well (runs L1 and L2).
-set place_density [layout 0.62 0.58 0.58]
-set place_routability_driven [layout 0 1 0]
+set place_density [layout 0.62 0.58 0.58 0.58]
+set place_routability_driven [layout 0 1 0 0]
 set place_max_fanout 24
 set report_paths 10
 
@@ -128,11 +159,11 @@ set region_net_pins 16
 set region_rounds 12
 set bank_beside_depth 17.0
 set fabric_band 8.0
-set status_width [layout 80.0 90.0 80.0]
+set status_width [layout 80.0 90.0 80.0 80.0]
 # Release 1.3's merge cells of several upper banks crowded M6 over bank 2's
 # macros (run L1). A strip this high along the foot of the last bank's band
 # takes them, so that the merge runs under the macros; 0 leaves them in the bank.
-set reply_merge_strip [layout 0 0 4.0]
+set reply_merge_strip [layout 0 0 4.0 4.0]
 
 # Global route
 set groute_adjust {M1 0.5 M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
