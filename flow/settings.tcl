@@ -125,10 +125,13 @@ set spare_grid [layout {} {} {} {
   bank_4 {1 1} bank_5 {1 1} bank_6 {1 1} bank_7 {1 1}
 }]
 # Cells of one cluster: function, master, count and the tie cell on every
-# input, chosen for the least leakage in that state. The flops' D is tied,
-# their SE, SI and QN go into the chain and CLK onto core_clk.
+# input. Each input sits at the value at which its cell leaks least at TT,
+# except the inverters', which stay low so that no tie drives more than 22
+# pins. Every register of the design offers only QN, so a change needs more
+# inverters than other gates. The flops' D is tied, their SE, SI and QN go
+# into the chain and CLK onto core_clk.
 set spare_mix {
-  inv   INVx1    2 tielo
+  inv   INVx1    4 tielo
   buf   BUFx2    2 tielo
   nand2 NAND2xp5 2 tielo
   nor2  NOR2xp67 2 tiehi
