@@ -33,7 +33,7 @@ $(eval $(call content_stamp,$(FLOW_BUILD)/stamps/pdn.sha,flow/pdn.tcl $(FLOW_COM
 $(FLOW_BUILD)/pdn/downy_vqm.odb: $(FLOW_BUILD)/stamps/pdn.sha
 	$(call run_stage,pdn)
 
-$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/scan.sha,flow/scan.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(FLOW_BUILD)/pdn/downy_vqm.odb))
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/scan.sha,flow/scan.tcl flow/spares.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES) $(FLOW_BUILD)/pdn/downy_vqm.odb))
 $(FLOW_BUILD)/scan/downy_vqm.odb: $(FLOW_BUILD)/stamps/scan.sha
 	$(call run_stage,scan)
 

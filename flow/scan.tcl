@@ -52,6 +52,14 @@ apply_padding
 # Under the same regions as the real placement, so chain neighbours stay close
 create_regions
 global_placement -density $place_density -skip_io
+
+# Spare clusters of release 1.3.1, fixed inside the regions before the flops
+# are gathered, so that their flops join the chains
+set spare_flops 0
+if {[llength $spare_grid] > 0} {
+  source [file join [file dirname [info script]] spares.tcl]
+  set spare_flops [insert_spares]
+}
 remove_regions
 
 # Flops of each domain
@@ -72,8 +80,8 @@ set core_flops [domain_flops core_clk]
 set fabric_flops [domain_flops fab_clk]
 set clocked [llength [concat $core_flops $fabric_flops]]
 puts "scan: [llength $core_flops] core flops, [llength $fabric_flops] fabric flops"
-if {$clocked != $swapped} {
-  puts "scan: warning, [expr {$swapped - $clocked}] scan flops are in neither clock domain"
+if {$clocked != $swapped + $spare_flops} {
+  puts "scan: warning, [expr {$swapped + $spare_flops - $clocked}] scan flops are in neither clock domain"
 }
 
 # Order along a serpentine of horizontal bands, then cut into equal chains
