@@ -34,3 +34,5 @@ spares-pictures: spares-finish
 	$(PYTHON) scripts/layout_picture.py $(SPARES_FINAL)/downy_vqm.def $(SPARES_FLOW)/layout.png --highlight spare_
 	$(PYTHON) scripts/congestion_map.py $(SPARES_FLOW)/route/downy_vqm.def $(SPARES_FLOW)/route/downy_vqm.guide \
 	  $(SPARES_FLOW)/congestion.png
+include spares/checks.mk
+include spares/tests.mk
