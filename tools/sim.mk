@@ -13,11 +13,14 @@ FOUR_STATE_DIR := $(BUILD)/dft/four_state
 FOUR_STATE_TESTS := both core core_again fab_again
 FOUR_STATE_PLUSARGS ?=
 FOUR_STATE_KIT_SEQ := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# Checks bound into the bench for one release
+FOUR_STATE_EXTRA ?=
 
-$(FOUR_STATE_DIR)/rtl.f: design.json
+$(FOUR_STATE_DIR)/rtl.f: design.json $(FOUR_STATE_EXTRA)
 	@mkdir -p $(@D)
 	( echo $(FOUR_STATE_KIT_SEQ); for f in $(RTL_FILES); do echo $$f; done; \
-	  echo macros/fakeregfile_128x64.sv; echo tests/reset/four_state_tb.sv ) > $@
+	  echo macros/fakeregfile_128x64.sv; echo tests/reset/four_state_tb.sv; \
+	  for f in $(FOUR_STATE_EXTRA); do echo $$f; done ) > $@
 
 $(FOUR_STATE_DIR)/mutant.f: design.json tests/reset/drop_reset.py
 	@mkdir -p $(@D)
