@@ -22,6 +22,7 @@ include tests/proofs/proofs.mk
 include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
+include pause/pause.mk
 include power/power.mk
 
 # CI: function checks, the flow through global placement, equivalence,
