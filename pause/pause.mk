@@ -38,3 +38,5 @@ pause-design: $(PAUSE_DESIGN)
 .PHONY: pause-function
 pause-function: $(PAUSE_DESIGN)
 	signoff run $(PAUSE_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/pause_function
+
+include pause/tests.mk

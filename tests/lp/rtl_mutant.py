@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy release 1.3's RTL with one known fault put in."""
+"""Copy a release's patched RTL (1.3 or 1.4) with one known fault put in."""
 import sys
 from pathlib import Path
 
@@ -16,6 +16,12 @@ MUTANTS = {
         "  assign match_h2 = h1_valid && (h1_index == r_index);\n",
         "  assign match_h2 = 1'b0;\n",
         "the forward from H2",
+    ),
+    "pause_reset": (
+        "vqm_config.sv",
+        "    if (reset_q)\n      pause_q <= 1'b0;\n    else if (reply_valid_q",
+        "    if (reply_valid_q",
+        "the reset of pause_q",
     ),
 }
 

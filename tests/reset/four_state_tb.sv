@@ -356,6 +356,14 @@ module four_state_tb;
     core_reset_pending = 1'b0;
   endtask
 
+  // Request pause beat, release 1.4 on. The reply is given time to leave
+  // before the next step.
+  task automatic pause_beat(bit value);
+    if (stuck) return;
+    enqueue(1'b1, 3'd6, 11'd3, '0, {63'd0, value});
+    repeat (20) @(posedge core_clk);
+  endtask
+
   // Runs
   string test;
 
@@ -388,6 +396,25 @@ module four_state_tb;
         pulse(1'b0, 1'b1);
         wait_ready();
         traffic();
+      end
+      "pause_core": begin
+        pulse(1'b1, 1'b1);
+        wait_ready();
+        traffic();
+        pause_beat(1'b1);
+        pulse(1'b1, 1'b0);
+        wait_ready();
+        traffic();
+      end
+      "pause_fab": begin
+        pulse(1'b1, 1'b1);
+        wait_ready();
+        traffic();
+        pause_beat(1'b1);
+        pulse(1'b0, 1'b1);
+        wait_ready();
+        traffic();
+        pause_beat(1'b0);
       end
       default: report($sformatf("unknown test %s", test));
     endcase
