@@ -23,6 +23,8 @@ include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
 include spares/spares.mk
+include pause/pause.mk
+include pause/eco.mk
 include power/power.mk
 
 # CI: function checks, the flow through global placement, equivalence,
