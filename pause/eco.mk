@@ -47,9 +47,11 @@ $(PAUSE_FLOW)/eco/downy_vqm.odb: $(PAUSE_ECO)/stamps/eco.sha
 
 PAUSE_STAGES := $(MAKE) --no-print-directory VQM_LAYOUT=spares FLOW_BUILD=$(PAUSE_FLOW) -o $(PAUSE_FLOW)/eco/downy_vqm.odb
 
+# The base is built in its own make first, so its final files exist here.
 .PHONY: pause-eco pause-finish pause-views pause-eco-selftest
-pause-eco: $(PAUSE_FLOW)/eco/downy_vqm.odb
-pause-finish: $(PAUSE_FLOW)/eco/downy_vqm.odb
+pause-eco: spares-finish
+	$(MAKE) --no-print-directory $(PAUSE_FLOW)/eco/downy_vqm.odb
+pause-finish: pause-eco
 	$(PAUSE_STAGES) finish
 pause-views: pause-finish
 	$(PAUSE_STAGES) views
@@ -58,7 +60,7 @@ pause-views: pause-finish
 # with every spare near the configuration unit's registers already used, and
 # a binding whose function no net of the base computes.
 PAUSE_ECO_CASES := $(PAUSE_ECO)/cases
-pause-eco-selftest: $(PAUSE_ECO)/patch.v
+pause-eco-selftest: pause-eco
 	@mkdir -p $(PAUSE_ECO_CASES)
 	$(PYTHON) scripts/eco_spares.py --def $(PAUSE_BASE)/downy_vqm.def --near u_config. --within $(SPARE_REACH) \
 	  > $(PAUSE_ECO_CASES)/used.txt
@@ -69,3 +71,4 @@ pause-eco-selftest: $(PAUSE_ECO)/patch.v
 	$(call reject,$(PYTHON) scripts/eco_spares.py --def $(PAUSE_BASE)/downy_vqm.def --change $(PAUSE_ECO)/patch.v \
 	  --binding $(PAUSE_ECO_CASES)/binding.txt --liberty $(ECO_CELL_LIBS) --reach $(SPARE_REACH) \
 	  --edits $(PAUSE_ECO_CASES)/edits.txt --nets $(PAUSE_ECO_CASES)/nets.txt --report $(PAUSE_ECO_CASES)/changes.txt,eco_spares,a wrong full function,0 nets compute)
+include pause/checks.mk
