@@ -66,19 +66,31 @@ equivalence-placed: place
 layout-picture: place
 	python3 scripts/layout_picture.py $(BUILD)/flow/place/downy_vqm.def $(BUILD)/flow/layout_small.png
 
-# Every stage to GDS and the views, the ECO of release 1.1 on that layout, the
-# 1,100 MHz grade's own layout and release 1.3's, the four sign-offs, then the
-# project's own checks of what sign-off does not measure on all four layouts. Each step
-# runs even if one before it failed, and the target fails if any did.
-# SIGNOFF_FLAGS=--record also writes the run's figures to runs/signoff.csv.
+# Every release's layout and views with what its sign-off reads: release
+# 1.0.1, the ECO of release 1.1 on it, the 1,100 MHz grade, release 1.3,
+# release 1.3.1 with spare cells and the metal-only change of release 1.4 on
+# it. Each release is signed off as soon as its build is done, beside the
+# builds after it, and the project's own checks of what sign-off does not
+# measure run on all six layouts once every build is done
+# (scripts/signoff_all.sh). Each step runs even if one before it failed, and
+# the target fails if any did. SIGNOFF_FLAGS=--record also writes the run's
+# figures to runs/signoff.csv. SIGNOFF_PARALLEL sign-offs run at a time.
 SIGNOFF_OWN_CHECKS := own-checks scan-shift four-state proof-fab-flush check-abstract trunk-coupling own-checks-selftest trunk-coupling-selftest scan-shift-selftest four-state-selftest proof-fab-flush-selftest check-abstract-selftest
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: finish views eco-views eco-design eco-synth grade-views grade-design lp-views lp-design
-	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff.status
-	-signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(ECO_BUILD)/signoff.status
-	-signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(GRADE_BUILD)/signoff.status
-	-signoff run $(LP_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(LP_BUILD)/signoff.status
-	scripts/run_tests.sh $(SIGNOFF_OWN_CHECKS) $(ECO_OWN_CHECKS) $(GRADE_OWN_CHECKS) $(LP_OWN_CHECKS)
-	@test "$$(cat $(BUILD)/signoff.status)" = 0 && test "$$(cat $(ECO_BUILD)/signoff.status)" = 0 \
-	  && test "$$(cat $(GRADE_BUILD)/signoff.status)" = 0 && test "$$(cat $(LP_BUILD)/signoff.status)" = 0
+SIGNOFF_PARALLEL ?= 1
+.PHONY: signoff signoff-release signoff-eco signoff-grade signoff-lp signoff-spares signoff-pause
+signoff-release: finish views
+signoff-eco: eco-views eco-design eco-synth
+signoff-grade: grade-views grade-design
+signoff-lp: lp-views lp-design
+signoff-spares: spares-views lp-design
+signoff-pause: pause-views pause-design pause-synth
+signoff:
+	BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_PARALLEL=$(SIGNOFF_PARALLEL) \
+	OWN_CHECKS="$(SIGNOFF_OWN_CHECKS) $(ECO_OWN_CHECKS) $(GRADE_OWN_CHECKS) $(LP_OWN_CHECKS) $(SPARES_OWN_CHECKS) $(PAUSE_OWN_CHECKS)" \
+	scripts/signoff_all.sh release:signoff-release:$(SIGNOFF_CONFIG):$(BUILD)/signoff.status \
+	  eco:signoff-eco:$(ECO_CONFIG):$(ECO_BUILD)/signoff.status \
+	  grade:signoff-grade:$(GRADE_CONFIG):$(GRADE_BUILD)/signoff.status \
+	  lp:signoff-lp:$(LP_CONFIG):$(LP_BUILD)/signoff.status \
+	  spares:signoff-spares:$(SPARES_CONFIG):$(SPARES_BUILD)/signoff.status \
+	  pause:signoff-pause:$(PAUSE_CONFIG):$(PAUSE_BUILD)/signoff.status
