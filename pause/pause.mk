@@ -33,6 +33,23 @@ include tools/pause_synth.mk
 pause-source: $(PAUSE_BUILD)/src.done
 pause-design: $(PAUSE_DESIGN)
 
+# Size of the change
+# Cells by master and area of both synthesized netlists, and in each the
+# net of the request FIFO's full comparison, which must lie on every path
+# from the synchronized read pointer to a register.
+PAUSE_SIZE_DIR := $(PAUSE_BUILD)/size
+PAUSE_NETLIST_CELLS = $(PYTHON) scripts/netlist_cells.py $(addprefix --lib ,$(SYNTH_LIBS))
+PAUSE_FULL_COMPARE := --from 'u_req_fifo.u_rd_to_wr.q[*' --with 'u_req_fifo.wr_gray[*'
+
+.PHONY: pause-size
+pause-size: $(LP_NETLIST) $(PAUSE_NETLIST)
+	@mkdir -p $(PAUSE_SIZE_DIR)
+	@$(PAUSE_NETLIST_CELLS) count $(LP_NETLIST) $(PAUSE_NETLIST) > $(PAUSE_SIZE_DIR)/cells.txt; status=$$?; \
+	  cat $(PAUSE_SIZE_DIR)/cells.txt; exit $$status
+	@for release in lp pause; do out=$(PAUSE_SIZE_DIR)/full_compare_$$release.txt; \
+	  echo "release $$release:"; $(PAUSE_NETLIST_CELLS) through $(BUILD)/$$release/synth/$(TOP).v $(PAUSE_FULL_COMPARE) > $$out; \
+	  status=$$?; cat $$out; [ $$status -eq 0 ] || exit 1; done
+
 # Sign-off's lock, design and bench on the release: release 1.1's bench on
 # the pause RTL until the bench's own pause patch is in
 .PHONY: pause-function
