@@ -421,6 +421,17 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 35
      - 0
      - 10,930
+   * - PA1
+     - d309699 (RTL of bdc3562, release 1.4)
+     - synthesis of releases 1.3 and 1.4 and release 1.4's RTL checks;
+       56,842 and 56,469 cells, 8,849.7 and 8,817.3 um2 without macros
+       and taps
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
@@ -440,7 +451,8 @@ G2, G4a, G4b, G5b, G6a and G6b, *S10: releases 1.0.1, 1.1 and 1.2 from a
 clean clone*, *R4: release 1.2 rebuilt from a clean clone*, *L1 and L2: release 1.3,
 gated macro clocks*, which also gives the trials L1b, L1c and L2a to L2e,
 *W1: power in three windows of the workload run*, *S11: releases 1.0.1, 1.1,
-1.2 and 1.3 from a clean clone*). Trials T14 and T15 are
+1.2 and 1.3 from a clean clone*, *PA1: release 1.4's RTL, the request
+pause*). Trials T14 and T15 are
 described in *DOWNY-VQM integration notes*, section "Trunk wires beside the
 reserved tracks".
 Rows S1 to S11, T10, R1 to R4, E1 to E3, ECO1, G1, G5 and L2 give sign-off's own slacks over every
