@@ -30,6 +30,7 @@ PAUSE_ECO_STEP = @start=$$(date +%s); ECO_DIR=$(PAUSE_ECO) ECO_BASE=$(PAUSE_BASE
   > $(PAUSE_ECO)/$(1).log 2>&1 || { tail -n 20 $(PAUSE_ECO)/$(1).log; echo "$(1) failed, see $(PAUSE_ECO)/$(1).log"; exit 1; }; \
   echo "pause eco $(1): $$(( $$(date +%s) - start )) s"
 
+ifneq ($(FLOW_BUILD),$(PAUSE_FLOW))
 $(eval $(call content_stamp,$(PAUSE_ECO)/stamps/eco.sha,$(PAUSE_ECO_SCRIPTS) $(BACKEND_SCRIPTS) $(PAUSE_ECO)/patch.v \
   $(PAUSE_BASE)/downy_vqm.def $(PAUSE_BASE)/downy_vqm.odb))
 $(PAUSE_FLOW)/eco/downy_vqm.odb: $(PAUSE_ECO)/stamps/eco.sha
@@ -44,6 +45,7 @@ $(PAUSE_FLOW)/eco/downy_vqm.odb: $(PAUSE_ECO)/stamps/eco.sha
 	$(call PAUSE_ECO_STEP,load)
 	@base=$$(grep -c '^violation type' $(PAUSE_ECO)/base_drc.rpt); now=$$(grep -c '^violation type' $(PAUSE_ECO)/drc.rpt); \
 	echo "pause eco: router's rule check $$base before, $$now after"; test $$now -le $$base
+endif
 
 PAUSE_STAGES := $(MAKE) --no-print-directory VQM_LAYOUT=spares FLOW_BUILD=$(PAUSE_FLOW) -o $(PAUSE_FLOW)/eco/downy_vqm.odb
 

@@ -8,13 +8,13 @@ def = "build/pause/flow/final/downy_vqm.def"
 gds = "build/pause/flow/final/downy_vqm.gds"
 
 # A change of release 1.3.1's metal layers from M1 to M5 only: every cell,
-# its place and the fill stay, and so do the layers below M1 and from V5 up,
-# which hold the clock trunks, the reserved tracks and the supply grid.
+# its place and the fill stay (the layers under the cells' pins), and so do
+# V0 and the layers from V5 up, which hold the clock trunks, the reserved
+# tracks and the supply grid.
 [frozen]
 start = "build/spares/flow/final/downy_vqm.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["LVTN", "LVTP", "RVTN", "RVTP", "SLVTN", "SLVTP", "nwell", "pwell", "Gate", "Active", "V0",
-  "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 [[goal]]
 figure = "cells_added"
