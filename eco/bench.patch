@@ -10,7 +10,16 @@
  
    // acceptance cycles of one VOQ's enqueue and dequeue, for same-cycle pairs
    int pair_voq;
-@@ -375,6 +378,9 @@
+@@ -357,6 +360,8 @@
+     avail.delete();
+     answers.delete();
+     owed.delete();
++    // The scheduler drops its requests, and a grant it holds for one of them.
++    if (grant_have && grant_cur.answer) grant_have = 0;
+     enq_q.delete();
+     deq_q.delete();
+     grant_q.delete();
+@@ -375,6 +380,9 @@
        end
        default: begin
          last_reply_cycle = core_cycle;
@@ -20,7 +29,7 @@
          model.reply(stat_voq, int'(stat_kind), stat_on, stat_data);
        end
      endcase
-@@ -695,6 +701,44 @@
+@@ -695,6 +703,44 @@
      cfg(OP_READ, voq, {$urandom, $urandom});
    endtask
  
@@ -65,7 +74,7 @@
    // Stop everything, let the block go idle and hold the model to one outcome.
    task automatic drain(bit check_requests = 1);
      int saved_stat;
-@@ -1051,6 +1095,8 @@
+@@ -1051,6 +1097,8 @@
        expect_word(u, make_word(4000, -8388608, 0, 0, 5'b00100));
      end
  
@@ -74,7 +83,7 @@
      // eligibility uses a signed compare
      v = fresh(2);
      write_word(v, make_word(100, -6000, 2, 0, 0));
-@@ -1088,6 +1134,106 @@
+@@ -1088,6 +1136,106 @@
          fail($sformatf("VOQ 0x%03h never requested", voq));
    endtask
  
@@ -181,7 +190,7 @@
    // single and double errors planted by raw write, then events at distances 1 to 6
    task automatic test_ecc();
      int v;
-@@ -1188,10 +1334,84 @@
+@@ -1188,10 +1336,84 @@
        drain();
        sched_on = 0;
      end
@@ -266,7 +275,7 @@
    // opposite events on one VOQ at distances 1 to 6 across both levels
    task automatic test_hazard();
      int v;
-@@ -1245,10 +1465,67 @@
+@@ -1245,10 +1467,67 @@
      end
      same_cycle_pairs();
      waiting_dequeue_on_error();
@@ -334,7 +343,7 @@
    // A dequeue that waits for its enqueue behind other entries of the bank
    // queue takes no part in any op before that enqueue reaches the head: it
    // neither issues nor starts an op of its own on its VOQ. The VOQ holds a
-@@ -1522,10 +1799,42 @@
+@@ -1522,10 +1801,42 @@
      join
      drain();
      foreach (f[n]) expect_flows(f[n], 2);
@@ -377,7 +386,7 @@
    // A VOQ that becomes eligible while the request path is blocked waits as
    // its bank's next candidate. If an op then makes it ineligible before the
    // path opens, it must never be requested: the block requests only VOQs
-@@ -1611,10 +1920,42 @@
+@@ -1611,10 +1922,42 @@
      if (!grant_fell) fail("grant_ready never fell under long backpressure");
      drain();
      if (!(enq_ready && deq_ready && grant_ready)) fail("a port ready did not recover after backpressure");
@@ -420,7 +429,7 @@
    // background traffic for the reset runs
    bit bg_on;
    int bg_voq[$];
-@@ -1701,8 +2042,13 @@
+@@ -1701,8 +2044,13 @@
        wait_core(20);
      end
      put_enq(e, 500);
@@ -434,7 +443,7 @@
      if (which == 1) core_ports_watch = 1;
      fork
        begin
-@@ -1752,6 +2098,7 @@
+@@ -1752,6 +2100,7 @@
        expect_fields(g, 0, 5'b0);
        expect_fields(h_enq, 300, 5'b0);
        expect_word(h_deq, make_word(0, -200, 0, 0, 5'b00010));
@@ -442,7 +451,7 @@
      end
    endtask
  
-@@ -1846,7 +2193,8 @@
+@@ -1846,7 +2195,8 @@
            v = hot[$urandom_range(hot.size() - 1)];
            choice = int'($urandom_range(99));
            if (choice < 80) put_enq(v, int'($urandom_range(4000)));
