@@ -8,6 +8,11 @@ SIM_CPUS = $(shell $(PYTHON) -c 'import os; print(",".join(map(str, sorted(os.sc
 sim_run = taskset -c $(SIM_CPUS) $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 -nospecify \
   --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3)
 
+# bench_seed_args SEED: plusargs that give a Verilator bench binary SEED for
+# its random start and, with the bench's own +seed, for its random stream, as
+# the reset runs of design.json do
+bench_seed_args = +seed=$(1) +verilator+rand+reset+2 +verilator+seed+$(1)
+
 # Four-state reset runs on the RTL
 FOUR_STATE_DIR := $(BUILD)/dft/four_state
 FOUR_STATE_TESTS := both core core_again fab_again
