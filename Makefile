@@ -23,16 +23,19 @@ include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
 include power/power.mk
+include tests/reset/bench_reset.mk
 
 # CI: function checks, the flow through global placement, equivalence,
 # early sign-off on the placed layout and the floorplan check; for the ECO
-# the patches, the patched copy's lock, design and bench, and the patched
-# bench against the release's RTL; for the 1,100 MHz grade and for release
+# the patches, the patched copy's lock, design and bench, the patched
+# bench against the release's RTL, and the bench's reset_core run against a
+# copy that requests a VOQ without eligibility after a core reset; for the
+# 1,100 MHz grade and for release
 # 1.3 (gated macro clocks) their lock, design and bench, their flow through
 # global placement with early sign-off, and the equivalence of their placed
 # netlists
 CI_TARGETS := model-test function place equivalence-placed early check-floorplan check-floorplan-selftest own-checks-selftest trunk-coupling-selftest four-state-selftest proof-fab-flush proof-fab-flush-selftest \
-  eco-patches eco-patches-selftest eco-function eco-model-test eco-bench-release-rtl \
+  eco-patches eco-patches-selftest eco-function eco-model-test eco-bench-release-rtl bench-reset-selftest \
   grade-function grade-place grade-early grade-equivalence-placed \
   lp-function lp-place lp-early lp-equivalence-placed $(LP_RTL_CHECKS)
 
