@@ -422,6 +422,19 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 0
      - 10,930
 
+   * - B1
+     - be8b0a4 (bench patch fc438ed), before: 11b3297's bench patch
+     - ``make bench-reset-seeds``: ``reset_core`` on release 1.1's and
+       1.3's RTL passes 150 of 150 Verilator and 15 of 15 four-state seeds
+       (117 and 9 before); ``reset_both`` 150 and 15, but 13 of 15
+       four-state seeds on release 1.1 (unknown ``enq_ready``, open)
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 
+
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
 timing fixes*, *P3: unit regions, margin in synthesis, two-level arbitration*, *S1 and S2:
@@ -440,7 +453,7 @@ G2, G4a, G4b, G5b, G6a and G6b, *S10: releases 1.0.1, 1.1 and 1.2 from a
 clean clone*, *R4: release 1.2 rebuilt from a clean clone*, *L1 and L2: release 1.3,
 gated macro clocks*, which also gives the trials L1b, L1c and L2a to L2e,
 *W1: power in three windows of the workload run*, *S11: releases 1.0.1, 1.1,
-1.2 and 1.3 from a clean clone*). Trials T14 and T15 are
+1.2 and 1.3 from a clean clone*, *B1: the bench's reset fault*). Trials T14 and T15 are
 described in *DOWNY-VQM integration notes*, section "Trunk wires beside the
 reserved tracks".
 Rows S1 to S11, T10, R1 to R4, E1 to E3, ECO1, G1, G5 and L2 give sign-off's own slacks over every
