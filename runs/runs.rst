@@ -422,6 +422,18 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 0
      - 10,930
 
+   * - R5
+     - 11b3297 (release 1.3 with its records)
+     - clean clone, plain ``make signoff``: all four sign-offs and every
+       own check passed; release 1.3's row (made outside the repository's
+       sessions, from its reported figures)
+     - +142.9
+     - 0
+     - +7.8
+     - not reported
+     - 0
+     - 10,930
+
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
 timing fixes*, *P3: unit regions, margin in synthesis, two-level arbitration*, *S1 and S2:
@@ -440,10 +452,11 @@ G2, G4a, G4b, G5b, G6a and G6b, *S10: releases 1.0.1, 1.1 and 1.2 from a
 clean clone*, *R4: release 1.2 rebuilt from a clean clone*, *L1 and L2: release 1.3,
 gated macro clocks*, which also gives the trials L1b, L1c and L2a to L2e,
 *W1: power in three windows of the workload run*, *S11: releases 1.0.1, 1.1,
-1.2 and 1.3 from a clean clone*). Trials T14 and T15 are
+1.2 and 1.3 from a clean clone*, *R5: release 1.3 rebuilt from a clean
+clone*). Trials T14 and T15 are
 described in *DOWNY-VQM integration notes*, section "Trunk wires beside the
 reserved tracks".
-Rows S1 to S11, T10, R1 to R4, E1 to E3, ECO1, G1, G5 and L2 give sign-off's own slacks over every
+Rows S1 to S11, T10, R1 to R5, E1 to E3, ECO1, G1, G5 and L2 give sign-off's own slacks over every
 mode and corner. Rows T1 to T9, T12 to T15, G3 and L1 give the flow's own figures after its
 extraction (routed) or at global route, where the overflow is the one after
 the route stage's repair.
