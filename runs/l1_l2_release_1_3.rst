@@ -209,6 +209,66 @@ clock nets were annotated (*DOWNY-VQM design review*, case 20g). The clock
 tree grew by 84 buffers and 0.72 mW, against the plan's estimate of no
 change.
 
+Where the clock tree grew
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder saw the same sinks in both releases: 15,027 on
+``core_clk`` and 327 on ``fab_clk``. The macro clocks are taken off the nets
+before the tree is built and hung on it afterwards through one BUFx12f per
+macro, and in release 1.3 it is the gates' clock inputs that are moved, so
+the 32 macro gates changed nothing that the builder works on. The macros'
+own part became cheaper, because each BUFx12f now drives two gate inputs
+instead of the two macro pins' 50 fF. The 84 buffers are all in the ungated
+part of the ``core_clk`` tree and in the ``fab_clk`` tree. The cells on the
+clock nets of the final netlists of S11 (release 1.1's layout is S10's,
+release 1.3's is L2's), with sign-off's power of each from
+``power/instances.tsv`` (``scripts/clock_tree_parts.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the tree
+     - release 1.1
+     - release 1.3
+   * - ``core_clk`` trunk above the register gates
+     - 42 buffers, 0.45 mW
+     - 178 buffers, 0.99 mW
+   * - ``core_clk`` leaf buffers above the register gates (registers on
+       the free clock, register gates and macro buffers)
+     - 296 buffers, 3.52 mW
+     - 429 buffers, 3.69 mW
+   * - ``core_clk`` buffers behind the register gates
+     - 726 buffers, 0.53 mW
+     - 523 buffers, 0.52 mW
+   * - ``fab_clk`` tree
+     - 24 buffers, 0.15 mW
+     - 42 buffers, 0.17 mW
+   * - all tree buffers
+     - 1,088 buffers, 4.64 mW
+     - 1,172 buffers, 5.36 mW
+   * - macro clock buffers (BUFx12f)
+     - 16, 0.44 mW
+     - 16, 0.17 mW
+   * - macro gates (``ICGx8DC``)
+     - none
+     - 32, 0.08 mW
+   * - register clock gates
+     - 527, 0.57 mW
+     - 527, 0.57 mW
+
+The sinks being the same, the difference comes from where they lie.
+Release 1.3 was placed anew, at density 0.58 instead of 0.62 and with the
+merge strip, and on that placement the builder drew a wider tree above the
+register gates and a smaller one behind them. Only 96 register gates have
+buffers behind them instead of 143, the ``core_clk`` tree has 8 levels
+instead of 9, and the registers' mean arrival at SS dropped from 338.5 to
+300.5 ps with a skew of 21.1 ps instead of 30.7 ps (the clock tree stage's
+``clock.rpt``). The trunk above the register gates carries 0.54 mW of the
+growth. The ``fab_clk`` tree, which has no gate and no macro, also grew
+from 24 to 42 buffers on the same 327 registers, which shows the
+placement's effect alone. Why the builder chose a wider trunk for this
+placement was not traced into the builder itself.
+
 Timing around the macros, sign-off's ``sta.tsv`` in func mode:
 
 .. list-table::
