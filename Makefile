@@ -29,12 +29,20 @@ include power/power.mk
 # the patches, the patched copy's lock, design and bench, and the patched
 # bench against the release's RTL; for the 1,100 MHz grade and for release
 # 1.3 (gated macro clocks) their lock, design and bench, their flow through
-# global placement with early sign-off, and the equivalence of their placed
-# netlists
+# global placement, and the equivalence of their placed netlists
 CI_TARGETS := model-test function place equivalence-placed early check-floorplan check-floorplan-selftest own-checks-selftest trunk-coupling-selftest four-state-selftest proof-fab-flush proof-fab-flush-selftest \
   eco-patches eco-patches-selftest eco-function eco-model-test eco-bench-release-rtl \
-  grade-function grade-place grade-early grade-equivalence-placed \
-  lp-function lp-place lp-early lp-equivalence-placed $(LP_RTL_CHECKS)
+  grade-function grade-place grade-equivalence-placed \
+  lp-function lp-place lp-equivalence-placed $(LP_RTL_CHECKS)
+
+# Early sign-off of the grade and of release 1.3, in make signoff only
+# They took 150 to 190 s each in CI. Both layouts read the same func.sdc and
+# shift.sdc as release 1.0.1, whose early sign-off stays in CI, and differ
+# only in the grade's period and uncertainty or in the 32 macro gates. The
+# whole sign-off of each release judges the same constraints and taps again
+# on its final layout, so a fault that only these two runs would find still
+# stops make signoff, though no longer the landing.
+SIGNOFF_EARLY := grade-early lp-early
 
 .PHONY: help test function early equivalence-placed
 help:
@@ -76,6 +84,6 @@ signoff: finish views eco-views eco-design eco-synth grade-views grade-design lp
 	-signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(ECO_BUILD)/signoff.status
 	-signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(GRADE_BUILD)/signoff.status
 	-signoff run $(LP_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(LP_BUILD)/signoff.status
-	scripts/run_tests.sh $(SIGNOFF_OWN_CHECKS) $(ECO_OWN_CHECKS) $(GRADE_OWN_CHECKS) $(LP_OWN_CHECKS)
+	scripts/run_tests.sh $(SIGNOFF_EARLY) $(SIGNOFF_OWN_CHECKS) $(ECO_OWN_CHECKS) $(GRADE_OWN_CHECKS) $(LP_OWN_CHECKS)
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 && test "$$(cat $(ECO_BUILD)/signoff.status)" = 0 \
 	  && test "$$(cat $(GRADE_BUILD)/signoff.status)" = 0 && test "$$(cat $(LP_BUILD)/signoff.status)" = 0
