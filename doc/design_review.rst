@@ -369,7 +369,7 @@ S6, where the trunk's distribution nets have double spacing again.
        the data, each process stamps a collision with its own variable,
        and the output is unknown while the last read's time equals either
        stamp, which holds it until the next read. The model gets its own
-       ``timescale`` so that edges of different time steps never compare
+       time unit so that edges of different time steps never compare
        equal. This rule is right only while every simulation is without
        delay, which the plan should say. Such a model passed both orders
        and a read of another word in both simulators.
@@ -381,9 +381,27 @@ S6, where the trunk's distribution nets have double spacing again.
        run in four states on the RTL, the synthesized and the final
        netlist, 109 same-word collisions each, all read as unknown, bench
        passed. A copy without the H2 forward fails it
-       (``lp-collision-selftest``). The model compares times as
-       ``realtime`` and has no time unit of its own (the simulator warns);
-       reads 0.5 ns apart were told apart in the model bench.
+       (``lp-collision-selftest``). The model declares its unit inside
+       the module (``timeunit`` 1 ns, ``timeprecision`` 1 ps, as the
+       bench), so it takes nothing from the file before it and sets
+       nothing for the files after it. Every list that holds it works in
+       1 ns as well: the benches are 1ns/1ps, the kit's cell models and
+       the cell stand-ins 1ns/10ps, and Verilator is given 1ns/1ps. The
+       simulator's warning is gone, ``lp-macro-model`` and its selftest
+       print the same lines as before, and reads 0.5 ns apart are told
+       apart. With the
+       unit, sign-off's lock, design and bench on release 1.3 passed in
+       Verilator (bench 16 of 16), and so did its gate-level runs on the
+       synthesized and final netlists (gatesim 24 of 24), on a layout
+       rebuilt with ``make lp-finish`` whose final DEF and netlist are
+       byte for byte S11's. In the project's simulator the four-state
+       runs, ``lp-collision`` (109 collisions on the RTL and both
+       netlists), ``lp-macro-clocks``, ``lp-scan-shift``,
+       ``lp-scan-macro-clocks`` and their selftests passed, the monitored
+       runs with the same summaries as in S11, and the release bench in
+       Verilator (``make bench``). Sign-off's coverage and mutant runs and
+       the other three releases' sign-offs, which hold the same model,
+       were not run again with it.
    * - 20b
      - An ``ICGx1`` driving a macro clock pin (25 fF and its wire). At SS
        the gate's output has a 385 ps transition and 189 ps of delay, over

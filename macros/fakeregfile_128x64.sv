@@ -11,6 +11,11 @@ module fakeregfile_128x64 (
   output logic [63:0] rdata_out
 );
 
+  // Same unit as the bench, so that the collision stamps below compare equal
+  // only within one time step in every file list
+  timeunit 1ns;
+  timeprecision 1ps;
+
   logic [63:0] memory [128];
   logic [63:0] read_value;
 
