@@ -35,12 +35,20 @@ include tests/reset/bench_reset.mk
 # copy that requests a VOQ without eligibility after a core reset; for the
 # 1,100 MHz grade and for release
 # 1.3 (gated macro clocks) their lock, design and bench, their flow through
-# global placement with early sign-off, and the equivalence of their placed
-# netlists
+# global placement, and the equivalence of their placed netlists
 CI_TARGETS := model-test function place equivalence-placed early check-floorplan check-floorplan-selftest own-checks-selftest trunk-coupling-selftest four-state-selftest proof-fab-flush proof-fab-flush-selftest \
   eco-patches eco-patches-selftest eco-function eco-model-test eco-bench-release-rtl bench-reset-selftest \
-  grade-function grade-place grade-early grade-equivalence-placed \
-  lp-function lp-place lp-early lp-equivalence-placed $(LP_RTL_CHECKS)
+  grade-function grade-place grade-equivalence-placed \
+  lp-function lp-place lp-equivalence-placed $(LP_RTL_CHECKS)
+
+# Early sign-off of the grade and of release 1.3, in make signoff only
+# They took 150 to 190 s each in CI. Both layouts read the same func.sdc and
+# shift.sdc as release 1.0.1, whose early sign-off stays in CI, and differ
+# only in the grade's period and uncertainty or in the 32 macro gates. The
+# whole sign-off of each release judges the same constraints and taps again
+# on its final layout, so a fault that only these two runs would find still
+# stops make signoff, though no longer the landing.
+SIGNOFF_EARLY := grade-early lp-early
 
 .PHONY: help test function early equivalence-placed
 help:
@@ -90,7 +98,7 @@ signoff-spares: spares-views lp-design
 signoff-pause: pause-views pause-design pause-synth
 signoff:
 	BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_PARALLEL=$(SIGNOFF_PARALLEL) \
-	OWN_CHECKS="$(SIGNOFF_OWN_CHECKS) $(ECO_OWN_CHECKS) $(GRADE_OWN_CHECKS) $(LP_OWN_CHECKS) $(SPARES_OWN_CHECKS) $(PAUSE_OWN_CHECKS)" \
+	OWN_CHECKS="$(SIGNOFF_EARLY) $(SIGNOFF_OWN_CHECKS) $(ECO_OWN_CHECKS) $(GRADE_OWN_CHECKS) $(LP_OWN_CHECKS) $(SPARES_OWN_CHECKS) $(PAUSE_OWN_CHECKS)" \
 	scripts/signoff_all.sh release:signoff-release:$(SIGNOFF_CONFIG):$(BUILD)/signoff.status \
 	  eco:signoff-eco:$(ECO_CONFIG):$(ECO_BUILD)/signoff.status \
 	  grade:signoff-grade:$(GRADE_CONFIG):$(GRADE_BUILD)/signoff.status \
