@@ -66,7 +66,9 @@ def main():
     parser.add_argument("--macro-size", default="8.36x33.6")
     parser.add_argument("--width", type=int, default=600)
     parser.add_argument("--highlight", help="draw the cells whose names start with this over the rest, as white marks")
+    parser.add_argument("--used", help="file of cell names drawn as red marks over the white ones")
     args = parser.parse_args()
+    used = set(open(args.used).read().split()) if args.used else set()
     try:
         layout = Def(args.def_file)
     except ParseError as error:
@@ -91,6 +93,7 @@ def main():
     macro_w, macro_h = (float(v) for v in args.macro_size.split("x"))
     placed = 0
     marked = []
+    red = []
     for name, (master, x, y, orient, status) in layout.components.items():
         if x is None:
             continue
@@ -103,6 +106,9 @@ def main():
         if master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         column, row = int(x * scale), int((die_height - y) * scale) - 1
+        if name in used:
+            red.append((row, column))
+            continue
         if args.highlight and name.startswith(args.highlight):
             marked.append((row, column))
             continue
@@ -110,16 +116,18 @@ def main():
             pixels[row][column] = colour_of(name)
             placed += 1
 
-    # Highlighted cells, each a mark of 3 by 3 pixels
-    for row, column in marked:
-        for mark_row in range(row - 1, row + 2):
-            for mark_column in range(column - 1, column + 2):
-                if 0 <= mark_row < height and 0 <= mark_column < width:
-                    pixels[mark_row][mark_column] = (255, 255, 255)
+    # Highlighted cells as marks of 3 by 3 pixels, used ones of 5 by 5 last
+    for cells, colour, half in ((marked, (255, 255, 255), 1), (red, (255, 40, 40), 2)):
+        for row, column in cells:
+            for mark_row in range(row - half, row + half + 1):
+                for mark_column in range(column - half, column + half + 1):
+                    if 0 <= mark_row < height and 0 <= mark_column < width:
+                        pixels[mark_row][mark_column] = colour
 
     write_png(args.png, pixels, width, height)
     print(f"layout_picture: {placed} cells and the macros of {args.def_file} drawn to {args.png} ({width}x{height})"
-          + (f", {len(marked)} cells marked" if args.highlight else ""))
+          + (f", {len(marked)} cells marked" if args.highlight else "")
+          + (f", {len(red)} of {len(used)} listed cells in red" if args.used else ""))
     return 0
 
 
