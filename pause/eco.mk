@@ -72,5 +72,13 @@ pause-eco-selftest: pause-eco
 	sed 's/u_rd_to_wr.q\[0\]")) *$$/u_rd_to_wr.q[1]"))/' pause/eco/binding.txt > $(PAUSE_ECO_CASES)/binding.txt
 	$(call reject,$(PYTHON) scripts/eco_spares.py --def $(PAUSE_BASE)/downy_vqm.def --change $(PAUSE_ECO)/patch.v \
 	  --binding $(PAUSE_ECO_CASES)/binding.txt --liberty $(ECO_CELL_LIBS) --reach $(SPARE_REACH) \
-	  --edits $(PAUSE_ECO_CASES)/edits.txt --nets $(PAUSE_ECO_CASES)/nets.txt --report $(PAUSE_ECO_CASES)/changes.txt,eco_spares,a wrong full function,0 nets compute)
+	  --edits $(PAUSE_ECO_CASES)/edits.txt --nets $(PAUSE_ECO_CASES)/nets.txt --report $(PAUSE_ECO_CASES)/changes.txt,eco_spares,a wrong full function,fifo_full: 0 nets compute)
+
+
+# Layout picture: every spare marked white, the ones the change uses red
+.PHONY: pause-pictures
+pause-pictures: pause-finish
+	sed -n 's/^spare \([^ ]*\) .*/\1/p' $(PAUSE_ECO)/changes.txt > $(PAUSE_ECO)/used_spares.txt
+	$(PYTHON) scripts/layout_picture.py --highlight spare_ --used $(PAUSE_ECO)/used_spares.txt \
+	  $(PAUSE_FLOW)/final/downy_vqm.def $(PAUSE_FLOW)/layout.png
 include pause/checks.mk
