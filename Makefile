@@ -23,6 +23,7 @@ include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
 include pause/pause.mk
+include pause/bench.mk
 include power/power.mk
 
 # CI: function checks, the flow through global placement, equivalence,
