@@ -24,6 +24,7 @@ include grade/grade.mk
 include lp/lp.mk
 include spares/spares.mk
 include pause/pause.mk
+include pause/bench.mk
 include pause/eco.mk
 include power/power.mk
 include tests/reset/bench_reset.mk
