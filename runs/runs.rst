@@ -421,6 +421,27 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 35
      - 0
      - 10,930
+   * - SP1a
+     - uncommitted, the scripts of 2cf24d3 with two inverters a cluster
+     - routed, overflow and the spare check (its timing reports were
+       overwritten by SP1)
+     - not kept
+     - 
+     - not kept
+     - 62
+     - 0
+     - not read
+   * - SP1
+     - 465edc5 (release 1.3.1, 38 spare clusters)
+     - whole sign-off of release 1.3.1: every check passed but the record,
+       which needs its first ``--record``; power 70.54 mW; 18 own checks
+       passed
+     - +83.3
+     - 0
+     - +9.4
+     - 73
+     - 0
+     - 10,980
 
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
@@ -440,10 +461,11 @@ G2, G4a, G4b, G5b, G6a and G6b, *S10: releases 1.0.1, 1.1 and 1.2 from a
 clean clone*, *R4: release 1.2 rebuilt from a clean clone*, *L1 and L2: release 1.3,
 gated macro clocks*, which also gives the trials L1b, L1c and L2a to L2e,
 *W1: power in three windows of the workload run*, *S11: releases 1.0.1, 1.1,
-1.2 and 1.3 from a clean clone*). Trials T14 and T15 are
+1.2 and 1.3 from a clean clone*, *SP1: release 1.3.1 with spare cells*,
+which also gives SP1a). Trials T14 and T15 are
 described in *DOWNY-VQM integration notes*, section "Trunk wires beside the
 reserved tracks".
-Rows S1 to S11, T10, R1 to R4, E1 to E3, ECO1, G1, G5 and L2 give sign-off's own slacks over every
-mode and corner. Rows T1 to T9, T12 to T15, G3 and L1 give the flow's own figures after its
+Rows S1 to S11, T10, R1 to R4, E1 to E3, ECO1, G1, G5, L2 and SP1 give sign-off's own slacks over every
+mode and corner. Rows T1 to T9, T12 to T15, G3, L1 and SP1a give the flow's own figures after its
 extraction (routed) or at global route, where the overflow is the one after
 the route stage's repair.
