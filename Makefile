@@ -34,13 +34,16 @@ include tests/reset/bench_reset.mk
 # the patches, the patched copy's lock, design and bench, the patched
 # bench against the release's RTL, and the bench's reset_core run against a
 # copy that requests a VOQ without eligibility after a core reset; for the
-# 1,100 MHz grade and for release
-# 1.3 (gated macro clocks) their lock, design and bench, their flow through
-# global placement, and the equivalence of their placed netlists
+# 1,100 MHz grade and for release 1.3 (gated macro clocks) their lock,
+# design and bench, their flow through global placement, and the equivalence
+# of their placed netlists; for release 1.4 (the request pause) its lock,
+# design and bench with the pause run, its model's tests and the pause bit in
+# the four-state reset with its bad case
 CI_TARGETS := model-test function place equivalence-placed early check-floorplan check-floorplan-selftest own-checks-selftest trunk-coupling-selftest four-state-selftest proof-fab-flush proof-fab-flush-selftest \
   eco-patches eco-patches-selftest eco-function eco-model-test eco-bench-release-rtl bench-reset-selftest \
   grade-function grade-place grade-equivalence-placed \
-  lp-function lp-place lp-equivalence-placed $(LP_RTL_CHECKS)
+  lp-function lp-place lp-equivalence-placed $(LP_RTL_CHECKS) \
+  pause-function pause-model-test pause-four-state-rtl pause-four-state-rtl-selftest
 
 # Early sign-off of the grade and of release 1.3, in make signoff only
 # They took 150 to 190 s each in CI. Both layouts read the same func.sdc and
