@@ -432,6 +432,17 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 
      - 
      - 
+   * - PA2
+     - 394e576 (release 1.4's RTL of bdc3562)
+     - release 1.4's model and bench: sign-off's lock, design and bench on
+       releases 1.1, 1.3 and 1.4, the pause run, and seven faulty copies
+       refused
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
@@ -452,7 +463,7 @@ clean clone*, *R4: release 1.2 rebuilt from a clean clone*, *L1 and L2: release 
 gated macro clocks*, which also gives the trials L1b, L1c and L2a to L2e,
 *W1: power in three windows of the workload run*, *S11: releases 1.0.1, 1.1,
 1.2 and 1.3 from a clean clone*, *PA1: release 1.4's RTL, the request
-pause*). Trials T14 and T15 are
+pause*, *PA2: release 1.4's bench, the request pause*). Trials T14 and T15 are
 described in *DOWNY-VQM integration notes*, section "Trunk wires beside the
 reserved tracks".
 Rows S1 to S11, T10, R1 to R4, E1 to E3, ECO1, G1, G5 and L2 give sign-off's own slacks over every
