@@ -3,28 +3,15 @@
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+from rtl_copy import copy_with_change  # noqa: E402
+
 ORIGINAL = "    if (reset_q)\n      stat_valid <= 1'b0;\n    else if (take)\n"
 MUTANT = "    if (take)\n"
 
 
 def main():
-    if len(sys.argv) < 3:
-        print("usage: drop_reset.py OUT_DIR RTL_FILE...", file=sys.stderr)
-        return 1
-    out = Path(sys.argv[1])
-    out.mkdir(parents=True, exist_ok=True)
-    changed = 0
-    for name in sys.argv[2:]:
-        text = Path(name).read_text()
-        if ORIGINAL in text:
-            text = text.replace(ORIGINAL, MUTANT, 1)
-            changed += 1
-        (out / Path(name).name).write_text(text)
-    if changed != 1:
-        print(f"drop_reset: the stat_valid reset was found {changed} times, not once", file=sys.stderr)
-        return 1
-    print("drop_reset: stat_valid has no reset in the copy")
-    return 0
+    return copy_with_change("drop_reset", ORIGINAL, MUTANT, "the stat_valid reset", "stat_valid has no reset in the copy")
 
 
 if __name__ == "__main__":

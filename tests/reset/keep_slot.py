@@ -10,28 +10,15 @@ is still reset, so the copy comes out of its first reset clean.
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+from rtl_copy import copy_with_change  # noqa: E402
+
 ORIGINAL = "    always_ff @(posedge clk) begin\n      if (reset_q) begin\n        word_q <= '0;\n"
 MUTANT = "    always_ff @(posedge clk) begin\n      if (reset_q && slot_q !== 1'b1) begin\n        word_q <= '0;\n"
 
 
 def main():
-    if len(sys.argv) < 3:
-        print("usage: keep_slot.py OUT_DIR RTL_FILE...", file=sys.stderr)
-        return 1
-    out = Path(sys.argv[1])
-    out.mkdir(parents=True, exist_ok=True)
-    changed = 0
-    for name in sys.argv[2:]:
-        text = Path(name).read_text()
-        if ORIGINAL in text:
-            text = text.replace(ORIGINAL, MUTANT, 1)
-            changed += 1
-        (out / Path(name).name).write_text(text)
-    if changed != 1:
-        print(f"keep_slot: the candidate slot's reset was found {changed} times, not once", file=sys.stderr)
-        return 1
-    print("keep_slot: a full candidate slot survives a core reset in the copy")
-    return 0
+    return copy_with_change("keep_slot", ORIGINAL, MUTANT, "the candidate slot's reset", "a full candidate slot survives a core reset in the copy")
 
 
 if __name__ == "__main__":
