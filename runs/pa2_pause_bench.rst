@@ -6,8 +6,9 @@ are patches applied after release 1.1's: ``pause/model.patch`` on the Python
 model and its tests, and ``pause/bench.patch`` on the locked bench, which
 stays as it is in the repository. The bench answers opcode 6 with reply kind
 1 and data 0, still rejects opcode 7 and profile level 3, and has a run of
-its own, ``+test=pause``. The run used commit 394e576 with release 1.4's
-RTL of bdc3562, in a fresh build folder, on three threads.
+its own, ``+test=pause``. The run used commit 9e9dc17 with release 1.4's
+RTL of bdc3562, on three threads. Releases 1.1 and 1.3 were run at 394e576,
+whose sources for them are the same.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +20,7 @@ RTL of bdc3562, in a fresh build folder, on three threads.
    * - sign-off's lock, design and bench (``signoff/downy_vqm_lp-pause.toml``)
      - 1.4 with release 1.4's bench
      - pass, 16 of 16 bench items
-     - 61 s
+     - 65 s
    * - the same (``signoff/downy_vqm_eco.toml``)
      - 1.1 with release 1.1's bench
      - pass, 16 of 16
@@ -31,15 +32,15 @@ RTL of bdc3562, in a fresh build folder, on three threads.
    * - ``make pause-model-test``
      - release 1.4's model
      - 71 passed
-     - 4 s
+     - 5 s
    * - ``make pause-bench``
      - 1.4, the twelve runs and the pause run
      - 13 of 13 pass
-     - 156 s, of which 18 s runs
+     - 159 s, of which 19 s runs
    * - ``make pause-bench-selftest``
      - seven faulty copies of 1.4
      - all seven refused
-     - 296 s
+     - 290 s
    * - release 1.4's bench on release 1.3's RTL, built by hand
      - 1.3
      - config and pause runs fail on opcode 6, as they must

@@ -433,7 +433,7 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 
      - 
    * - PA2
-     - 394e576 (release 1.4's RTL of bdc3562)
+     - 9e9dc17 (release 1.4's RTL of bdc3562)
      - release 1.4's model and bench: sign-off's lock, design and bench on
        releases 1.1, 1.3 and 1.4, the pause run, and seven faulty copies
        refused
