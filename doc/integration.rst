@@ -319,6 +319,92 @@ W1's whole run of release 1.1 gives 139.22 mW, 0.13% above sign-off's
 139.04 mW (run R4). The workload figure of record for each release is
 sign-off's.
 
+Release 1.3.1, spare cells
+--------------------------
+
+Release 1.3.1 is release 1.3 laid out again with 38 clusters of spare cells
+(*DOWNY-VQM design plan*, section "Release 1.3.1: spare cells"), so that a
+later change of function needs new masks for the metal layers from M1 to M5
+only. Its netlist and function are release 1.3's, cycle for cycle. Its views
+are written by ``make spares-views`` into ``build/spares/flow/views``.
+Nothing changes at the ports: the pins, the pin order and the abstract equal
+release 1.0.1's (``make spares-pins-unchanged``), and the outline, the
+reserved tracks, the supply pins and the grid are release 1.3's.
+
+The spares add 836 cells (1.47% of the synthesized cells), each cluster of
+22 within 40 um of every register: four inverters, two each of BUFx2,
+NAND2xp5, NOR2xp67, AOI21xp5, OAI21xp5, AOI22xp5 and XOR2xp5, two scan flops
+and one tie cell of each value, all RVT. Their inputs are tied at the value
+at which each leaks least, and they add 783 nW of leakage at SS, 58 nW at TT
+and 41 nW at FF (0.16%, 0.09% and 0.10% of the cells' leakage). The 76 spare
+flops are leaves of the core clock tree and links of the core scan chains,
+which grow from 1,001 or 1,002 flops to 1,006 or 1,007, and their clock
+pins are in the workload's power.
+
+The layout is a new one, so its timing models differ from release 1.3's as
+a new layout's do. Figures are sign-off's on release 1.3.1 (run SP1) beside
+release 1.3's (runs L2 and S11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.3.1
+   * - power on the workload (TT, 3 mW a macro added)
+     - 70.99 mW
+     - 70.54 mW
+   * - setup / hold, every mode and corner
+     - +142.9 / +7.8 ps
+     - +83.3 / +9.4 ps
+   * - static drop, VDD / VSS
+     - 0.43% / 0.29%
+     - 0.43% / 0.29%
+   * - skew at SS, macro pins counted (own check)
+     - 21.1 ps
+     - 24.6 ps
+   * - cell area
+     - 10,930 um2
+     - 10,980 um2
+
+At SS the models' largest changes against release 1.3's are 131 ps of
+clock to output at ``stat_data[36]`` and 82 ps of setup at ``enq_voq[9]``,
+both at the tables' outer index points, and 22.9 ps on the clock path. A top
+built on release 1.3's models must take release 1.3.1's again.
+
+Release 1.4, the request pause
+------------------------------
+
+Release 1.4 adds the request pause to release 1.3.1 as a change of its
+metal layers from M1 to M5 alone (*DOWNY-VQM design plan*, section
+"Release 1.4: the request pause"). Its views are written by ``make
+pause-views`` into ``build/pause/flow/views``, with release 1.0.1's pins
+and abstract.
+
+For the chip's software, configuration opcode 6 writes the request pause
+bit from ``enq_data[0]``: 1 pauses and 0 resumes. The beat is answered with
+``stat_kind`` 1, the beat's address and data 0. While the bit is set, no VOQ
+request enters the request crossing, from the core edge at which the reply
+is first presented on ``stat_``; the eight requests that the crossing can
+hold and the one on ``req_`` still appear. Every other port works as
+before, VOQ state included. A core reset clears the bit, and a fabric reset
+keeps it (*DOWNY-VQM interface*, section "Request pause"). Software that
+reconfigures the fabric scheduler writes a pause, waits for its reply and
+for ``req_valid`` to stay low, reconfigures, and writes a resume. Opcode 7
+is still rejected.
+
+Masks. The cells, their places and the fill are release 1.3.1's, and so are
+V0 and every layer from V5 up: M6 and M7 with the clock trunks and the
+chip's reserved tracks, M8, M9 and their vias. Only the wiring and vias of
+M1 to M5 change, on the 26 nets that the change touches, and sign-off's
+frozen check compares the final layout with release 1.3.1's to say so.
+A chip that has built release 1.3.1's base layers needs new masks for M1
+to M5 and the vias V1 to V4 only.
+
+The change takes 13 of the 836 spares (12 gates and one scan flop) near
+``vqm_config`` and the request FIFO, so 823 stay free for later changes,
+and every cluster but the ones it used is still complete.
+
 Footprint
 ---------
 

@@ -13,8 +13,21 @@ pause-check-abstract-selftest: pause-views
 pause-scan-shift-selftest: pause-finish
 	$(PAUSE_STAGES) scan-shift-selftest $(PAUSE_SCAN)
 
+# The routed netlist against release 1.4's RTL, with the spare flop that holds
+# the bit and every unused spare. It ends undecided (run PM1): the bit's
+# register has the spare's name, and the checker then relates no register.
+# It is kept as a listed miss and left out of the release's own checks;
+# sign-off's equivalence and RTL checks prove this netlist.
+.PHONY: pause-equivalence-final
+pause-equivalence-final: pause-finish
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=place EQ_RTL_FILES="$(PAUSE_RTL_FILES)" \
+	  EQ_HINTS=$(PAUSE_SYNTH_DIR)/stages EQCHECK_DIR=$(PAUSE_BUILD)/eqcheck_final EQ_CANDIDATE_place=$(PAUSE_FINAL)/$(TOP).v
+
 PAUSE_OWN_CHECKS := pause-own-checks pause-scan-shift pause-scan-shift-selftest \
   pause-four-state-rtl pause-four-state-rtl-selftest \
   pause-check-abstract pause-check-abstract-selftest pause-trunk-coupling \
   pause-pins-unchanged pause-pins-unchanged-selftest pause-view-changes pause-view-changes-selftest \
-  pause-eco-selftest
+  pause-eco-selftest pause-model-test pause-bench pause-bench-selftest
+
+# Release 1.3's tests on the final netlist
+$(eval $(call final_netlist_tests,pause,PAUSE))
