@@ -31,3 +31,13 @@ PAUSE_OWN_CHECKS := pause-own-checks pause-scan-shift pause-scan-shift-selftest 
 
 # Release 1.3's tests on the final netlist
 $(eval $(call final_netlist_tests,pause,PAUSE))
+
+# The proof for the request manager's survivor (the ~fab_flush term of
+# req_valid stuck at 1) on release 1.4's RTL, whose pause masks the same
+# handshake. Its induction fails (run PM1): the bit, a free input once the
+# configuration unit is cut, masks req_ready while the core clock stands still,
+# so an unreachable flushed state with a full output register can be held for
+# any depth. It is kept as a listed miss and left out of the release's checks.
+.PHONY: pause-proof-fab-flush
+pause-proof-fab-flush: $(PAUSE_BUILD)/src.done
+	$(MAKE) --no-print-directory proof-fab-flush PROOF_RTL="$(PAUSE_RTL_FILES)" PROOF_DIR=$(PAUSE_BUILD)/proofs
