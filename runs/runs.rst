@@ -489,6 +489,17 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 73
      - 0
      - 10,980
+   * - PM1
+     - e0ac278 (release 1.4's change), judged at 555a4c0
+     - metal-only change of SP1's layout, 13 spares and 26 nets on M1 to
+       M5; whole sign-off: frozen passed with no cell added, every check
+       passed but the record, which needs its first ``--record``
+     - +83.3
+     - 0
+     - +9.4
+     - base's
+     - 0
+     - 10,980
 
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
@@ -511,10 +522,11 @@ gated macro clocks*, which also gives the trials L1b, L1c and L2a to L2e,
 1.2 and 1.3 from a clean clone*, *R5: release 1.3 rebuilt from a clean
 clone*, *PA1: release 1.4's RTL, the request pause*, *PA2: release 1.4's
 bench, the request pause*, *B1: the bench's reset fault*, *SP1: release
-1.3.1 with spare cells*, which also gives SP1a). Trials T14 and T15 are
+1.3.1 with spare cells*, which also gives SP1a, *PM1: release 1.4 in
+metal*). Trials T14 and T15 are
 described in *DOWNY-VQM integration notes*, section "Trunk wires beside the
 reserved tracks".
-Rows S1 to S11, T10, R1 to R5, E1 to E3, ECO1, G1, G5, L2 and SP1 give sign-off's own slacks over every
+Rows S1 to S11, T10, R1 to R5, E1 to E3, ECO1, G1, G5, L2, SP1 and PM1 give sign-off's own slacks over every
 mode and corner. Rows T1 to T9, T12 to T15, G3, L1 and SP1a give the flow's own figures after its
 extraction (routed) or at global route, where the overflow is the one after
 the route stage's repair.
