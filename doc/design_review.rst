@@ -582,9 +582,9 @@ S6, where the trunk's distribution nets have double spacing again.
        issued keeps ``pending`` clear and is requested after the resume
        only if it is still eligible. The sentence that at most one VOQ has
        ``pending`` set for a request outside the crossing holds.
-     - Bench pause run, to be added: a pause with ``req_ready`` low so that
-       the output register is full, an op during the pause that makes the
-       picked VOQ ineligible, then the resume, counting requests per VOQ.
+     - Bench pause run (run PA2): a full crossing with the output register
+       held, and the requests counted after the resume. A pick made
+       ineligible during the pause is not targeted.
    * - 24b
      - A pause beat accepted in the cycle in which ``core_rst_n`` falls, or
        up to four cycles later while ``enq_ready`` is still high. The
@@ -605,9 +605,9 @@ S6, where the trunk's distribution nets have double spacing again.
        the core logic enters reset, and one whose reply has not left by
        then is discarded without a reply. Software treats every core reset
        as a resume. The row in section "Request pause" already reads so.
-     - Bench reset_core run, to be added: a pause beat at each of the
-       cycles 0 to 4 after the fall, with ``stat_ready`` high and low, and
-       requests after the reset without a resume.
+     - Bench pause run, core-reset case (run PA2): requests flow after the
+       reset without a resume. A beat in cycles 0 to 4 after the fall is not
+       targeted.
    * - 24c
      - A fabric reset during a pause. ``fab_held_at_core`` resets the core
        half of each FIFO, ``fab_flush`` clears ``pending`` in every cycle,
@@ -619,9 +619,8 @@ S6, where the trunk's distribution nets have double spacing again.
        interface says.
      - minor
      - None needed.
-     - Bench reset_fab run, to be added: a fabric reset inside a pause,
-       grants in the bank queues, then the resume, counting outstanding
-       requests per VOQ.
+     - Bench pause run, fabric-reset case (run PA2): the bit stays set and
+       nothing is requested until the resume.
    * - 24d
      - A grant during the pause for a VOQ that was requested before it. The
        grant clears ``pending`` at W, the VOQ is open again if it is still
@@ -637,9 +636,8 @@ S6, where the trunk's distribution nets have double spacing again.
        whose request has not yet reached ``req_`` clears ``pending`` all the
        same, so a scheduler that grants without a request during a pause
        can get a second request for that VOQ after the resume.
-     - Bench pause run, to be added: grants during the pause for VOQs
-       requested before it, balance kept below the request level, each
-       requested exactly once after the resume.
+     - Bench pause run under traffic (run PA2): grants during the pause and
+       their VOQs requested after the resume.
    * - 24e
      - A resume with eligible VOQs in every bank. During the pause
        ``pick_q`` and ``pointer_q`` hold (``pick_hold``), and each bank's
@@ -656,9 +654,9 @@ S6, where the trunk's distribution nets have double spacing again.
        held in the output register enters the crossing at edge 0 of that
        reply at the latest, when the crossing has room and no fabric reset
        is in progress.
-     - Bench pause run, to be added: eight banks with several eligible VOQs
-       each, a pause of 2,000 cycles, then the resume, every eligible VOQ
-       requested once and the held one by edge 0 of the resume's reply.
+     - Bench pause run under traffic (run PA2): every eligible VOQ without
+       ``pending`` requested after the resume. The bound at edge 0 of the
+       resume's reply is not checked.
    * - 24f
      - Opcode 7 and a profile access to level 3. Both reach ``REJECT`` with
        ``op_q`` 7, 3 or 4, so the reply kind stays 3 and the bit is not
@@ -668,9 +666,8 @@ S6, where the trunk's distribution nets have double spacing again.
        into a pause with kind 1.
      - minor
      - None needed.
-     - Bench config run, to be added in release 1.4's bench: opcode 7 and
-       level-3 profile accesses with ``enq_data[0]`` set, each rejected and
-       followed by requests, and opcode 6 at addresses whose bits 4:3 are 3.
+     - Release 1.4's config run (run PA2): opcode 7 and level-3 profile
+       accesses still rejected.
    * - 24g
      - A second configuration beat right behind the pause beat. With the
        start at edge s, the reply can be taken at s+4 at the earliest,
@@ -683,8 +680,7 @@ S6, where the trunk's distribution nets have double spacing again.
        behind it, as behind any configuration beat.
      - minor
      - None needed.
-     - Bench config run, to be added: pause, resume and pause beats back to
-       back with ``stat_ready`` high, and again with it low.
+     - Bench pause run, back-to-back and held-beat cases (run PA2).
    * - 24h
      - Scan. In run S11's release 1.3 netlist every register is an SDFH
        cell with a ``QN`` output only. ``u_config.reply_valid_q`` and
@@ -701,8 +697,8 @@ S6, where the trunk's distribution nets have double spacing again.
        a core chain with ``SE`` on ``scan_en``, and the spares near
        ``vqm_config`` are clocked from a free core clock leaf when the tree
        is built. The change then moves only ``D`` and ``QN``.
-     - Scan shift through every chain on the change's final layout, with
-       release 1.3.1's chain lengths, to be added for release 1.4.
+     - ``make pause-scan-shift``: every chain of release 1.4's final
+       netlist, with release 1.3.1's chain lengths, and its selftest.
    * - 24i
      - Reset of the bit. Its next value is ``data_q[0]`` when loaded,
        itself otherwise, and 0 while the configuration unit's ``reset_q``
@@ -715,10 +711,9 @@ S6, where the trunk's distribution nets have double spacing again.
        reset.
      - minor
      - None in the plan.
-     - Four-state reset check on release 1.4's RTL and on the change's
-       netlist, to be added: the bit (under its spare's instance name in the
-       netlist) known after every core reset, with a pause beat just before
-       one. A copy without the reset term must fail.
+     - ``make pause-four-state-rtl`` on release 1.4's RTL, with pause beats
+       before a core and a fabric reset, and its selftest on a copy without
+       the reset term (run PA1). Not run on the changed netlist.
    * - 24j
      - Equivalence. The change puts the bit on a spare flop with the
        spare's instance name, so matching by name leaves ``pause_q``
@@ -735,8 +730,11 @@ S6, where the trunk's distribution nets have double spacing again.
        its spare, kept with the equivalence settings. A selftest copy in
        which the spare's ``D`` comes from ``data_q[1]`` must be refused at
        that register.
-     - Equivalence of the change's routed netlist and its selftest, to be
-       added.
+     - Sign-off's equivalence and RTL checks on release 1.4 (run PM1) pass
+       without a map. The project's own equivalence of the routed netlist
+       ends undecided and is a listed miss (``make
+       pause-equivalence-final``, run PM1); no map and no selftest copy
+       were written.
    * - 24k
      - Spare cells. The plan's section on release 1.3.1's spares is missing,
        so only the gate table could be checked. The full comparison is one
@@ -763,9 +761,9 @@ S6, where the trunk's distribution nets have double spacing again.
        one NAND2 and two inverters, close enough to the AND3 to keep that
        path's slack. The full comparison must be traced again on release
        1.3.1's netlist.
-     - The change's own spare check, which fails when a function has no free
-       spare within the distance, with a bad case, to be added. Sign-off's
-       frozen check and its timing at SS and FF on the changed layout.
+     - ``make pause-eco-selftest``: the mapping refuses the change with
+       every spare near ``vqm_config`` taken as used. Sign-off's frozen
+       check and its timing at SS and FF on the changed layout (run PM1).
    * - 24l
      - The edge claim. With the start at edge s, ``pause_q`` and the status
        unit's reply register both load at s+2, and the record reaches
@@ -779,10 +777,9 @@ S6, where the trunk's distribution nets have double spacing again.
        crossing.
      - minor
      - None needed.
-     - Bench pause run, to be added: ``req_ready`` held low before the pause
-       so that eight requests wait in the crossing and one on ``req_``,
-       then high, expecting nine requests and no more until the resume.
-       Once more with ``stat_ready`` low during the pause beat.
+     - Bench pause run, full-crossing case (run PA2): nine requests after
+       edge 0 and none more until the resume. ``stat_ready`` low during the
+       beat is not targeted.
    * - 24m
      - The FIFO with its write handshake masked, and the manager behind it.
        The FIFO moves its pointers and entries on ``wr_fire`` alone, and the
@@ -796,8 +793,9 @@ S6, where the trunk's distribution nets have double spacing again.
        FIFO's write is still their AND, so the proof carries over.
      - minor
      - None needed.
-     - Bench pause and backpressure runs, and ``make proof-fab-flush`` on
-       release 1.4's RTL, to be added.
+     - Bench pause and backpressure runs (run PA2). ``make
+       pause-proof-fab-flush`` on release 1.4's RTL fails by induction, a
+       listed miss (run PM1).
    * - 24n
      - Other units that might assume opcode 6 is rejected. The crossbar
        counts opcode 6 as no VOQ access, so it needs no bank credit and no
@@ -809,7 +807,7 @@ S6, where the trunk's distribution nets have double spacing again.
        only bit 1's ``D`` net changes.
      - minor
      - None needed in the RTL.
-     - Bench config and random runs on release 1.4, to be added.
+     - Release 1.4's config and random runs (runs PA2 and PM1).
    * - 24o
      - Release 1.4's tests. The plan's section names no test of its own.
        The locked bench rejects opcodes above 4 (5 and up in release 1.1's
@@ -823,5 +821,5 @@ S6, where the trunk's distribution nets have double spacing again.
        model's request checks, a config run that ends on a resume and a new
        pause run, with sign-off run on the patched bench. The locked bench's
        config run on release 1.4 is listed as an expected miss.
-     - The release 1.4 bench patch's config, pause and random runs, to be
-       added.
+     - ``pause/bench.patch``: the config run, which takes the pause run's
+       cases first, and the pause and random runs, in sign-off (run PM1).
