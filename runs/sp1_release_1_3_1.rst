@@ -108,7 +108,8 @@ Sign-off
 
 ``signoff run signoff/downy_vqm_lp-spares.toml -j 6`` took 30 min 45 s and
 passed every check but the record, which has no row for the new
-configuration and needs its first ``--record``, which is the integrator's:
+configuration and needs its first ``--record``, made in the release's
+clean-clone run:
 
 .. code-block:: text
 
@@ -180,7 +181,7 @@ Stage times
 Not checked
 -----------
 
-- The record check, until the integrator's ``--record`` run.
+- The record check, until the clean-clone run with ``--record``.
 - Release 1.3's collision tests and the equivalence selftest on the macro
   gates were not repeated on this netlist. The four-state reset check runs
   on release 1.3's RTL, which the spares leave unchanged, so it says nothing
