@@ -401,9 +401,41 @@ frozen check compares the final layout with release 1.3.1's to say so.
 A chip that has built release 1.3.1's base layers needs new masks for M1
 to M5 and the vias V1 to V4 only.
 
-The change takes 13 of the 836 spares (12 gates and one scan flop) near
-``vqm_config`` and the request FIFO, so 823 stay free for later changes,
-and every cluster but the ones it used is still complete.
+The change takes 13 of the 836 spares (12 gates and one scan flop), ten of
+them from cluster 11 beside ``vqm_config`` and one each from clusters 1, 5
+and 10 (run PM1). 823 stay free for later changes, and 34 of the 38
+clusters are still complete. Cluster 11 keeps one inverter, its buffers,
+NOR2, AOI22 and XOR2 cells and one flop.
+
+Timing and power, from sign-off (run PM1) beside release 1.3's (runs L2
+and S11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - power on the workload (TT, 3 mW a macro added)
+     - 70.99 mW
+     - 70.54 mW
+   * - setup / hold, every mode and corner
+     - +142.9 / +7.8 ps
+     - +83.3 / +9.4 ps
+   * - worst setup at SS through the change (the bit into the request
+       FIFO)
+     -
+     - +306.7 ps
+   * - worst hold at FF through the change (into the bit)
+     -
+     - +47.4 ps
+   * - static drop, VDD / VSS
+     - 0.43% / 0.29%
+     - 0.43% / 0.29%
+
+The change adds no path to a port and moves no cell, and only the 26 nets
+that it routes again gain or lose wire, so the ports' timing stays release
+1.3.1's; ``make pause-view-changes`` compares the two releases' models.
 
 Footprint
 ---------
