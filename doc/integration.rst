@@ -434,8 +434,12 @@ and S11):
      - 0.43% / 0.29%
 
 The change adds no path to a port and moves no cell, and only the 26 nets
-that it routes again gain or lose wire, so the ports' timing stays release
-1.3.1's; ``make pause-view-changes`` compares the two releases' models.
+that it routes again gain or lose wire. ``make pause-view-changes`` finds
+every pin and arc of release 1.3.1's timing models, with the largest change
+3.9 ps of setup at ``deq_voq[7]`` at SS (2.3 ps at TT, 1.6 ps at FF), the
+clock tree paths within 0.01 ns and clock to output within 0.03 ns (run
+S12). A top that has taken release 1.3.1's models can keep them for
+release 1.4 within those margins, or take release 1.4's.
 
 Footprint
 ---------
