@@ -67,3 +67,37 @@ downy_vqm_lp,setup_slack_ns,0.142894
 downy_vqm_lp,synth_cells,56826
 downy_vqm_lp,timed_endpoints,81163
 downy_vqm_lp,wire_length_um,578480
+downy_vqm_lp-pause,bench_deq_per_cycle,1
+downy_vqm_lp-pause,bench_enq_per_cycle,1
+downy_vqm_lp-pause,bench_grant_per_fabric_cycle,1
+downy_vqm_lp-pause,bench_status_latency_cycles,9
+downy_vqm_lp-pause,cell_area_um2,10979.9
+downy_vqm_lp-pause,core_area_um2,39121.1
+downy_vqm_lp-pause,die_area_um2,40033.2
+downy_vqm_lp-pause,excepted_endpoints,260
+downy_vqm_lp-pause,exceptions,11
+downy_vqm_lp-pause,hold_slack_ns,0.009351
+downy_vqm_lp-pause,max_delays_ns,1.111
+downy_vqm_lp-pause,period_ns,1.111
+downy_vqm_lp-pause,power_mw,70.5437
+downy_vqm_lp-pause,setup_slack_ns,0.083272
+downy_vqm_lp-pause,synth_cells,56453
+downy_vqm_lp-pause,timed_endpoints,81393
+downy_vqm_lp-pause,wire_length_um,585976
+downy_vqm_lp-spares,bench_deq_per_cycle,1
+downy_vqm_lp-spares,bench_enq_per_cycle,1
+downy_vqm_lp-spares,bench_grant_per_fabric_cycle,1
+downy_vqm_lp-spares,bench_status_latency_cycles,9
+downy_vqm_lp-spares,cell_area_um2,10979.9
+downy_vqm_lp-spares,core_area_um2,39121.1
+downy_vqm_lp-spares,die_area_um2,40033.2
+downy_vqm_lp-spares,excepted_endpoints,260
+downy_vqm_lp-spares,exceptions,11
+downy_vqm_lp-spares,hold_slack_ns,0.009351
+downy_vqm_lp-spares,max_delays_ns,1.111
+downy_vqm_lp-spares,period_ns,1.111
+downy_vqm_lp-spares,power_mw,70.5429
+downy_vqm_lp-spares,setup_slack_ns,0.083272
+downy_vqm_lp-spares,synth_cells,56826
+downy_vqm_lp-spares,timed_endpoints,81391
+downy_vqm_lp-spares,wire_length_um,585599
