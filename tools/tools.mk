@@ -6,6 +6,9 @@ SIMULATOR ?= poppy
 EQCHECK ?= eqcheck
 PYTHON ?= python3
 
+# Commands that the preflight looks for before make signoff
+TOOL_COMMANDS = $(SYNTHESIZER) $(PNR) $(SIMULATOR) $(EQCHECK)
+
 TOOL_THREADS ?= 4
 SYNTH_DIR := $(BUILD)/flow/synth
 EQCHECK_DIR := $(BUILD)/flow/eqcheck
