@@ -26,6 +26,7 @@ include spares/spares.mk
 include pause/pause.mk
 include pause/bench.mk
 include pause/eco.mk
+include rect/rect.mk
 include power/power.mk
 include tests/reset/bench_reset.mk
 

@@ -97,6 +97,10 @@ proc apply_padding {} {
 # merge at the east end beside the stat_ pins. The hub fills the west half of
 # the lower leg above a band for the fabric domain along the south pins.
 proc create_regions {} {
+  if {[llength $::floor_rectangle] == 2} {
+    create_rect_regions
+    return
+  }
   global core_margin region_gap macro_master macro_row_halo bank_beside_depth
   global fabric_band status_width region_net_pins region_rounds reply_merge_strip
   set block [ord::get_db_block]
@@ -149,10 +153,182 @@ proc create_regions {} {
   dict set regions fabric [list {u_fabric. u_grant_fifo. u_req_fifo.} [list \
     [list [expr {$m + $gap}] $m [expr {$width / 2 - $gap}] [expr {$m + $fabric_band}]]]]
 
-  # Members
-  # Registers and clock gates keep their module path, so they join by name. The
-  # placer keeps every other cell out of a region, so the logic joins too: each
-  # round, a cell takes the region that most of its neighbours on small nets have.
+  make_regions $regions [label_regions $regions [expr {[dict size $macro_boxes] / 2}]]
+}
+
+# Regions of the rectangle
+# The hub takes the west column above a band for the fabric domain along the
+# south pins. Group U's macros stand against the north edge and group L's
+# against the south edge, each bank with its channel and a band towards the
+# middle of the die. The profile copies share the middle, and the status
+# merge takes its east end beside the stat_ pins. Every size comes from the
+# cells that the region takes, at one density over the die.
+proc rect_region_names {} {
+  global reply_merge_strip
+  set regions [dict create]
+  for {set bank 0} {$bank < 8} {incr bank} {
+    if {$reply_merge_strip > 0 && $bank > 0 && $bank < 4} {
+      dict set regions merge_$bank [list {} {}]
+    }
+    dict set regions bank_$bank [list "g_bank\[$bank\]." {}]
+  }
+  dict set regions profiles_u [list u_profiles_u. {}]
+  dict set regions status [list u_status. {}]
+  dict set regions profiles_l [list u_profiles_l. {}]
+  dict set regions hub [list {u_request. u_crossbar. u_config.} {}]
+  dict set regions fabric [list {u_fabric. u_grant_fifo. u_req_fifo.} {}]
+  return $regions
+}
+
+# Area of a cell with its scan twin in place of a plain flop
+proc twin_area {inst} {
+  global scan_twins vt_tags
+  set master [$inst getMaster]
+  foreach {flop twin} $scan_twins {
+    foreach vt $vt_tags {
+      if {[$master getName] eq "${flop}_ASAP7_75t_$vt"} {
+        set master [[ord::get_db] findMaster ${twin}_ASAP7_75t_$vt]
+      }
+    }
+  }
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Cell area by region, with the merge strips counted in their banks
+proc rect_region_areas {label} {
+  set block [ord::get_db_block]
+  set areas [dict create]
+  foreach name {hub fabric profiles_u profiles_l status bank_0 bank_1 bank_2 bank_3 bank_4 bank_5 bank_6 bank_7} {
+    dict set areas $name 0.0
+  }
+  dict for {id region_name} $label {
+    regsub {^merge_} $region_name bank_ region_name
+    dict set areas $region_name [expr {[dict get $areas $region_name] + [twin_area [odb::dbInst_getInst $block $id]]}]
+  }
+  return $areas
+}
+
+# Boxes of the rectangle's regions for macro boxes by bank. The hub column
+# takes its cells at its own density. The east side's density is found so
+# that the banks, the profile copies and the status merge fill it, each at
+# that density times its weight in region_weight. Returns the regions, the
+# east side's density and the hub's.
+proc rect_geometry {regions areas macro_boxes} {
+  global core_margin region_gap macro_row_halo floor_rectangle region_weight
+  lassign $floor_rectangle width height
+  set m $core_margin
+  set gap $region_gap
+
+  # Hub column and fabric band
+  set group_left [tcl::mathfunc::min {*}[lmap box [concat {*}[dict values $macro_boxes]] {lindex $box 0}]]
+  set hub_right [expr {$group_left - $macro_row_halo - $gap}]
+  set hub_width [expr {$hub_right - $m}]
+  set hub_density [expr {([dict get $areas hub] + [dict get $areas fabric]) / ($hub_width * ($height - 2 * $m - $gap))}]
+  set fabric_top [expr {$m + [dict get $areas fabric] / ($hub_density * $hub_width)}]
+  dict set regions fabric [list [lindex [dict get $regions fabric] 0] [list [list $m $m $hub_right $fabric_top]]]
+  dict set regions hub [list [lindex [dict get $regions hub] 0] [list [list $m [expr {$fabric_top + $gap}] $hub_right [expr {$height - $m}]]]]
+
+  set low 0.05
+  set high 0.95
+  for {set step 0} {$step < 40} {incr step} {
+    set density [expr {($low + $high) / 2}]
+
+    # Banks: the channel between the pair and a band towards the middle
+    set middle_bottom $m
+    set middle_top [expr {$height - $m}]
+    dict for {bank boxes} $macro_boxes {
+      lassign [lsort -real -index 0 $boxes] west east
+      lassign $west west_left macro_bottom west_right macro_top
+      lassign $east east_left - east_right
+      set channel [list [expr {$west_right + $macro_row_halo}] $macro_bottom [expr {$east_left - $macro_row_halo}] $macro_top]
+      set channel_area [expr {([lindex $channel 2] - [lindex $channel 0]) * ($macro_top - $macro_bottom)}]
+      set x0 [expr {$west_left + $gap}]
+      set x1 [expr {$east_right - $gap}]
+      set bank_density [expr {$density * [dict get $region_weight bank]}]
+      set depth [expr {max(2 * $gap, ([dict get $areas bank_$bank] / $bank_density - $channel_area) / ($x1 - $x0))}]
+      if {$bank < 4} {
+        set band [list $x0 [expr {$macro_bottom - $gap - $depth}] $x1 [expr {$macro_bottom - $gap}]]
+        set middle_top [expr {min($middle_top, [lindex $band 1] - $gap)}]
+      } else {
+        set band [list $x0 [expr {$macro_top + $gap}] $x1 [expr {$macro_top + $gap + $depth}]]
+        set middle_bottom [expr {max($middle_bottom, [lindex $band 3] + $gap)}]
+      }
+      # The upper group's merge cells of several banks take a strip along
+      # the foot of the last bank's band, as in the L.
+      if {[dict exists $regions merge_$bank]} {
+        global reply_merge_strip
+        lassign $band x0 y0 x1 y1
+        dict set regions merge_$bank [list {} [list [list $x0 $y0 $x1 [expr {$y0 + $reply_merge_strip}]]]]
+        set band [list $x0 [expr {$y0 + $reply_merge_strip + $gap}] $x1 $y1]
+      }
+      dict set regions bank_$bank [list "g_bank\[$bank\]." [list $channel $band]]
+    }
+
+    # Middle: the status merge at the east end, the profile copies west of
+    # it, group U's copy above group L's
+    set middle_height [expr {$middle_top - $middle_bottom}]
+    if {$middle_height <= 2 * $gap} {
+      set low $density
+      continue
+    }
+    set status_left [expr {$width - $m - [dict get $areas status] / ($density * [dict get $region_weight status] * $middle_height)}]
+    set profiles_left [expr {$group_left + $gap}]
+    set profiles_right [expr {$status_left - $gap}]
+    set profiles [expr {[dict get $areas profiles_u] + [dict get $areas profiles_l]}]
+    if {$profiles_right <= $profiles_left
+        || $profiles / (($profiles_right - $profiles_left) * ($middle_height - $gap)) > $density * [dict get $region_weight profiles]} {
+      set low $density
+    } else {
+      set high $density
+    }
+  }
+  dict set regions status [list u_status. [list [list $status_left $middle_bottom [expr {$width - $m}] $middle_top]]]
+  set split [expr {$middle_top - [dict get $areas profiles_u] / $profiles * $middle_height}]
+  dict set regions profiles_u [list u_profiles_u. [list [list $profiles_left [expr {$split + $gap / 2}] $profiles_right $middle_top]]]
+  dict set regions profiles_l [list u_profiles_l. [list [list $profiles_left $middle_bottom $profiles_right [expr {$split - $gap / 2}]]]]
+  return [list $regions $density $hub_density]
+}
+
+proc create_rect_regions {} {
+  global macro_master
+  set block [ord::get_db_block]
+  set macro_boxes [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} { continue }
+    regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank
+    set box [$inst getBBox]
+    dict lappend macro_boxes $bank [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+
+  set label [label_regions [rect_region_names] 4]
+  set areas [rect_region_areas $label]
+  lassign [rect_geometry [rect_region_names] $areas $macro_boxes] regions density hub_density
+  puts [format "regions: %.0f um2 of cells, east side at %.1f%%, hub column at %.1f%%" \
+    [tcl::mathop::+ {*}[dict values $areas]] [expr {100 * $density}] [expr {100 * $hub_density}]]
+
+  # Region table: cell area over box area, a bank with its merge strip
+  set box_areas [dict create]
+  dict for {region_name spec} $regions {
+    regsub {^merge_} $region_name bank_ name
+    foreach box [lindex $spec 1] {
+      lassign $box x0 y0 x1 y1
+      dict set box_areas $name [expr {[expr {[dict exists $box_areas $name] ? [dict get $box_areas $name] : 0.0}] + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+  }
+  dict for {name box_area} $box_areas {
+    puts [format "regions: table %-10s box %7.0f um2, cells %6.0f um2, density %.1f%%" $name $box_area \
+      [dict get $areas $name] [expr {100 * [dict get $areas $name] / $box_area}]]
+  }
+  make_regions $regions $label
+}
+
+# Region of every cell, by name and then by its neighbours
+# Registers and clock gates keep their module path, so they join by name. The
+# placer keeps every other cell out of a region, so the logic joins too: each
+# round, a cell takes the region that most of its neighbours on small nets have.
+proc label_regions {regions group_banks} {
+  global region_net_pins region_rounds
+  set block [ord::get_db_block]
   set label [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { continue }
@@ -177,7 +353,6 @@ proc create_regions {} {
   # A merge cell of one bank stays with its bank. One of several banks of the
   # upper group joins the last of them, nearest the cut, so that the group's
   # merged reply crosses once. Any other merge cell joins the status merge.
-  set group_banks [expr {[dict size $macro_boxes] / 2}]
   set reply_cone [exclusive_cone {^u_status\.reply_data_q\[}]
   foreach id $reply_cone {
     set banks [source_banks $id]
@@ -230,6 +405,15 @@ proc create_regions {} {
     set label [dict merge $label $found]
   }
 
+  return $label
+}
+
+# Regions and their groups from the boxes and the labels
+proc make_regions {regions label} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set inst_of([$inst getId]) $inst
+  }
   set members [dict create]
   dict for {id region_name} $label {
     dict lappend members $region_name $inst_of($id)

@@ -36,23 +36,34 @@ set tap [$db findMaster $tap_master]
 set tap_share [expr {double([$tap getWidth]) / $unit / $tap_distance}]
 set core_area [expr {($cell_area + $macro_area) / ($floor_utilization - $tap_share)}]
 
-# The L core is 1.5 H^2 - 6 m H + 4 m^2 for die height H and margin m.
+# The L core is 1.5 H^2 - 6 m H + 4 m^2 for die height H and margin m. The
+# rectangle is the slot's.
 set m $core_margin
-if {$floor_height eq ""} {
-  set height [expr {(6.0 * $m + sqrt(12.0 * $m * $m + 6.0 * $core_area)) / 3.0}]
-} else {
-  set height $floor_height
-}
 set step [expr {2 * $row_height}]
-set height [expr {ceil($height / $step - 1e-6) * $step}]
-set width [expr {2.0 * $height}]
-set half [expr {$height / 2.0}]
-puts [format "floorplan: cells %.0f um2 with scan twins, macros %.0f um2, L core %.0f um2 at %.0f%%" \
-  $cell_area $macro_area $core_area [expr {100 * $floor_utilization}]]
-puts [format "floorplan: die %.3f x %.3f um, notch x >= %.3f, y >= %.3f" $width $height [expr {$width / 2}] $half]
+if {[llength $floor_rectangle] == 2} {
+  lassign $floor_rectangle width height
+  set core_area [expr {($width - 2 * $m) * ($height - 2 * $m)}]
+  puts [format "floorplan: cells %.0f um2 with scan twins, macros %.0f um2, rectangle core %.0f um2, %.1f%% with taps" \
+    $cell_area $macro_area $core_area [expr {100 * (($cell_area + $macro_area) / $core_area + $tap_share)}]]
+  puts [format "floorplan: die %.3f x %.3f um" $width $height]
+  initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list $m $m [expr {$width - $m}] [expr {$height - $m}]] -site $site_name
+} else {
+  if {$floor_height eq ""} {
+    set height [expr {(6.0 * $m + sqrt(12.0 * $m * $m + 6.0 * $core_area)) / 3.0}]
+  } else {
+    set height $floor_height
+  }
+  set height [expr {ceil($height / $step - 1e-6) * $step}]
+  set width [expr {2.0 * $height}]
+  set half [expr {$height / 2.0}]
+  puts [format "floorplan: cells %.0f um2 with scan twins, macros %.0f um2, L core %.0f um2 at %.0f%%" \
+    $cell_area $macro_area $core_area [expr {100 * $floor_utilization}]]
+  puts [format "floorplan: die %.3f x %.3f um, notch x >= %.3f, y >= %.3f" $width $height [expr {$width / 2}] $half]
 
-lassign [l_outline $height $m] die_polygon core_polygon
-initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site_name
+  lassign [l_outline $height $m] die_polygon core_polygon
+  initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site_name
+}
 
 # Tracks, with one in four left out on M6 and M7
 source $platform_dir/openRoad/make_tracks.tcl
@@ -84,11 +95,13 @@ foreach layer_name $reserved_layers {
 }
 
 # Notch keep-out on every layer
-set notch [list [dbu [expr {$width / 2}]] [dbu $half] [dbu $width] [dbu $height]]
-odb::dbBlockage_create $block {*}$notch
-foreach layer [[$db getTech] getLayers] {
-  if {[$layer getType] in {ROUTING CUT}} {
-    odb::dbObstruction_create $block $layer {*}$notch
+if {[llength $floor_rectangle] != 2} {
+  set notch [list [dbu [expr {$width / 2}]] [dbu $half] [dbu $width] [dbu $height]]
+  odb::dbBlockage_create $block {*}$notch
+  foreach layer [[$db getTech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+      odb::dbObstruction_create $block $layer {*}$notch
+    }
   }
 }
 
@@ -115,15 +128,59 @@ proc snap_down {value origin grid} {
   return [expr {$origin + floor(($value - $origin) / $grid + 1e-6) * $grid}]
 }
 
+# Channel width of a group of four banks between left and right, and the x of
+# each macro, west and east of each bank in turn
+proc group_columns {left right} {
+  global macro_bank_gap macro_width m site_width
+  set channel [expr {($right - $left - 3 * $macro_bank_gap) / 4.0 - 2 * $macro_width}]
+  set columns {}
+  for {set i 0} {$i < 4} {incr i} {
+    set x0 [expr {$left + $i * ($channel + 2 * $macro_width + $macro_bank_gap)}]
+    set x1 [expr {$x0 + $macro_width + $channel}]
+    lappend columns [snap_down $x0 $m $site_width] [snap_down $x1 $m $site_width]
+  }
+  return [list $channel $columns]
+}
+
 # Each bank's two macros face each other across a channel that holds its pipeline.
 # The left one is mirrored (MY) so that its pins, on the west side in R0, face east.
 # Group U hangs from the north edge of the upper leg, group L from the notch's south edge.
-set group_u [list $m [expr {$width / 2 - $m}] [expr {$height - $m - $macro_height}]]
-set group_l [list [expr {$width / 2}] [expr {$width - $m}] [expr {$half - $m - $macro_height}]]
+# In the rectangle, group U stands against the north edge and group L against
+# the south edge, both east of a hub column as wide as its cells and the
+# fabric domain's need at the die's density.
+if {[llength $floor_rectangle] == 2} {
+  set regions [rect_region_names]
+  set areas [rect_region_areas [label_regions $regions 4]]
+  set top_y [snap_down [expr {$height - $m - $macro_height}] 0.0 $macro_y_grid]
+  set bottom_y [expr {ceil($m / $macro_y_grid - 1e-6) * $macro_y_grid}]
+  set low 20.0
+  set high [expr {$width / 2}]
+  for {set step 0} {$step < 30} {incr step} {
+    set hub_width [expr {($low + $high) / 2}]
+    set left [snap_down [expr {$m + $hub_width + $region_gap + $macro_row_halo}] $m $site_width]
+    set macro_boxes [dict create]
+    foreach {first y} [list 0 $top_y 4 $bottom_y] {
+      lassign [group_columns $left [expr {$width - $m}]] channel columns
+      foreach {x0 x1} $columns bank [list $first [expr {$first + 1}] [expr {$first + 2}] [expr {$first + 3}]] {
+        foreach x [list $x0 $x1] {
+          dict lappend macro_boxes $bank [list $x $y [expr {$x + $macro_width}] [expr {$y + $macro_height}]]
+        }
+      }
+    }
+    lassign [rect_geometry $regions $areas $macro_boxes] - density hub_density
+    if {$hub_density > $density} { set low $hub_width } else { set high $hub_width }
+  }
+  puts [format "floorplan: regions hold %.0f um2, hub column %.2f um wide at %.1f%%, east side at %.1f%%" \
+    [tcl::mathop::+ {*}[dict values $areas]] $hub_width [expr {100 * $hub_density}] [expr {100 * $density}]]
+  set group_u [list $left [expr {$width - $m}] $top_y]
+  set group_l [list $left [expr {$width - $m}] $bottom_y]
+} else {
+  set group_u [list $m [expr {$width / 2 - $m}] [snap_down [expr {$height - $m - $macro_height}] 0.0 $macro_y_grid]]
+  set group_l [list [expr {$width / 2}] [expr {$width - $m}] [snap_down [expr {$half - $m - $macro_height}] 0.0 $macro_y_grid]]
+}
 foreach {first group} [list 0 $group_u 4 $group_l] {
-  lassign $group left right top_y
-  set y [snap_down $top_y 0.0 $macro_y_grid]
-  set channel [expr {($right - $left - 3 * $macro_bank_gap) / 4.0 - 2 * $macro_width}]
+  lassign $group left right y
+  lassign [group_columns $left $right] channel columns
   if {$channel < $macro_channel_min} {
     error [format "bank channel %.2f um is below %.2f um" $channel $macro_channel_min]
   }
@@ -134,10 +191,7 @@ foreach {first group} [list 0 $group_u 4 $group_l] {
     if {[llength $pair] != 2} {
       error "bank $bank has [llength $pair] macros"
     }
-    set x0 [expr {$left + $i * ($channel + 2 * $macro_width + $macro_bank_gap)}]
-    set x1 [expr {$x0 + $macro_width + $channel}]
-    set x0 [snap_down $x0 $m $site_width]
-    set x1 [snap_down $x1 $m $site_width]
+    lassign [lrange $columns [expr {2 * $i}] [expr {2 * $i + 1}]] x0 x1
     foreach inst $pair x [list $x0 $x1] orient {MY R0} {
       $inst setOrient $orient
       $inst setLocation [dbu $x] [dbu $y]
@@ -177,6 +231,62 @@ if {$pin_reference ne ""} {
   set ports [llength [$block getBTerms]]
   if {$copied != $ports} { error "floorplan: $copied pins copied from $pin_reference for $ports ports" }
   puts "floorplan: $copied pins copied from $pin_reference"
+} elseif {[info exists ::env(FLOW_PIN_ORDER)] && $::env(FLOW_PIN_ORDER) ne ""} {
+  # Pins in the reference's order along each edge, evenly spread over the
+  # edge's span: the west edge whole, the south edge along the hub's foot and
+  # the east edge between the two macro rows
+  set stream [open $::env(FLOW_PIN_ORDER) r]
+  set text [read $stream]
+  close $stream
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pin_text]} {
+    error "floorplan: no PINS section in $::env(FLOW_PIN_ORDER)"
+  }
+  set reference [dict create]
+  foreach {- name x y} [regexp -all -inline -- {- (\S+) \+ NET [^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $pin_text] {
+    dict set reference $name [list $x $y]
+  }
+  set macro_tops {}
+  set macro_bottoms {}
+  set group_left $width
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} { continue }
+    set box [$inst getBBox]
+    set group_left [expr {min($group_left, [um [$box xMin]])}]
+    if {[um [$box yMin]] < $height / 2} { lappend macro_tops [um [$box yMax]] } else { lappend macro_bottoms [um [$box yMin]] }
+  }
+  set spans [dict create \
+    left [list $m [expr {$height - $m}]] \
+    bottom [list $m [expr {$group_left - $macro_row_halo - $region_gap}]] \
+    right [list [expr {[tcl::mathfunc::max {*}$macro_tops] + $macro_row_halo}] [expr {[tcl::mathfunc::min {*}$macro_bottoms] - $macro_row_halo}]]]
+  set placed 0
+  dict for {side patterns} $pin_sides {
+    set names {}
+    foreach pattern $patterns {
+      foreach port [get_ports $pattern] {
+        set name [get_full_name $port]
+        if {![dict exists $reference $name]} { error "floorplan: $::env(FLOW_PIN_ORDER) has no pin $name" }
+        lappend names [list $name {*}[dict get $reference $name]]
+      }
+    }
+    set along [expr {$side eq "bottom" ? 1 : 2}]
+    set names [lsort -integer -index $along $names]
+    lassign [dict get $spans $side] first last
+    set pitch [expr {($last - $first) / [llength $names]}]
+    set layer [expr {$side eq "bottom" ? $pin_layer_vertical : $pin_layer_horizontal}]
+    set size [expr {$side eq "bottom" ? {0.024 0.084} : {0.084 0.024}}]
+    set k 0
+    foreach entry $names {
+      set offset [expr {$first + ($k + 0.5) * $pitch}]
+      set location [dict get [dict create left [list 0 $offset] bottom [list $offset 0] right [list $width $offset]] $side]
+      place_pin -pin_name [lindex $entry 0] -layer $layer -location $location -pin_size $size -force_to_die_boundary
+      incr k
+      incr placed
+    }
+    puts [format "floorplan: %d pins on the %s side from %.3f to %.3f um, pitch %.3f um on %s" \
+      [llength $names] $side $first $last $pitch $layer]
+  }
+  set ports [llength [$block getBTerms]]
+  if {$placed != $ports} { error "floorplan: $placed pins placed for $ports ports" }
 } else {
   set pin_regions [dict create \
     left   "left:*" \

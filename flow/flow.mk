@@ -24,8 +24,11 @@ endef
 
 # A speed grade copies release 1.0.1's pins from the DEF that FLOW_PIN_REFERENCE names.
 FLOW_PIN_REFERENCE ?=
-export FLOW_PIN_REFERENCE
-$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/floorplan.sha,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_PIN_REFERENCE)))
+# A derivative in an outline of its own places its pins in the order that
+# they have along each edge in the DEF that FLOW_PIN_ORDER names.
+FLOW_PIN_ORDER ?=
+export FLOW_PIN_REFERENCE FLOW_PIN_ORDER
+$(eval $(call content_stamp,$(FLOW_BUILD)/stamps/floorplan.sha,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_PIN_REFERENCE) $(FLOW_PIN_ORDER)))
 $(FLOW_BUILD)/floorplan/downy_vqm.odb: $(FLOW_BUILD)/stamps/floorplan.sha
 	$(call run_stage,floorplan)
 

@@ -3,19 +3,20 @@
 # Layout
 # VQM_LAYOUT in the environment names the layout: release (releases 1.0.1 and
 # 1.1, the default), g1100 (release 1.2, the 1,100 MHz grade, also taken when
-# VQM_GRADE is 1100), lp (release 1.3, gated macro clocks) or spares (release
-# 1.3.1, release 1.3 with spare cells). A setting that differs gives a value
-# for each, [layout RELEASE G1100 LP SPARES]; every other setting serves all
-# four. VQM_GRADE gives the constraints their core clock.
+# VQM_GRADE is 1100), lp (release 1.3, gated macro clocks), spares (release
+# 1.3.1, release 1.3 with spare cells) or rect (release 2.0, the rectangular
+# derivative). A setting that differs gives a value for each,
+# [layout RELEASE G1100 LP SPARES RECT]; every other setting serves all five.
+# VQM_GRADE gives the constraints their core clock.
 set vqm_grade [expr {[info exists ::env(VQM_GRADE)] ? $::env(VQM_GRADE) : 900}]
 if {$vqm_grade ni {900 1100}} {
   error "settings: VQM_GRADE is $vqm_grade, not 900 or 1100"
 }
 set vqm_layout [expr {[info exists ::env(VQM_LAYOUT)] ? $::env(VQM_LAYOUT) : ($vqm_grade == 1100 ? "g1100" : "release")}]
-if {$vqm_layout ni {release g1100 lp spares}} {
-  error "settings: VQM_LAYOUT is $vqm_layout, not release, g1100, lp or spares"
+if {$vqm_layout ni {release g1100 lp spares rect}} {
+  error "settings: VQM_LAYOUT is $vqm_layout, not release, g1100, lp, spares or rect"
 }
-proc layout {release g1100 lp spares} {
+proc layout {release g1100 lp spares rect} {
   return [set $::vqm_layout]
 }
 
@@ -39,6 +40,9 @@ set floor_utilization 0.50
 # that 50% utilization gave on the frozen netlist. An empty value derives it
 # from the netlist again.
 set floor_height 141.48
+# Release 2.0 takes the family's rectangular slot, width and height in um;
+# the other layouts are the L.
+set floor_rectangle [layout {} {} {} {} {246.24 123.12}]
 set core_margin 1.08
 set row_height 0.27
 set tap_distance 25
@@ -65,7 +69,9 @@ set padding_sites 1
 set gate_padding_pattern {^u_profiles_[ul]\.g_profile\[\d+\]\.g_level\[\d+\]\.u_gate\.u_icg$}
 set gate_padding_sites 16
 
-# Pin sides (edge names of the die's bounding box)
+# Pin sides (edge names of the die's bounding box). In the rectangle the
+# south pins take the hub's foot and the stat_ pins the east edge between the
+# two macro rows; the north edge abuts the chip's next block and has none.
 set pin_sides {
   left   {enq_* scan_* core_clk core_rst_n}
   bottom {deq_* grant_* req_* fab_clk fab_rst_n}
@@ -114,13 +120,17 @@ set scan_enable_port scan_en
 set scan_enable_fanout 16
 
 # Spare cells
-# Release 1.3.1 only. The scan stage fixes clusters of spare cells at grid
+# Releases 1.3.1 and 2.0 only. The scan stage fixes clusters of spare cells at grid
 # points of the placement regions after its first placement, so that the real
 # placement fills in around them, the spare flops join the chains and the
 # clock tree reaches them. Each box of a region listed here is cut into
 # columns x rows equal parts, with a cluster at the centre of each part.
 set spare_grid [layout {} {} {} {
   hub {4 4} fabric {1 1} profiles_u {2 1} profiles_l {1 1} status {2 1}
+  bank_0 {1 1} bank_1 {1 1} bank_2 {1 1} bank_3 {1 1}
+  bank_4 {1 1} bank_5 {1 1} bank_6 {1 1} bank_7 {1 1}
+} {
+  hub {3 4} fabric {2 1} profiles_u {3 1} profiles_l {3 1} status {1 2}
   bank_0 {1 1} bank_1 {1 1} bank_2 {1 1} bank_3 {1 1}
   bank_4 {1 1} bank_5 {1 1} bank_6 {1 1} bank_7 {1 1}
 }]
@@ -151,8 +161,8 @@ set spare_distance 40.0
 # its placement spreads further and inflates cells in crowded bins (runs G3
 # to G5: 64 tracks over at global route with the release's values, 31 so).
 # Release 1.3 has release 1.1's denser bank logic as well (runs L1 and L2).
-set place_density [layout 0.62 0.58 0.58 0.58]
-set place_routability_driven [layout 0 1 0 0]
+set place_density [layout 0.62 0.58 0.58 0.58 0.58]
+set place_routability_driven [layout 0 1 0 0 0]
 set place_max_fanout 24
 set report_paths 10
 
@@ -162,11 +172,16 @@ set region_net_pins 16
 set region_rounds 12
 set bank_beside_depth 17.0
 set fabric_band 8.0
-set status_width [layout 80.0 90.0 80.0 80.0]
+set status_width [layout 80.0 90.0 80.0 80.0 {}]
+# Release 2.0's regions share one density over the die, times these weights
+# on the east side. The middle of the rectangle carries the wiring from the
+# hub to every bank and from every bank to the status merge along its length,
+# so its regions are sparser and the banks denser (run RC1).
+set region_weight {bank 1.2 profiles 0.7 status 0.9}
 # Release 1.3's merge cells of several upper banks crowded M6 over bank 2's
 # macros (run L1). A strip this high along the foot of the last bank's band
 # takes them, so that the merge runs under the macros; 0 leaves them in the bank.
-set reply_merge_strip [layout 0 0 4.0 4.0]
+set reply_merge_strip [layout 0 0 4.0 4.0 4.0]
 
 # Global route
 set groute_adjust {M1 0.5 M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}

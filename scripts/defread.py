@@ -16,20 +16,20 @@ def read_settings(path):
     """The layout settings for the layout that VQM_LAYOUT names.
 
     Without VQM_LAYOUT, VQM_GRADE 1100 names the grade's layout and anything
-    else the release's. A setting written [layout RELEASE G1100 LP SPARES]
+    else the release's. A setting written [layout RELEASE G1100 LP SPARES RECT]
     takes the layout's value.
     """
     grade = os.environ.get("VQM_GRADE", "900")
     if grade not in ("900", "1100"):
         raise ParseError(f"VQM_GRADE is {grade}, not 900 or 1100")
     layout = os.environ.get("VQM_LAYOUT", "g1100" if grade == "1100" else "release")
-    layouts = ("release", "g1100", "lp", "spares")
+    layouts = ("release", "g1100", "lp", "spares", "rect")
     if layout not in layouts:
-        raise ParseError(f"VQM_LAYOUT is {layout}, not release, g1100, lp or spares")
+        raise ParseError(f"VQM_LAYOUT is {layout}, not release, g1100, lp, spares or rect")
     settings = {}
     text = open(path).read()
     pattern = (r'^set\s+(\w+)\s+(\[layout\s+(' + SETTING_WORD + r')\s+(' + SETTING_WORD + r')\s+('
-               + SETTING_WORD + r')\s+(' + SETTING_WORD + r')\]|' + SETTING_WORD + r')')
+               + SETTING_WORD + r')\s+(' + SETTING_WORD + r')\s+(' + SETTING_WORD + r')\]|' + SETTING_WORD + r')')
     for match in re.finditer(pattern, text, re.M):
         value = match.group(2)
         if value.startswith("[layout"):
