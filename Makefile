@@ -39,12 +39,14 @@ include tests/reset/bench_reset.mk
 # design and bench, their flow through global placement, and the equivalence
 # of their placed netlists; for release 1.4 (the request pause) its lock,
 # design and bench with the pause run, its model's tests and the pause bit in
-# the four-state reset with its bad case
+# the four-state reset with its bad case, and the preflight's bad case, a
+# Python without pytest
 CI_TARGETS := model-test function place equivalence-placed early check-floorplan check-floorplan-selftest own-checks-selftest trunk-coupling-selftest four-state-selftest proof-fab-flush proof-fab-flush-selftest \
   eco-patches eco-patches-selftest eco-function eco-model-test eco-bench-release-rtl bench-reset-selftest \
   grade-function grade-place grade-equivalence-placed \
   lp-function lp-place lp-equivalence-placed $(LP_RTL_CHECKS) \
-  pause-function pause-model-test pause-four-state-rtl pause-four-state-rtl-selftest
+  pause-function pause-model-test pause-four-state-rtl pause-four-state-rtl-selftest \
+  preflight-selftest
 
 # Early sign-off of the grade and of release 1.3, in make signoff only
 # They took 150 to 190 s each in CI. Both layouts read the same func.sdc and
@@ -63,6 +65,7 @@ help:
 	@echo "make model      protocol models (outside CI)"
 	@echo "make place      flow through global placement"
 	@echo "make early      early sign-off on the placed layout"
+	@echo "make preflight  every command and Python module that make signoff uses"
 
 test:
 	scripts/run_tests.sh $(CI_TARGETS)
@@ -81,6 +84,28 @@ equivalence-placed: place
 .PHONY: layout-picture
 layout-picture: place
 	python3 scripts/layout_picture.py $(BUILD)/flow/place/downy_vqm.def $(BUILD)/flow/layout_small.png
+
+# Preflight
+# make signoff runs for hours and its own checks start only after every
+# build, so a missing command or Python module is looked for first, by name.
+PREFLIGHT = TOOL_COMMANDS="$(TOOL_COMMANDS)" PYTHON="$(PYTHON)" PYTHON_EXE="$(PYTHON_EXE)" scripts/preflight.sh
+.PHONY: preflight preflight-selftest
+preflight:
+	@$(PREFLIGHT)
+
+# The bad case is a Python without pytest: a venv of python3 without the
+# site's packages, first on the path, so that the check finds pytest missing
+# itself. It must stop with the line that names pytest.
+PREFLIGHT_NO_PYTEST := $(abspath $(BUILD))/preflight/no_pytest
+preflight-selftest:
+	rm -rf $(PREFLIGHT_NO_PYTEST)
+	python3 -m venv --without-pip $(PREFLIGHT_NO_PYTEST)
+	@out=$$(env -u PYTHONPATH PATH=$(PREFLIGHT_NO_PYTEST)/bin:$$PATH $(PREFLIGHT) 2>&1); status=$$?; \
+	printf '%s\n' "$$out"; \
+	if [ $$status -eq 0 ]; then echo "preflight-selftest: FAIL, the preflight passed without pytest"; exit 1; fi; \
+	if ! printf '%s\n' "$$out" | grep -q "^preflight: missing Python module pytest (python3, $(PREFLIGHT_NO_PYTEST)/bin/python3)"; then \
+	  echo "preflight-selftest: FAIL, exit $$status without naming the venv's pytest"; exit 1; fi; \
+	echo "preflight-selftest: PASS, the preflight stopped with exit $$status and named pytest"
 
 # Every release's layout and views with what its sign-off reads: release
 # 1.0.1, the ECO of release 1.1 on it, the 1,100 MHz grade, release 1.3,
@@ -101,7 +126,7 @@ signoff-grade: grade-views grade-design
 signoff-lp: lp-views lp-design
 signoff-spares: spares-views lp-design
 signoff-pause: pause-views pause-design pause-synth
-signoff:
+signoff: preflight
 	BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_PARALLEL=$(SIGNOFF_PARALLEL) \
 	OWN_CHECKS="$(SIGNOFF_EARLY) $(SIGNOFF_OWN_CHECKS) $(ECO_OWN_CHECKS) $(GRADE_OWN_CHECKS) $(LP_OWN_CHECKS) $(SPARES_OWN_CHECKS) $(PAUSE_OWN_CHECKS)" \
 	scripts/signoff_all.sh release:signoff-release:$(SIGNOFF_CONFIG):$(BUILD)/signoff.status \
