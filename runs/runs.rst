@@ -511,6 +511,18 @@ tracks. Area is standard cells with taps, without the 16 macros
      - base's
      - 0
      - 10,980
+   * - R6
+     - 9d36327 (release 1.4 with its records)
+     - clean clone, plain ``make signoff``: six SIGNOFF PASS, 92 own checks
+       passed and ``pause-model-test`` failed without pytest (71 passed
+       once it was installed); release 1.4's row (made outside the
+       repository's sessions, from its reported figures)
+     - +83.3
+     - 0
+     - +9.4
+     - not reported
+     - 0
+     - 10,980
 
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
@@ -534,10 +546,11 @@ gated macro clocks*, which also gives the trials L1b, L1c and L2a to L2e,
 clone*, *PA1: release 1.4's RTL, the request pause*, *PA2: release 1.4's
 bench, the request pause*, *B1: the bench's reset fault*, *SP1: release
 1.3.1 with spare cells*, which also gives SP1a, *PM1: release 1.4 in
-metal*, *S12: releases 1.0.1 to 1.4 from a clean clone*). Trials T14 and T15 are
+metal*, *S12: releases 1.0.1 to 1.4 from a clean clone*, *R6: release 1.4 rebuilt
+from a clean clone*). Trials T14 and T15 are
 described in *DOWNY-VQM integration notes*, section "Trunk wires beside the
 reserved tracks".
-Rows S1 to S12, T10, R1 to R5, E1 to E3, ECO1, G1, G5, L2, SP1 and PM1 give sign-off's own slacks over every
+Rows S1 to S12, T10, R1 to R6, E1 to E3, ECO1, G1, G5, L2, SP1 and PM1 give sign-off's own slacks over every
 mode and corner. Rows T1 to T9, T12 to T15, G3, L1 and SP1a give the flow's own figures after its
 extraction (routed) or at global route, where the overflow is the one after
 the route stage's repair.
