@@ -157,15 +157,23 @@ set stray [llength [lsearch -all -index 0 $rows other]]
 puts "views: [llength $rows] pin shapes in the pin order, $stray off the west, south and east edges"
 
 # Abstract
-# The footprint is the L, given as an OVERLAP obstruction, and every routing
-# layer below M9 is blocked over the whole L, so the notch stays free for the
-# block next door. M9 holds only the supply straps, which are all pins.
-lassign [l_outline [um $height] 0.0] die_polygon
+# The footprint is the outline, given as an OVERLAP obstruction, and every
+# routing layer below M9 is blocked over the whole outline, so the L's notch
+# stays free for the block next door. M9 holds only the supply straps, which
+# are all pins. The L is blocked leg by leg, the rectangle in one box.
 set pin_layers {}
 foreach row $rows {
   if {[lindex $row 4] ni $pin_layers} { lappend pin_layers [lindex $row 4] }
 }
-set legs [list [list 0 0 $width [expr {$height / 2}]] [list 0 [expr {$height / 2}] [expr {$width / 2}] $height]]
+if {[llength $floor_rectangle] == 2} {
+  set die_polygon [list 0 0 [um $width] 0 [um $width] [um $height] 0 [um $height]]
+  set legs [list [list 0 0 $width $height]]
+  set leg_width [expr {min($width, $height)}]
+} else {
+  lassign [l_outline [um $height] 0.0] die_polygon
+  set legs [list [list 0 0 $width [expr {$height / 2}]] [list 0 [expr {$height / 2}] [expr {$width / 2}] $height]]
+  set leg_width [expr {$height / 2}]
+}
 
 proc lef_rect {box} {
   return [format "RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $box {um $value}]]
@@ -224,7 +232,6 @@ proc subtract_boxes {boxes holes} {
 # Each pin's hole is the pin grown by the spacing that the layer's table asks
 # between the wide blockage and a wire (0.072 um on M4 and M5), clipped at the
 # pin's own edge. A top-level wire can then cover the whole pin.
-set leg_width [expr {$height / 2}]
 set pin_clearance [dict create]
 foreach layer_name $pin_layers {
   set layer [$tech findLayer $layer_name]
