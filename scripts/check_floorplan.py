@@ -23,7 +23,8 @@ RESERVED_PERIOD = 4
 
 # Pin edges of the specification, section Floorplan, with the pins and counts
 # of the design plan, section Pins. The notch edges, the upper leg's north edge
-# and the east half of the south edge hold no pins.
+# and the east half of the south edge hold no pins. Release 2.0's rectangle
+# keeps the edges and counts, with no pin on its north edge.
 PIN_EDGES = {
     "west": (("enq_*", "scan_*", "core_clk", "core_rst_n"), 130),
     "south": (("deq_*", "grant_*", "req_*", "fab_clk", "fab_rst_n"), 71),
@@ -102,20 +103,30 @@ def main():
         return 1
 
     # Outline
+    rectangle = [float(v) for v in settings.get("floor_rectangle", "").split()]
+    if rectangle and len(rectangle) != 2:
+        print(f"FAIL  cannot parse: floor_rectangle is '{settings['floor_rectangle']}', not a width and a height")
+        return 1
     xs = sorted({x for x, _ in layout.die})
     ys = sorted({y for _, y in layout.die})
     width, height = max(xs), max(ys)
     half = height / 2
-    expected = {(0, 0), (width, 0), (width, half), (width / 2, half), (width / 2, height), (0, height)}
     die = {(round(x, 3), round(y, 3)) for x, y in layout.die}
     print(f"      die {width:.3f} x {height:.3f} um, {len(layout.die)} vertices")
-    check(len(layout.die) == 6 and die == {(round(x, 3), round(y, 3)) for x, y in expected},
-          "die is the six-vertex L with the northeast quarter removed")
-    check(abs(width - 2 * height) < EPS, "die width is twice its height")
-
     margin = float(settings["core_margin"])
-    core_area = (width - 2 * margin) * (half - 2 * margin) + (width / 2 - 2 * margin) * half
-    notch = (width / 2, half, width, height)
+    if rectangle:
+        expected = {(0, 0), (rectangle[0], 0), (rectangle[0], rectangle[1]), (0, rectangle[1])}
+        check(len(layout.die) == 4 and die == {(round(x, 3), round(y, 3)) for x, y in expected},
+              f"die is the {rectangle[0]:.3f} x {rectangle[1]:.3f} um rectangle")
+        core_area = (width - 2 * margin) * (height - 2 * margin)
+        notch = None
+    else:
+        expected = {(0, 0), (width, 0), (width, half), (width / 2, half), (width / 2, height), (0, height)}
+        check(len(layout.die) == 6 and die == {(round(x, 3), round(y, 3)) for x, y in expected},
+              "die is the six-vertex L with the northeast quarter removed")
+        check(abs(width - 2 * height) < EPS, "die width is twice its height")
+        core_area = (width - 2 * margin) * (half - 2 * margin) + (width / 2 - 2 * margin) * half
+        notch = (width / 2, half, width, height)
 
     # Nothing in the notch
     inside = []
@@ -132,24 +143,44 @@ def main():
             macro_area += area
         elif not master.startswith("FILLER") and not master.startswith("DECAP"):
             cell_area += area
-        if box[0] < notch[2] - EPS and box[2] > notch[0] + EPS and box[1] < notch[3] - EPS and box[3] > notch[1] + EPS:
+        if notch is None:
+            if box[0] < -EPS or box[1] < -EPS or box[2] > width + EPS or box[3] > height + EPS:
+                inside.append(name)
+        elif box[0] < notch[2] - EPS and box[2] > notch[0] + EPS and box[1] < notch[3] - EPS and box[3] > notch[1] + EPS:
             inside.append(name)
-    check(not inside, f"no component in the notch or unplaced ({len(inside)} found{': ' + ' '.join(inside[:3]) if inside else ''})")
-    covered = {layer for layer, box in layout.blockages
-               if box[0] <= notch[0] + EPS and box[1] <= notch[1] + EPS and box[2] >= notch[2] - EPS and box[3] >= notch[3] - EPS}
-    needed = {"PLACEMENT"} | {f"M{k}" for k in range(1, 10)}
-    check(needed <= covered, f"notch blocked for placement and M1-M9 (missing: {' '.join(sorted(needed - covered)) or 'none'})")
+    if notch is None:
+        check(not inside, f"no component outside the die or unplaced ({len(inside)} found{': ' + ' '.join(inside[:3]) if inside else ''})")
+    else:
+        check(not inside, f"no component in the notch or unplaced ({len(inside)} found{': ' + ' '.join(inside[:3]) if inside else ''})")
+        covered = {layer for layer, box in layout.blockages
+                   if box[0] <= notch[0] + EPS and box[1] <= notch[1] + EPS and box[2] >= notch[2] - EPS and box[3] >= notch[3] - EPS}
+        needed = {"PLACEMENT"} | {f"M{k}" for k in range(1, 10)}
+        check(needed <= covered, f"notch blocked for placement and M1-M9 (missing: {' '.join(sorted(needed - covered)) or 'none'})")
 
     # Utilization
     utilization = (cell_area + macro_area) / core_area
-    print(f"      L core {core_area:.0f} um2, cells and taps {cell_area:.0f} um2, macros {macro_area:.0f} um2")
+    print(f"      {'rectangle' if rectangle else 'L'} core {core_area:.0f} um2, cells and taps {cell_area:.0f} um2, "
+          f"macros {macro_area:.0f} um2")
     target = START_UTILIZATION
     print(f"      utilization {100 * utilization:.1f}% (target {100 * target:.0f}% at the floorplan)")
     check(target - 0.05 <= utilization <= target + 0.10,
           f"utilization within {100 * (target - 0.05):.0f}% to {100 * (target + 0.10):.0f}%")
 
     # Pins by edge
+    # In the rectangle the south pins stay west of every macro, on the hub's
+    # foot, and the east pins between the macro rows.
+    macros = {n: c for n, c in layout.components.items() if c[0] == settings["macro_master"]}
+    macro_boxes = [cell_box(c, cells) for c in macros.values() if c[1] is not None]
+    if rectangle and macro_boxes:
+        south_end = min(b[0] for b in macro_boxes)
+        east_low = max([b[3] for b in macro_boxes if b[1] < half] or [0.0])
+        east_high = min([b[1] for b in macro_boxes if b[1] >= half] or [height])
+        spans = {"west": (0, height), "south": (0, south_end), "east": (east_low, east_high)}
+        print(f"      south pins west of x {south_end:.3f} um, east pins within y {east_low:.3f} to {east_high:.3f} um")
+    else:
+        spans = {"west": (0, height), "south": (0, width / 2), "east": (0, half)}
     bottom_layer, top_layer = SIGNAL_LAYERS
+    north = []
     wrong = []
     unmatched = []
     counts = {edge: 0 for edge in PIN_EDGES}
@@ -167,20 +198,24 @@ def main():
         if x is None or number is None or not bottom_layer <= number <= top_layer:
             wrong.append(f"{pin} unplaced or on {layer}")
             continue
+        if rectangle and y > height - PIN_REACH:
+            north.append(f"{pin} at {x:.3f} {y:.3f}")
+        low, high = spans[edge]
         on_edge = {
-            "west": x < PIN_REACH and -EPS <= y <= height + EPS,
-            "south": y < PIN_REACH and -EPS <= x <= width / 2 + EPS,
-            "east": x > width - PIN_REACH and -EPS <= y <= half + EPS,
+            "west": x < PIN_REACH and low - EPS <= y <= high + EPS,
+            "south": y < PIN_REACH and low - EPS <= x <= high + EPS,
+            "east": x > width - PIN_REACH and low - EPS <= y <= high + EPS,
         }[edge]
         if not on_edge:
             wrong.append(f"{pin} at {x:.3f} {y:.3f}, not on the {edge} edge")
     print("      pins by edge: " + ", ".join(f"{e} {n} (plan {PIN_EDGES[e][1]})" for e, n in counts.items()))
     check(not unmatched, f"every signal pin has an edge ({len(unmatched)} without{': ' + ' '.join(unmatched[:3]) if unmatched else ''})")
     check(not wrong, f"every pin on its edge at M{bottom_layer}-M{top_layer} ({len(wrong)} wrong{': ' + '; '.join(wrong[:3]) if wrong else ''})")
+    if rectangle:
+        check(not north, f"no pin on the north edge ({len(north)} found{': ' + '; '.join(north[:3]) if north else ''})")
     check(all(n == PIN_EDGES[e][1] for e, n in counts.items()), "pin count of each edge as in the plan")
 
     # Macros
-    macros = {n: c for n, c in layout.components.items() if c[0] == settings["macro_master"]}
     bad_orient = [n for n, c in macros.items() if c[3] not in ("N", "FN")]
     check(len(macros) == 16, f"16 macros ({len(macros)} found)")
     check(not bad_orient, f"macros in R0 or MY only ({len(bad_orient)} others)")
@@ -193,6 +228,12 @@ def main():
         print(f"      macro bank {bank} {component[3]} at {x0:.3f} {y0:.3f}")
         if bank is None:
             misplaced.append(f"{name} in no bank")
+        elif rectangle and bank < 4:
+            if not height - margin - step - EPS <= y1 <= height - margin + EPS:
+                misplaced.append(f"bank {bank} macro not against the north edge")
+        elif rectangle:
+            if not margin - EPS <= y0 <= margin + step + EPS:
+                misplaced.append(f"bank {bank} macro not against the south edge")
         elif bank < 4:
             if not (x1 <= width / 2 + EPS and height - margin - step - EPS <= y1 <= height - margin + EPS):
                 misplaced.append(f"bank {bank} macro not against the north edge of the upper leg")
