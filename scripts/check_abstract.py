@@ -2,6 +2,7 @@
 """Blockage, pin access and reserved M6 and M7 tracks in the block's abstract, against the final DEF."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -16,6 +17,10 @@ BLOCKED_LAYERS = [f"M{n}" for n in range(1, 9)]
 
 # Open area within this distance of the outline is named by its edge
 EDGE_BAND_UM = 1.0
+
+# Outline in messages: the L, or release 2.0's rectangle
+OUTLINE = "L"
+SIDE_EDGES = {"left": "west", "bottom": "south", "right": "east", "top": "north"}
 
 failures = []
 
@@ -395,7 +400,7 @@ def check_layer(layer_name, layer, table, abstract, polygon, tracks, units, peri
         print(f"      {layer_name} reserved track closed at " + text)
     if narrowest is not None:
         print(f"      {layer_name}: least room beside a reserved wire, beyond its spacing: {narrowest / units:.3f} um")
-    check(reserved > 0, f"{layer_name}: reserved tracks over the L found: {reserved}")
+    check(reserved > 0, f"{layer_name}: reserved tracks over the {OUTLINE} found: {reserved}")
     check(not closed, f"{layer_name}: reserved tracks closed: {len(closed)} of {reserved}")
 
     # Other tracks
@@ -418,7 +423,7 @@ def check_layer(layer_name, layer, table, abstract, polygon, tracks, units, peri
                     open_tracks.append(f"{position / units:.3f} um, open from {reach / units:.3f} um")
     for text in open_tracks[:5]:
         print(f"      {layer_name} track left open at " + text)
-    check(others > 0, f"{layer_name}: other tracks over the L found: {others}")
+    check(others > 0, f"{layer_name}: other tracks over the {OUTLINE} found: {others}")
     check(not open_tracks, f"{layer_name}: other tracks left open: {len(open_tracks)} of {others}")
 
     # Reserved openings that may stay unblocked: a minimum wire with minimum
@@ -474,7 +479,7 @@ def check_blockage(layer_name, layer, table, abstract, l_rects, edges, openings,
     for name, rect in layer_pins:
         edge = pin_edge(rect, edges)
         if edge is None:
-            unreachable.append(f"{name} on no edge of the L")
+            unreachable.append(f"{name} on no edge of the {OUTLINE}")
             continue
         cutouts.append(pin_corridor(rect, edge, wire, wide))
         corridor = pin_corridor(rect, edge, wire, required)
@@ -500,7 +505,7 @@ def check_blockage(layer_name, layer, table, abstract, l_rects, edges, openings,
         x0, y0 = min(r[0] for r in inside), min(r[1] for r in inside)
         x1, y1 = max(r[2] for r in inside), max(r[3] for r in inside)
         detail = f" within x {x0 / units:.3f} to {x1 / units:.3f} and y {y0 / units:.3f} to {y1 / units:.3f} um"
-    check(not inside, f"{layer_name}: open inside the L beyond the openings: "
+    check(not inside, f"{layer_name}: open inside the {OUTLINE} beyond the openings: "
           f"{area(inside) / units ** 2:.3f} um2{detail}")
 
     lengths = defaultdict(int)
@@ -514,7 +519,42 @@ def check_blockage(layer_name, layer, table, abstract, l_rects, edges, openings,
           f"beyond the openings: {summary}")
 
 
+# Pin sides
+# In the rectangle every signal pin must lie on the edge that pin_sides gives
+# its name, and none on the north edge, which abuts the chip's next block.
+def read_pin_sides(text):
+    words = re.findall(r'\{[^{}]*\}|\S+', text)
+    if len(words) % 2 or not words:
+        raise ParseError("pin_sides is not a list of sides and name patterns")
+    sides = {}
+    for side, patterns in zip(words[0::2], words[1::2]):
+        if side not in SIDE_EDGES:
+            raise ParseError(f"pin_sides names {side}, which is no side")
+        sides[SIDE_EDGES[side]] = patterns.strip("{}").split()
+    return sides
+
+
+def check_pin_sides(pins, edges, sides):
+    wrong = []
+    count = 0
+    for name, shapes in sorted(pins.items()):
+        if name in ("VDD", "VSS"):
+            continue
+        plain = name.replace("\\", "")
+        wanted = next((edge for edge, patterns in sides.items()
+                       if any(fnmatch.fnmatchcase(plain, p) for p in patterns)), None)
+        for shape in shapes:
+            count += 1
+            edge = pin_edge(shape[1:], edges)
+            where = edge[0] if edge else "no"
+            if where == "north" or where != wanted:
+                wrong.append(f"{name} on the {where} edge, not {wanted or 'on any side'}")
+    check(count > 0 and not wrong, f"pins on their sides, none on the north edge: {count - len(wrong)} of {count}"
+          + (f" ({len(wrong)} wrong: {'; '.join(wrong[:3])})" if wrong else ""))
+
+
 def main():
+    global OUTLINE
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -549,6 +589,17 @@ def main():
     # Footprint
     xs = [x for x, _ in polygon]
     ys = [y for _, y in polygon]
+    rectangle = settings.get("floor_rectangle", "").split()
+    if rectangle:
+        OUTLINE = "rectangle"
+        try:
+            width, height = (round(float(v) * units) for v in rectangle)
+            sides = read_pin_sides(settings["pin_sides"])
+        except (ValueError, KeyError, ParseError) as error:
+            print(f"FAIL  cannot parse: floor_rectangle or pin_sides: {error}")
+            return 1
+        check(same_polygon(polygon, [(0, 0), (width, 0), (width, height), (0, height)]),
+              f"die is the {width / units:.3f} x {height / units:.3f} um rectangle of the settings")
     check(size == (max(xs) - min(xs), max(ys) - min(ys)),
           f"size {size[0] / units:.3f} x {size[1] / units:.3f} um matches the die's bounding box")
     check(len(overlap) == 1 and same_polygon(overlap[0], polygon),
@@ -562,8 +613,8 @@ def main():
         rects = obstructions[layer_name] + [s[1:] for boxes in pins.values() for s in boxes if s[0] == layer_name]
         outside = [r for r in rects if not rect_inside(r, polygon)]
         for rect in outside[:3]:
-            print(f"      {layer_name} shape outside the L: " + " ".join(f"{v / units:.3f}" for v in rect))
-        check(not outside, f"{layer_name}: shapes outside the L: {len(outside)}")
+            print(f"      {layer_name} shape outside the {OUTLINE}: " + " ".join(f"{v / units:.3f}" for v in rect))
+        check(not outside, f"{layer_name}: shapes outside the {OUTLINE}: {len(outside)}")
     for supply in ("VDD", "VSS"):
         top_metal = [s for s in pins.get(supply, []) if s[0] == "M9"]
         check(top_metal, f"{supply}: {len(top_metal)} pin shapes on M9")
@@ -575,6 +626,8 @@ def main():
                                                polygon, tracks, units, period_count)
         l_rects = polygon_rects(polygon)
         edges = outline_edges(polygon, round(EDGE_BAND_UM * units))
+        if rectangle:
+            check_pin_sides(pins, edges, sides)
         for layer_name in BLOCKED_LAYERS:
             check_blockage(layer_name, layers[layer_name], spacing[layer_name], abstract, l_rects, edges,
                            openings.get(layer_name, []), units)
