@@ -142,10 +142,44 @@ def grid_points(spare_grid, regions):
     return points
 
 
+# Grid points of the rectangle
+# Its regions are sized from the cells that each one takes, which the DEF no
+# longer tells, so the points come from the scan stage's log. They must follow
+# spare_grid region by region, a bank having two boxes (its channel and its
+# band) and every other region one, and lie inside the core.
+LOGGED_POINT = re.compile(r'^spares: cluster (\d+) in (\w+) at \((-?[\d.]+), (-?[\d.]+)\) um$')
+
+
+def logged_points(path, spare_grid, core):
+    if not os.path.exists(path):
+        raise ParseError(f"missing file {path}")
+    points = []
+    for line in open(path):
+        match = LOGGED_POINT.match(line.strip())
+        if match:
+            if int(match.group(1)) != len(points):
+                raise ParseError(f"{path}: cluster {match.group(1)} where cluster {len(points)} was due")
+            points.append((match.group(2), float(match.group(3)), float(match.group(4))))
+    words = re.findall(r'\{[^{}]*\}|\S+', spare_grid)
+    if len(words) % 2:
+        raise ParseError("spare_grid is not a list of regions and grids")
+    planned = []
+    for region, grid in zip(words[0::2], words[1::2]):
+        columns, rows = (int(v) for v in grid.strip("{}").split())
+        planned += [region] * (columns * rows * (2 if region.startswith("bank_") else 1))
+    check([p[0] for p in points] == planned, f"scan stage's grid points follow spare_grid: {len(points)} logged, "
+          f"{len(planned)} planned")
+    outside = [f"cluster {k} ({region})" for k, (region, x, y) in enumerate(points)
+               if not (core[0] <= x <= core[2] and core[1] <= y <= core[3])]
+    check(not outside, f"grid points inside the core ({len(outside)} outside{': ' + ' '.join(outside[:3]) if outside else ''})")
+    return points
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--scan-log", help="the scan stage's log, for the grid points of the rectangle")
     args = parser.parse_args()
 
     for path in (args.def_path, args.settings):
@@ -204,7 +238,14 @@ def main():
     macros = {name: box(name) for name, (master, x, y) in components.items()
               if master == settings["macro_master"] and x is not None}
     try:
-        points = grid_points(settings["spare_grid"], region_boxes(settings, die, macros))
+        if settings.get("floor_rectangle"):
+            if not args.scan_log:
+                raise ParseError("the rectangle's grid points need --scan-log")
+            margin = float(settings["core_margin"])
+            core = (margin, margin, max(x for x, _ in die) - margin, max(y for _, y in die) - margin)
+            points = logged_points(args.scan_log, settings["spare_grid"], core)
+        else:
+            points = grid_points(settings["spare_grid"], region_boxes(settings, die, macros))
     except (ParseError, KeyError, ValueError) as error:
         print(f"FAIL  cannot read: {error}")
         return 1
