@@ -109,6 +109,9 @@ def check_cells(layout, cells):
 # The die is a 2:1 rectangle without its northeast quarter. Utilization counts
 # cells, taps and macros over the L core, which sits core_margin inside the die.
 def check_outline(layout, cells, settings):
+    if settings.get("floor_rectangle"):
+        check_rectangle(layout, cells, settings)
+        return
     units = layout.units
     die = [(x / units, y / units) for x, y in layout.die]
     xs = sorted({x for x, _ in die})
@@ -133,6 +136,25 @@ def check_outline(layout, cells, settings):
     print(f"      die area {die_area:.1f} um2, bounding box {box_area:.1f} um2, L core {core_area:.1f} um2")
     check(is_l and abs(width - 2 * height) < 0.002, "outline is the 2:1 L without its northeast quarter")
     check(0 < used < core_area, f"utilization {100.0 * used / core_area:.1f}% of the L core "
+          f"({used:.1f} um2 of cells, taps and macros; the floorplan started at "
+          f"{100 * float(settings['floor_utilization']):.0f}%)")
+
+
+# Release 2.0 takes the rectangle that floor_rectangle gives, with its core
+# core_margin inside.
+def check_rectangle(layout, cells, settings):
+    units = layout.units
+    die = [(x / units, y / units) for x, y in layout.die]
+    width, height = (float(v) for v in settings["floor_rectangle"].split())
+    shape = {(round(x, 3), round(y, 3)) for x, y in die}
+    expected = {(0.0, 0.0), (round(width, 3), 0.0), (round(width, 3), round(height, 3)), (0.0, round(height, 3))}
+    margin = float(settings["core_margin"])
+    core_area = (width - 2 * margin) * (height - 2 * margin)
+    used = sum(cells[master]["size"][0] * cells[master]["size"][1]
+               for master, *_ in layout.components.values() if not master.startswith("FILLER"))
+    print(f"      die of {len(die)} vertices, area {polygon_area(die):.1f} um2, rectangle core {core_area:.1f} um2")
+    check(len(die) == 4 and shape == expected, f"outline is the {width:.3f} x {height:.3f} um rectangle")
+    check(0 < used < core_area, f"utilization {100.0 * used / core_area:.1f}% of the rectangle core "
           f"({used:.1f} um2 of cells, taps and macros; the floorplan started at "
           f"{100 * float(settings['floor_utilization']):.0f}%)")
 
