@@ -95,15 +95,24 @@ def main():
     del changed[strips[len(strips) // 2]]
     write("gap.lef", changed)
 
-    # One M6 strip of the upper leg run on across the notch
-    west, width = rect(lines[layers["M8"][1]])[2], rect(lines[layers["M8"][0]])[2]
-    for number in layers["M6"]:
+    # One M6 strip of the upper leg run on across the notch, or in the
+    # rectangle, which is blocked in one box, 1 um past its east edge
+    if len(layers["M8"]) > 1:
+        west, width = rect(lines[layers["M8"][1]])[2], rect(lines[layers["M8"][0]])[2]
+        for number in layers["M6"]:
+            a = rect(lines[number])
+            if a[2] == west:
+                changed = list(lines)
+                changed[number] = with_rect(lines[number], [a[0], a[1], width, a[3]])
+                write("notch.lef", changed)
+                break
+    else:
+        width = rect(lines[layers["M8"][0]])[2]
+        number = next(n for n in layers["M6"] if rect(lines[n])[2] == width)
         a = rect(lines[number])
-        if a[2] == west:
-            changed = list(lines)
-            changed[number] = with_rect(lines[number], [a[0], a[1], width, a[3]])
-            write("notch.lef", changed)
-            break
+        changed = list(lines)
+        changed[number] = with_rect(lines[number], [a[0], a[1], width + 1.0, a[3]])
+        write("outside.lef", changed)
 
     # Openings at true spacing: without DESIGNRULEWIDTH the strips ask the wide-wire spacing
     changed = [re.sub(r" DESIGNRULEWIDTH \S+", "", line) if number in (heads["M6"], heads["M7"]) else line
