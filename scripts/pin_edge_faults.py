@@ -88,7 +88,7 @@ def lef_faults(path, folder, north):
             changed += 1
     if changed != 1:
         raise ValueError(f"pin {north} has {changed} shapes in {path}, expected 1")
-    with open(os.path.join(folder, "north.lef"), "w") as handle:
+    with open(os.path.join(folder, "north_pin.lef"), "w") as handle:
         handle.write("\n".join(lines))
 
 
