@@ -69,3 +69,6 @@ rect-place-pictures: rect-groute
 	$(PYTHON) scripts/layout_picture.py $(RECT_FLOW)/place/downy_vqm.def $(RECT_FLOW)/place.png --highlight spare_
 	$(PYTHON) scripts/congestion_map.py $(RECT_FLOW)/place/downy_vqm.def $(RECT_FLOW)/groute/downy_vqm.guide \
 	  $(RECT_FLOW)/groute_congestion.png
+
+include rect/checks.mk
+include rect/tests.mk
