@@ -56,7 +56,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # SRAM clock pins onto the register tree
 # Each macro gets a strong buffer of its own beside its two clock pins (50 fF).
 # Its input goes on one of the ungated tree nets nearest the macro, so the
-# macro clock runs free of every clock gate. Of the 16 nearest, the net that
+# macro clock runs free of every clock gate. Of the nearest few, the net that
 # brings the macro closest to the registers' mean latency at SS is kept.
 set sram_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 estimate_parasitics -placement
@@ -115,7 +115,7 @@ dict for {key iterms} $sram_clock_pins {
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
     lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
   }
-  set candidates [lrange [lsort -integer -index 0 $ranked] 0 15]
+  set candidates [lrange [lsort -integer -index 0 $ranked] 0 [expr {$sram_clock_candidates - 1}]]
 
   set buffer [odb::dbInst_create $block $sram_clock_master "sram_clock_buffer_$sram_buffer_index"]
   set net [odb::dbNet_create $block "sram_clock_$sram_buffer_index"]

@@ -137,9 +137,32 @@ proc group_columns {left right} {
   for {set i 0} {$i < 4} {incr i} {
     set x0 [expr {$left + $i * ($channel + 2 * $macro_width + $macro_bank_gap)}]
     set x1 [expr {$x0 + $macro_width + $channel}]
-    lappend columns [snap_down $x0 $m $site_width] [snap_down $x1 $m $site_width]
+    lappend columns [pin_aligned [snap_down $x0 $m $site_width] MY] [pin_aligned [snap_down $x1 $m $site_width] R0]
   }
   return [list $channel $columns]
+}
+
+# The site at or west of x, of the next eight, that puts the macro's pin
+# column nearest the offset from a track that macro_pin_track gives; x itself
+# when that is unset. The pins lie along the west edge in R0 and along the
+# east edge in MY.
+proc pin_aligned {x orient} {
+  global macro_pin_track macro_pin_offset macro_width site_width
+  if {$macro_pin_track eq ""} { return $x }
+  lassign $macro_pin_track layer_name target
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  lassign [$grid getGridPatternX 0] origin - pitch
+  set origin [um $origin]
+  set pitch [um $pitch]
+  set pin [expr {$orient eq "R0" ? $macro_pin_offset : $macro_width - $macro_pin_offset}]
+  set best ""
+  for {set k 0} {$k < 8} {incr k} {
+    set candidate [expr {$x - $k * $site_width}]
+    set centre [expr {$candidate + $pin - $origin}]
+    set miss [expr {abs(abs($centre - round($centre / $pitch) * $pitch) - $target)}]
+    if {$best eq "" || $miss < [lindex $best 1] - 1e-6} { set best [list $candidate $miss] }
+  }
+  return [lindex $best 0]
 }
 
 # Each bank's two macros face each other across a channel that holds its pipeline.
@@ -151,7 +174,7 @@ proc group_columns {left right} {
 if {[llength $floor_rectangle] == 2} {
   set regions [rect_region_names]
   set areas [rect_region_areas [label_regions $regions 4]]
-  set top_y [snap_down [expr {$height - $m - $macro_height}] 0.0 $macro_y_grid]
+  set top_y [snap_down [expr {$height - $m - $macro_height - $macro_top_clearance}] 0.0 $macro_y_grid]
   set bottom_y [expr {ceil($m / $macro_y_grid - 1e-6) * $macro_y_grid}]
   set low 20.0
   set high [expr {$width / 2}]

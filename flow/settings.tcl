@@ -53,6 +53,16 @@ set macro_channel_min 12.0
 # of 2.16 um, which is also a multiple of the row height. Without that the
 # router finds no access point on 3,150 macro pins.
 set macro_y_grid 2.16
+set macro_top_clearance [layout 0 0 0 0 2.16]
+
+# In the rectangle each macro's x is also chosen, within eight sites, so that
+# its pin column (this far inside its pin edge) lies about 18 nm off the
+# nearest M5 track. On a pin column right on a track the router took every
+# pin from that one M5 track and left 2,701 end-of-line faults between
+# neighbouring pins (run RC5); 18 nm off, the pins are reached on M4. MY
+# macros 2 and 4 nm off kept 10 such faults at their corners (run RC6).
+set macro_pin_track [layout {} {} {} {} {M5 0.018}]
+set macro_pin_offset 0.012
 
 # Neighbouring banks' macros stand this far apart; 10 nm left spacing markers
 # between their obstructions on M1 to M3.
@@ -88,7 +98,13 @@ set pin_sides {
 # Offsets are rounded up to the next such track.
 set rail_width 0.018
 set m5_strap {0.12 2.56 0.5}
-set m8_strap {0.288 5.12 4.0}
+# In the rectangle the upper macros stand 3.66 um below the core's top
+# edge, so that an M8 strap of each net fits above their halo. With the
+# macros 1.5 um below it, the grid filled that gap with straps of its own
+# off the stack tracks, whose 77 M6 pads stood beside reserved tracks (run
+# RC6). From an offset of 5.0 um the last two straps lie at 118.864 and
+# 121.424 um.
+set m8_strap [layout {0.288 5.12 4.0} {0.288 5.12 4.0} {0.288 5.12 4.0} {0.288 5.12 4.0} {0.288 5.12 5.0}]
 # M9 holds the supply pins, which feed the grid. With a VDD strap every
 # 10.8 um the last one over the upper leg lay at x = 129.3 um, 11 um short of
 # its east edge, and bank 3's east macro read 2.41% of drop there (run T10).
@@ -155,6 +171,13 @@ set spare_ties {tielo TIELOx1 tiehi TIEHIx1}
 set spare_vt R
 # Every register has a complete cluster within this Manhattan distance, in um
 set spare_distance 40.0
+
+# Clock tree
+# A macro's clock buffer takes the tree net, of this many nearest ones, that
+# brings it closest to the registers' mean latency. In the rectangle, the
+# nets nearest bank 0's west macro are all leaves of the hub's tree, 24 ps
+# late through the buffer (run RC4), so the search reaches further.
+set sram_clock_candidates [layout 16 16 16 16 48]
 
 # Placement
 # The grade's netlist is denser in the bank bands and at the status merge, so

@@ -229,7 +229,8 @@ def main():
         if bank is None:
             misplaced.append(f"{name} in no bank")
         elif rectangle and bank < 4:
-            if not height - margin - step - EPS <= y1 <= height - margin + EPS:
+            clearance = float(settings.get("macro_top_clearance") or 0)
+            if not height - margin - clearance - step - EPS <= y1 <= height - margin - clearance + EPS:
                 misplaced.append(f"bank {bank} macro not against the north edge")
         elif rectangle:
             if not margin - EPS <= y0 <= margin + step + EPS:
