@@ -319,7 +319,20 @@ proc create_rect_regions {} {
     puts [format "regions: table %-10s box %7.0f um2, cells %6.0f um2, density %.1f%%" $name $box_area \
       [dict get $areas $name] [expr {100 * [dict get $areas $name] / $box_area}]]
   }
+  dict for {region_name spec} $regions {
+    foreach box [lindex $spec 1] {
+      puts [format "regions: box %-10s %7.2f %7.2f %7.2f %7.2f" $region_name {*}$box]
+    }
+  }
   make_regions $regions $label
+
+  # Padding in the middle regions
+  global region_padding
+  foreach {region_name sites} $region_padding {
+    set group [$block findGroup $region_name]
+    set_placement_padding -instances [$group getInsts] -left $sites -right $sites
+    puts "regions: $region_name cells padded by $sites sites"
+  }
 }
 
 # Region of every cell, by name and then by its neighbours

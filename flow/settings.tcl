@@ -201,6 +201,10 @@ set status_width [layout 80.0 90.0 80.0 80.0 {}]
 # hub to every bank and from every bank to the status merge along its length,
 # so its regions are sparser and the banks denser (run RC1).
 set region_weight {bank 1.2 profiles 0.7 status 0.9}
+# The placer still packed the profile copies and the status merge at its
+# target density in part of their boxes, where the global router overflowed
+# (run RC7), so their cells are padded.
+set region_padding [layout {} {} {} {} {profiles_u 1 profiles_l 1 status 1}]
 # Release 1.3's merge cells of several upper banks crowded M6 over bank 2's
 # macros (run L1). A strip this high along the foot of the last bank's band
 # takes them, so that the merge runs under the macros; 0 leaves them in the bank.
