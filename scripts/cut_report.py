@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Wires and tracks across the lower-leg cut between the hub and bank group L."""
+"""Wires and tracks across the cut between the hub and the bank groups: in the L the
+lower leg's cut to bank group L, in the rectangle the hub column's east edge."""
 
 import argparse
 import os
@@ -77,7 +78,7 @@ def macro_bands(layout, settings, width):
             if master == settings["macro_master"] and abs(x - width / 2) < 0.01]
 
 
-def track_capacity(layout, settings, width, height, within=None):
+def track_capacity(layout, settings, width, top, within=None):
     margin = float(settings["core_margin"])
     bands = macro_bands(layout, settings, width)
     capacity = {}
@@ -86,7 +87,7 @@ def track_capacity(layout, settings, width, height, within=None):
             continue
         for k in range(count):
             y = start + k * step
-            if not (margin <= y <= height / 2 - margin):
+            if not (margin <= y <= top - margin):
                 continue
             if within and not within[0] <= y <= within[1]:
                 continue
@@ -485,23 +486,32 @@ def main():
         return 1
     width = max(x for x, _ in layout.die)
     height = max(y for _, y in layout.die)
-    cut = width / 2 * layout.units
-    top = height / 2 * layout.units
     margin = float(settings["core_margin"])
+    if len(layout.die) == 4:
+        macro_left = min(x for master, x, *_ in layout.components.values() if master == settings["macro_master"])
+        cut_um = macro_left - float(settings["macro_row_halo"]) - float(settings["region_gap"])
+        top_um = height
+        what = "hub to groups"
+    else:
+        cut_um = width / 2
+        top_um = height / 2
+        what = "hub to group L"
+    cut = round(cut_um * layout.units)
+    top = round(top_um * layout.units)
     adjust = dict(zip(*[iter(settings["groute_adjust"].split())] * 2))
 
     crossing = crossing_boxes(guides, cut, top)
     per_layer = Counter(layer for boxes in crossing.values() for layer in {b[4] for b in boxes})
-    capacity = track_capacity(layout, settings, width, height)
+    capacity = track_capacity(layout, settings, width, top_um)
     bands = macro_bands(layout, settings, width)
     print(f"read  {def_path} and {guide_path} ({len(guides)} nets)")
-    print(f"      cut at x = {width / 2:.3f} um, lower leg y {margin:.2f} to {height / 2 - margin:.2f} um")
+    print(f"      cut at x = {cut_um:.3f} um, y {margin:.2f} to {top_um - margin:.2f} um")
     total = 0.0
     for layer in HORIZONTAL:
         derated = capacity.get(layer, 0) * (1 - float(adjust.get(layer, 0)))
         total += derated
         print(f"      {layer}: {per_layer.get(layer, 0)} nets cross, {capacity.get(layer, 0)} tracks, {derated:.0f} derated")
-    print(f"cut: {len(crossing)} nets cross the hub to group L cut against {total:.0f} derated tracks "
+    print(f"cut: {len(crossing)} nets cross the {what} cut against {total:.0f} derated tracks "
           f"({100 * len(crossing) / total:.0f}% of them)")
     if not args.netlist:
         return 0
@@ -525,7 +535,7 @@ def main():
     print(f"\nbuses: {len(records)} crossing nets named from {args.netlist}")
     if bands:
         low, high = min(b[0] for b in bands), max(b[1] for b in bands)
-        band_tracks = track_capacity(layout, settings, width, height, (low, high))
+        band_tracks = track_capacity(layout, settings, width, top_um, (low, high))
         derated = band_tracks.get("M6", 0) * (1 - float(adjust.get("M6", 0)))
         print(f"      beside the macro on the cut (y {low:.2f} to {high:.2f} um) only M6 crosses: "
               f"{band_tracks.get('M6', 0)} tracks, {derated:.0f} derated")
