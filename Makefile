@@ -40,22 +40,28 @@ include tests/reset/bench_reset.mk
 # of their placed netlists; for release 1.4 (the request pause) its lock,
 # design and bench with the pause run, its model's tests and the pause bit in
 # the four-state reset with its bad case, and the preflight's bad case, a
-# Python without pytest
+# Python without pytest; for release 2.0 (the rectangular derivative) its
+# lock, design and bench, its flow through global placement, and the
+# floorplan and pin-order checks with their bad cases
 CI_TARGETS := model-test function place equivalence-placed early check-floorplan check-floorplan-selftest own-checks-selftest trunk-coupling-selftest four-state-selftest proof-fab-flush proof-fab-flush-selftest \
   eco-patches eco-patches-selftest eco-function eco-model-test eco-bench-release-rtl bench-reset-selftest \
   grade-function grade-place grade-equivalence-placed \
   lp-function lp-place lp-equivalence-placed $(LP_RTL_CHECKS) \
   pause-function pause-model-test pause-four-state-rtl pause-four-state-rtl-selftest \
-  preflight-selftest
+  preflight-selftest \
+  rect-function rect-place $(RECT_CI_CHECKS)
 
-# Early sign-off of the grade and of release 1.3, in make signoff only
-# They took 150 to 190 s each in CI. Both layouts read the same func.sdc and
-# shift.sdc as release 1.0.1, whose early sign-off stays in CI, and differ
-# only in the grade's period and uncertainty or in the 32 macro gates. The
-# whole sign-off of each release judges the same constraints and taps again
-# on its final layout, so a fault that only these two runs would find still
-# stops make signoff, though no longer the landing.
-SIGNOFF_EARLY := grade-early lp-early
+# Early sign-off of the grade, of release 1.3 and of release 2.0, in make
+# signoff only
+# They took 150 to 190 s each in CI, which ran 18.4 minutes without them. The
+# grade and release 1.3 read the same func.sdc and shift.sdc as release
+# 1.0.1, whose early sign-off stays in CI, and differ only in the grade's
+# period and uncertainty or in the 32 macro gates. Release 2.0 reads them
+# too, and its placed layout is judged in CI by the floorplan and pin-order
+# checks. The whole sign-off of each release judges the same constraints and
+# taps again on its final layout, so a fault that only these runs would find
+# still stops make signoff, though no longer the landing.
+SIGNOFF_EARLY := grade-early lp-early rect-early
 
 .PHONY: help test function early equivalence-placed
 help:
@@ -109,29 +115,32 @@ preflight-selftest:
 
 # Every release's layout and views with what its sign-off reads: release
 # 1.0.1, the ECO of release 1.1 on it, the 1,100 MHz grade, release 1.3,
-# release 1.3.1 with spare cells and the metal-only change of release 1.4 on
-# it. Each release is signed off as soon as its build is done, beside the
-# builds after it, and the project's own checks of what sign-off does not
-# measure run on all six layouts once every build is done
+# release 1.3.1 with spare cells, the metal-only change of release 1.4 on it
+# and the rectangular derivative of release 2.0. Each release is signed off
+# as soon as its build is done, beside the builds after it, and the
+# project's own checks of what sign-off does not measure run on all seven
+# layouts once every build is done
 # (scripts/signoff_all.sh). Each step runs even if one before it failed, and
 # the target fails if any did. SIGNOFF_FLAGS=--record also writes the run's
 # figures to runs/signoff.csv. SIGNOFF_PARALLEL sign-offs run at a time.
 SIGNOFF_OWN_CHECKS := own-checks scan-shift four-state proof-fab-flush check-abstract trunk-coupling own-checks-selftest trunk-coupling-selftest scan-shift-selftest four-state-selftest proof-fab-flush-selftest check-abstract-selftest
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 1
-.PHONY: signoff signoff-release signoff-eco signoff-grade signoff-lp signoff-spares signoff-pause
+.PHONY: signoff signoff-release signoff-eco signoff-grade signoff-lp signoff-spares signoff-pause signoff-rect
 signoff-release: finish views
 signoff-eco: eco-views eco-design eco-synth
 signoff-grade: grade-views grade-design
 signoff-lp: lp-views lp-design
 signoff-spares: spares-views lp-design
 signoff-pause: pause-views pause-design pause-synth
+signoff-rect: rect-views rect-design rect-synth
 signoff: preflight
 	BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_PARALLEL=$(SIGNOFF_PARALLEL) \
-	OWN_CHECKS="$(SIGNOFF_EARLY) $(SIGNOFF_OWN_CHECKS) $(ECO_OWN_CHECKS) $(GRADE_OWN_CHECKS) $(LP_OWN_CHECKS) $(SPARES_OWN_CHECKS) $(PAUSE_OWN_CHECKS)" \
+	OWN_CHECKS="$(SIGNOFF_EARLY) $(SIGNOFF_OWN_CHECKS) $(ECO_OWN_CHECKS) $(GRADE_OWN_CHECKS) $(LP_OWN_CHECKS) $(SPARES_OWN_CHECKS) $(PAUSE_OWN_CHECKS) $(RECT_OWN_CHECKS)" \
 	scripts/signoff_all.sh release:signoff-release:$(SIGNOFF_CONFIG):$(BUILD)/signoff.status \
 	  eco:signoff-eco:$(ECO_CONFIG):$(ECO_BUILD)/signoff.status \
 	  grade:signoff-grade:$(GRADE_CONFIG):$(GRADE_BUILD)/signoff.status \
 	  lp:signoff-lp:$(LP_CONFIG):$(LP_BUILD)/signoff.status \
 	  spares:signoff-spares:$(SPARES_CONFIG):$(SPARES_BUILD)/signoff.status \
-	  pause:signoff-pause:$(PAUSE_CONFIG):$(PAUSE_BUILD)/signoff.status
+	  pause:signoff-pause:$(PAUSE_CONFIG):$(PAUSE_BUILD)/signoff.status \
+	  rect:signoff-rect:$(RECT_CONFIG):$(RECT_BUILD)/signoff.status
