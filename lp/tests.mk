@@ -14,6 +14,10 @@ $(LP_MODEL_DIR)/no_stamp.sv: $(LP_MODEL) tests/lp/drop_collision_stamp.py
 	@mkdir -p $(@D)
 	$(PYTHON) tests/lp/drop_collision_stamp.py $< $@
 
+$(LP_MODEL_DIR)/edge_collision.sv: $(LP_MODEL) tests/lp/edge_collision.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/lp/edge_collision.py $< $@
+
 # macro_model_check MODEL, NAME: both simulators, exit 0 only if both pass
 macro_model_check = mkdir -p $(LP_MODEL_DIR); \
   printf '%s\n' $(1) tests/lp/macro_model_tb.sv > $(LP_MODEL_DIR)/$(2).f; \
@@ -31,8 +35,10 @@ lp-macro-model:
 	@echo "lp-macro-model: pass"
 
 # The copy without the write port's stamp must fail the read-first case in
-# both simulators, and only there.
-lp-macro-model-selftest: $(LP_MODEL_DIR)/no_stamp.sv
+# both simulators, and only there. The copy that makes a collision read
+# unknown at its own edge must fail both orders, and only on the previous
+# word that a flop on that edge takes.
+lp-macro-model-selftest: $(LP_MODEL_DIR)/no_stamp.sv $(LP_MODEL_DIR)/edge_collision.sv
 	@if $(call macro_model_check,$<,no_stamp); then echo "lp-macro-model-selftest: copy without the stamp passed"; exit 1; fi
 	@grep -q "FAIL at .*: read first: collision read not unknown" $(LP_MODEL_DIR)/no_stamp_four.log && \
 	  grep -q "FAIL at .*: read first: collision read gave a stored word" $(LP_MODEL_DIR)/no_stamp_two.log || \
@@ -40,6 +46,16 @@ lp-macro-model-selftest: $(LP_MODEL_DIR)/no_stamp.sv
 	@if grep "FAIL at" $(LP_MODEL_DIR)/no_stamp_four.log $(LP_MODEL_DIR)/no_stamp_two.log | grep -qv ": read first"; then \
 	  echo "lp-macro-model-selftest: FAIL, a case other than read first failed"; exit 1; fi
 	@echo "lp-macro-model-selftest: copy without the stamp caught on read first"
+	@if $(call macro_model_check,$(LP_MODEL_DIR)/edge_collision.sv,edge_collision); then \
+	  echo "lp-macro-model-selftest: copy with the unknown at the edge passed"; exit 1; fi
+	@for order in "read first" "write first"; do for log in four two; do \
+	  grep -q "FAIL at .*: $$order: previous word not held at the edge" $(LP_MODEL_DIR)/edge_collision_$$log.log || \
+	  { echo "lp-macro-model-selftest: FAIL, $$order in $$log states was not caught on the held word"; exit 1; }; \
+	done; done
+	@if grep "FAIL at" $(LP_MODEL_DIR)/edge_collision_four.log $(LP_MODEL_DIR)/edge_collision_two.log | \
+	  grep -qv "first: previous word not held at the edge"; then \
+	  echo "lp-macro-model-selftest: FAIL, the copy with the unknown at the edge failed another case"; exit 1; fi
+	@echo "lp-macro-model-selftest: copy with the unknown at the edge caught in both orders"
 
 # Four-state reset, bad cases
 # A copy without the reset of a_read_enable must be caught on a read clock

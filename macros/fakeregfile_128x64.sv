@@ -24,9 +24,14 @@ module fakeregfile_128x64 (
   // rise in either order within one time step, so each port stamps the time
   // and word of its own access, and whichever edge comes second marks the
   // collision. The model holds only for simulations without delays.
+  //
+  // The read port updates its collision flag and time with nonblocking
+  // assignments, like the data, so that a flop on the read edge still takes
+  // the previous read's word. The macro's output changes 218 ps after rclk.
   realtime    read_time;
   realtime    write_time;
   realtime    collision_time;
+  realtime    output_time;
   bit         read_seen;
   bit         write_seen;
   bit         collision_seen;
@@ -54,11 +59,12 @@ module fakeregfile_128x64 (
       read_time = $realtime;
       read_word = raddr_in;
       read_seen = 1'b1;
-      read_collided = write_seen && write_time == $realtime && write_word == raddr_in;
+      read_collided <= write_seen && write_time == $realtime && write_word == raddr_in;
+      output_time <= $realtime;
       read_value <= memory[raddr_in];
     end
   end
 
-  assign rdata_out = (read_collided || (collision_seen && collision_time == read_time)) ? 'x : read_value;
+  assign rdata_out = (read_collided || (collision_seen && collision_time == output_time)) ? 'x : read_value;
 
 endmodule

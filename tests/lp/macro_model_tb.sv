@@ -11,6 +11,7 @@ module macro_model_tb;
   logic [6:0]  waddr_in = '0;
   logic [63:0] wdata_in = '0;
   logic [63:0] rdata_out;
+  logic [63:0] edge_data;
 
   fakeregfile_128x64 u_macro (
     .rclk      (rclk),
@@ -52,8 +53,16 @@ module macro_model_tb;
     if (rdata_out !== word) fail($sformatf("%s: expected %h", what, word));
   endtask
 
+  // A flop clocked by the collision edge must still take the previous read's
+  // word, since the macro's output changes only after the edge.
+  task automatic expect_held(string what, logic [63:0] word);
+    if (edge_data !== word) fail($sformatf("%s: previous word not held at the edge, %h there, expected %h", what, edge_data, word));
+  endtask
+
   // One time step with a read edge, a write edge or both; order 0 puts the
-  // read edge first, order 1 the write edge, with #0 between them.
+  // read edge first, order 1 the write edge, with #0 between them. The output
+  // is sampled once more in the same step, after both edges and before the
+  // nonblocking updates.
   task automatic step(bit read, logic [6:0] read_word, bit write, logic [6:0] write_word,
                       logic [63:0] data, bit write_first);
     ren_in = read;
@@ -70,6 +79,7 @@ module macro_model_tb;
       rclk = 1'b1;
       #0 wclk = 1'b1;
     end
+    #0 edge_data = rdata_out;
     #1;
     ren_in = 1'b0;
     wen_in = 1'b0;
@@ -107,6 +117,7 @@ module macro_model_tb;
   task automatic same_word(bit write_first, string name);
     prepare();
     step(1'b1, SHARED, 1'b1, SHARED, NEW_WORD, write_first);
+    expect_held(name, OLD_WORD);
     expect_unknown(name);
 
     // held through write edges until the next read
