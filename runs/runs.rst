@@ -523,6 +523,19 @@ tracks. Area is standard cells with taps, without the 16 macros
      - not reported
      - 0
      - 10,980
+   * - X1
+     - 930c425 (the mended macro model), before: the model of 248c624
+     - ``make bench-reset-seeds``: ``reset_core`` and ``reset_both`` on
+       release 1.1's and 1.3's RTL pass 150 of 150 Verilator and 15 of 15
+       four-state seeds (``reset_both`` 13 of 15 four-state seeds on
+       release 1.1 before); the model's unknown for a collision read now
+       comes after the read edge
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
@@ -547,7 +560,7 @@ clone*, *PA1: release 1.4's RTL, the request pause*, *PA2: release 1.4's
 bench, the request pause*, *B1: the bench's reset fault*, *SP1: release
 1.3.1 with spare cells*, which also gives SP1a, *PM1: release 1.4 in
 metal*, *S12: releases 1.0.1 to 1.4 from a clean clone*, *R6: release 1.4 rebuilt
-from a clean clone*). Trials T14 and T15 are
+from a clean clone*, *X1: release 1.1's four-state reset_both fault*). Trials T14 and T15 are
 described in *DOWNY-VQM integration notes*, section "Trunk wires beside the
 reserved tracks".
 Rows S1 to S12, T10, R1 to R6, E1 to E3, ECO1, G1, G5, L2, SP1 and PM1 give sign-off's own slacks over every
