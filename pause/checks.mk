@@ -27,7 +27,7 @@ PAUSE_OWN_CHECKS := pause-own-checks pause-scan-shift pause-scan-shift-selftest 
   pause-four-state-rtl pause-four-state-rtl-selftest \
   pause-check-abstract pause-check-abstract-selftest pause-trunk-coupling \
   pause-pins-unchanged pause-pins-unchanged-selftest pause-view-changes pause-view-changes-selftest \
-  pause-eco-selftest pause-model-test pause-bench pause-bench-selftest
+  pause-eco-selftest pause-model-test pause-bench pause-bench-selftest $(PAUSE_DIRECTED_TESTS)
 
 # Release 1.3's tests on the final netlist
 $(eval $(call final_netlist_tests,pause,PAUSE))
