@@ -127,7 +127,7 @@ eqcheck: $(EQ_LIBS) $(if $(filter synth,$(EQ_NETLIST)),$(SYNTH_NETLIST))
 	  > $(EQCHECK_DIR)/$(EQ_NETLIST)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/$(EQ_NETLIST)/ref.log; exit 1; }
 	$(PYTHON) tools/drop_ports.py --top $(TOP) --port scan_out \
 	  $(EQ_CANDIDATE) $(EQCHECK_DIR)/$(EQ_NETLIST)/in/net.v
-	if [ -d $(EQ_HINTS) ]; then cp -r $(EQ_HINTS) $(EQCHECK_DIR)/$(EQ_NETLIST)/in/stages; fi
+	if [ -n "$(EQ_HINTS)" ] && [ -d "$(EQ_HINTS)" ]; then cp -r $(EQ_HINTS) $(EQCHECK_DIR)/$(EQ_NETLIST)/in/stages; fi
 	$(PYTHON) tools/eqcheck_job.py --top $(TOP) --budget $(EQ_BUDGET_S) --threads $(TOOL_THREADS) \
 	  --clock core_clk --clock fab_clk --const scan_en=0 $(addprefix --ignore ,$(EQ_IGNORED_CELLS)) \
 	  --libs "$(realpath $(EQ_LIBS))" --hints in/stages --folder $(EQCHECK_DIR)/$(EQ_NETLIST) \
