@@ -732,9 +732,17 @@ S6, where the trunk's distribution nets have double spacing again.
        that register.
      - Sign-off's equivalence and RTL checks on release 1.4 (run PM1) pass
        without a map. The project's own equivalence of the routed netlist
-       ends undecided and is a listed miss (``make
-       pause-equivalence-final``, run PM1); no map and no selftest copy
-       were written.
+       (``make pause-equivalence-final``) ended undecided in run PM1 because
+       it was given release 1.4's synthesis stages as hints, a synthesis
+       that the routed netlist does not come from. Given no hints, it proves
+       the netlist equivalent with registers free and the spare under its
+       own name (run PR1). The map was tried and is not kept: with the spare renamed
+       after the bit's register the two are paired, but with the stages of
+       release 1.4 or release 1.3 as hints the run still ends undecided. The
+       selftest copy takes the bit's ``D`` from a tie-low net rather than
+       from ``data_q[1]``. The checker finds no trace for it and ends with no
+       answer, which fails the check but does not show the difference at
+       that register (``make pause-equivalence-final-selftest``).
    * - 24k
      - Spare cells. The plan's section on release 1.3.1's spares is missing,
        so only the gate table could be checked. The full comparison is one

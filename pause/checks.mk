@@ -14,20 +14,24 @@ pause-scan-shift-selftest: pause-finish
 	$(PAUSE_STAGES) scan-shift-selftest $(PAUSE_SCAN)
 
 # The routed netlist against release 1.4's RTL, with the spare flop that holds
-# the bit and every unused spare. It ends undecided (run PM1): the bit's
-# register has the spare's name, and the checker then relates no register.
-# It is kept as a listed miss and left out of the release's own checks;
-# sign-off's equivalence and RTL checks prove this netlist.
+# the bit and every unused spare. It is given no synthesis stages as hints:
+# release 1.4's own stages (and release 1.3's) lead the search to no relation
+# and the run ends undecided, because the routed netlist is release 1.3.1's
+# with the change mapped onto spares and comes from neither synthesis.
+PAUSE_EQUIVALENCE = $(MAKE) --no-print-directory equivalence EQ_NETLIST=place EQ_RTL_FILES="$(PAUSE_RTL_FILES)" EQ_HINTS=
+
 .PHONY: pause-equivalence-final
 pause-equivalence-final: pause-finish
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=place EQ_RTL_FILES="$(PAUSE_RTL_FILES)" \
-	  EQ_HINTS=$(PAUSE_SYNTH_DIR)/stages EQCHECK_DIR=$(PAUSE_BUILD)/eqcheck_final EQ_CANDIDATE_place=$(PAUSE_FINAL)/$(TOP).v
+	$(PAUSE_EQUIVALENCE) EQCHECK_DIR=$(PAUSE_BUILD)/eqcheck_final EQ_CANDIDATE_place=$(PAUSE_FINAL)/$(TOP).v
+
+include tools/pause_equivalence.mk
 
 PAUSE_OWN_CHECKS := pause-own-checks pause-scan-shift pause-scan-shift-selftest \
   pause-four-state-rtl pause-four-state-rtl-selftest \
   pause-check-abstract pause-check-abstract-selftest pause-trunk-coupling \
   pause-pins-unchanged pause-pins-unchanged-selftest pause-view-changes pause-view-changes-selftest \
-  pause-eco-selftest pause-model-test pause-bench pause-bench-selftest $(PAUSE_DIRECTED_TESTS)
+  pause-eco-selftest pause-model-test pause-bench pause-bench-selftest $(PAUSE_DIRECTED_TESTS) \
+  pause-equivalence-final pause-equivalence-final-selftest
 
 # Release 1.3's tests on the final netlist
 $(eval $(call final_netlist_tests,pause,PAUSE))
