@@ -376,8 +376,8 @@ Release 1.4, the request pause
 ------------------------------
 
 Release 1.4 adds the request pause to release 1.3.1 as a change of its
-metal layers from M1 to M5 alone (*DOWNY-VQM design plan*, section
-"Release 1.4: the request pause"). Its views are written by ``make
+wiring on M2 to M5 and the vias V1 to V4 alone (*DOWNY-VQM design plan*,
+section "Release 1.4: the request pause"). Its views are written by ``make
 pause-views`` into ``build/pause/flow/views``, with release 1.0.1's pins
 and abstract.
 
@@ -393,13 +393,64 @@ reconfigures the fabric scheduler writes a pause, waits for its reply and
 for ``req_valid`` to stay low, reconfigures, and writes a resume. Opcode 7
 is still rejected.
 
-Masks. The cells, their places and the fill are release 1.3.1's, and so are
-V0 and every layer from V5 up: M6 and M7 with the clock trunks and the
-chip's reserved tracks, M8, M9 and their vias. Only the wiring and vias of
-M1 to M5 change, on the 26 nets that the change touches, and sign-off's
-frozen check compares the final layout with release 1.3.1's to say so.
-A chip that has built release 1.3.1's base layers needs new masks for M1
-to M5 and the vias V1 to V4 only.
+Masks. The cells, their places and the fill are release 1.3.1's. Sign-off's
+frozen check compares the final layout with release 1.3.1's on V0 and on
+every layer from V5 up (M6 and M7 with the clock trunks and the chip's
+reserved tracks, M8, M9 and their vias) and finds them unchanged, but it
+does not compare M1 to M5 or V1 to V4. ``make pause-mask-layers`` compares
+the two final GDS files on every layer, shape for shape and as merged
+drawings. On the final layouts of run S12 the drawing changes on these eight
+layers only, with the areas where the merged drawings differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes added
+     - shapes removed
+     - area that differs (um\ :sup:`2`)
+   * - V1
+     - 56
+     - 44
+     - 0.032
+   * - M2
+     - 215
+     - 182
+     - 0.496
+   * - V2
+     - 81
+     - 59
+     - 0.045
+   * - M3
+     - 281
+     - 138
+     - 0.660
+   * - V3
+     - 83
+     - 15
+     - 0.042
+   * - M4
+     - 387
+     - 42
+     - 8.617
+   * - V4
+     - 164
+     - 12
+     - 0.101
+   * - M5
+     - 248
+     - 18
+     - 3.983
+
+M1 keeps its drawing. Each via from M1 to M2 carries a small M1 pad, so the
+56 vias added and 44 removed on V1 add and remove as many M1 pads, but every
+one of them lies inside M1 that release 1.3.1 already draws, and the merged
+M1 drawing equals release 1.3.1's. No wire of the 26 nets that the change
+routes again is on M1. A chip that has built release 1.3.1 therefore needs
+new masks for V1, M2, V2, M3, V3, M4, V4 and M5, eight in all, and keeps
+every other mask, M1 and V0 included. A mask flow that compares the GDS
+shape by shape, not as merged drawings, will report those M1 pads as a
+change.
 
 The change takes 13 of the 836 spares (12 gates and one scan flop), ten of
 them from cluster 11 beside ``vqm_config`` and one each from clusters 1, 5

@@ -26,12 +26,37 @@ pause-equivalence-final: pause-finish
 
 include tools/pause_equivalence.mk
 
+# Mask layers
+# The final GDS against release 1.3.1's, layer by layer. A layer is changed
+# where its merged drawing differs, and redrawn where only its shapes differ:
+# the vias that the router moved carry M1 pads, each inside M1 that the base
+# already draws. A layer in neither list must be unchanged, shape for shape.
+PAUSE_MASK_DIR := $(PAUSE_BUILD)/masks
+PAUSE_MASK_CHANGED := V1 M2 V2 M3 V3 M4 V4 M5
+PAUSE_MASK_REDRAWN := M1
+PAUSE_MASK_LAYERS = $(PYTHON_EXE) scripts/mask_layers.py
+PAUSE_MASK_COMPARE = $(PAUSE_MASK_LAYERS) compare --lyt $(PAUSE_FINAL)/$(TOP).lyt --threads $(TOOL_THREADS) \
+  --changed "$(PAUSE_MASK_CHANGED)" --redrawn "$(PAUSE_MASK_REDRAWN)" --base $(SPARES_FINAL)/$(TOP).gds
+
+.PHONY: pause-mask-layers pause-mask-layers-selftest
+pause-mask-layers: pause-finish
+	@mkdir -p $(PAUSE_MASK_DIR)
+	$(PAUSE_MASK_COMPARE) --final $(PAUSE_FINAL)/$(TOP).gds --report $(PAUSE_MASK_DIR)/layers.txt
+
+# A copy with one M1 shape of the top cell moved by 0.5 um must be refused.
+pause-mask-layers-selftest: pause-finish
+	@mkdir -p $(PAUSE_MASK_DIR)
+	$(PAUSE_MASK_LAYERS) move --lyt $(PAUSE_FINAL)/$(TOP).lyt --layer M1 \
+	  --input $(PAUSE_FINAL)/$(TOP).gds --output $(PAUSE_MASK_DIR)/moved_m1.gds
+	$(call reject,$(PAUSE_MASK_COMPARE) --final $(PAUSE_MASK_DIR)/moved_m1.gds,mask_layers,a copy with one M1 shape moved,M1 is changed but not claimed so)
+	rm -f $(PAUSE_MASK_DIR)/moved_m1.gds
+
 PAUSE_OWN_CHECKS := pause-own-checks pause-scan-shift pause-scan-shift-selftest \
   pause-four-state-rtl pause-four-state-rtl-selftest \
   pause-check-abstract pause-check-abstract-selftest pause-trunk-coupling \
   pause-pins-unchanged pause-pins-unchanged-selftest pause-view-changes pause-view-changes-selftest \
   pause-eco-selftest pause-model-test pause-bench pause-bench-selftest $(PAUSE_DIRECTED_TESTS) \
-  pause-equivalence-final pause-equivalence-final-selftest
+  pause-mask-layers pause-mask-layers-selftest pause-equivalence-final pause-equivalence-final-selftest
 
 # Release 1.3's tests on the final netlist
 $(eval $(call final_netlist_tests,pause,PAUSE))
