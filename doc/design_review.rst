@@ -606,8 +606,14 @@ S6, where the trunk's distribution nets have double spacing again.
        then is discarded without a reply. Software treats every core reset
        as a resume. The row in section "Request pause" already reads so.
      - Bench pause run, core-reset case (run PA2): requests flow after the
-       reset without a resume. A beat in cycles 0 to 4 after the fall is not
-       targeted.
+       reset without a resume. ``make pause-directed-core-reset`` on
+       release 1.4's RTL holds the pause reply in the status unit behind two
+       flow-change records, with ``stat_ready`` low and the bit already set,
+       into a core reset. No reply is presented after the reset, and a VOQ
+       is requested without a resume (run PR1). Copies that keep the waiting
+       reply or the set bit through the reset are refused
+       (``make pause-directed-core-reset-selftest``). A beat in cycles 0 to 4
+       after the fall is not targeted.
    * - 24c
      - A fabric reset during a pause. ``fab_held_at_core`` resets the core
        half of each FIFO, ``fab_flush`` clears ``pending`` in every cycle,
@@ -655,8 +661,13 @@ S6, where the trunk's distribution nets have double spacing again.
        reply at the latest, when the crossing has room and no fabric reset
        is in progress.
      - Bench pause run under traffic (run PA2): every eligible VOQ without
-       ``pending`` requested after the resume. The bound at edge 0 of the
-       resume's reply is not checked.
+       ``pending`` requested after the resume. ``make
+       pause-directed-resume`` checks the bound on release 1.4's RTL: the
+       request held in the output register during a pause is written into
+       the crossing at edge 0 of the resume's reply (run PR1). A copy that
+       writes the bit when the reply has left, instead of when the status
+       unit takes it, writes at edge 3 and is refused (``make
+       pause-directed-resume-selftest``).
    * - 24f
      - Opcode 7 and a profile access to level 3. Both reach ``REJECT`` with
        ``op_q`` 7, 3 or 4, so the reply kind stays 3 and the bit is not

@@ -560,7 +560,8 @@ clone*, *PA1: release 1.4's RTL, the request pause*, *PA2: release 1.4's
 bench, the request pause*, *B1: the bench's reset fault*, *SP1: release
 1.3.1 with spare cells*, which also gives SP1a, *PM1: release 1.4 in
 metal*, *S12: releases 1.0.1 to 1.4 from a clean clone*, *R6: release 1.4 rebuilt
-from a clean clone*, *X1: release 1.1's four-state reset_both fault*). Trials T14 and T15 are
+from a clean clone*, *X1: release 1.1's four-state reset_both fault*, *PR1: release
+1.4's mask layers, equivalence and pause tests*). Trials T14 and T15 are
 described in *DOWNY-VQM integration notes*, section "Trunk wires beside the
 reserved tracks".
 Rows S1 to S12, T10, R1 to R6, E1 to E3, ECO1, G1, G5, L2, SP1 and PM1 give sign-off's own slacks over every
