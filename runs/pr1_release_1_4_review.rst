@@ -61,11 +61,11 @@ Equivalence
 -----------
 
 ``make pause-equivalence-final`` ran with release 1.4's synthesis stages
-as hints, as in PM1, and ended as PM1 did, ``INCONCLUSIVE (exit 2)``
-after about a minute. The checker's diagnosis names the golden's
-``_48243_`` (``u_config.pause_q``) and the 76 spare flops as registers
-without partner, 12,416 points that differ under its relation, and
-suspects in the banks' write enables far from the change. Five jobs on the
+as hints, as in PM1, and ended as PM1 did, with no answer (exit 2) after
+about a minute. The checker's report lists the reference's ``_48243_``
+(``u_config.pause_q``) and the 76 spare flops as registers that it could
+not pair, 12,416 compare points in doubt, and suspects in the banks' write
+enables, far from the change. Five jobs on the
 same reference and netlist, at 4 threads, separate the two causes that
 could be read from it. For the jobs marked "the register's", the spare
 was renamed ``u_config.pause_q$_SDFFE_PP0P_`` in the checker's copy of the
@@ -103,14 +103,14 @@ The hints decide it, not the name. The routed netlist is release 1.3.1's
 netlist with the change mapped onto spares, so it comes from neither
 synthesis whose stages were given. ``make pause-equivalence-final`` now runs
 without hints and proved the netlist equivalent in 52 s at 3 threads, with
-the Lean checker's certificate, in mode ``replace`` with registers free. It
-joins release 1.4's own checks. The register map that design review case
+registers free as in every other equivalence job of the project. It joins
+release 1.4's own checks. The register map that design review case
 24j asked for is not kept, since it changes nothing.
 
 ``make pause-equivalence-final-selftest`` gives the same job a copy whose
 bit takes ``D`` from ``spare_11_tielo_net``. The checker found no trace
-and ended ``INCONCLUSIVE (exit 2)`` with the same diagnosis as PM1's
-undecided run, in 1.5 minutes. That fails the check, so the selftest takes
+and ended with no answer (exit 2), with the same report as PM1's undecided
+run, in 1.5 minutes. That fails the check, so the selftest takes
 it, but it does not show that the checker finds such a fault.
 
 Directed tests of the request pause
