@@ -11,6 +11,9 @@ read_spef $::env(BUDGET_SPEF)
 proc bank_registers {pattern} {
   return [get_cells -hierarchical g_bank*.u_bank.$pattern]
 }
+proc bank_of {bank} {
+  return [get_cells -hierarchical "g_bank\\\[$bank\\\].u_bank.*" -filter is_sequential]
+}
 set groups [list \
   forward_c       [bank_registers c_word*]        [bank_registers c_word*] \
   read_r_to_d     [get_cells -hierarchical *u_sram.u_macro] [bank_registers d_*] \
@@ -23,6 +26,9 @@ set groups [list \
   enq_inputs      [get_ports {enq_* stat_ready}]  [all_registers] \
   deq_inputs      [get_ports deq_*]               [all_registers] \
   core_outputs    [all_registers]                 [get_ports {stat_* enq_ready deq_ready}] \
+  profiles_bank37 [get_cells -hierarchical {u_profiles_u.* u_profiles_l.*} -filter is_sequential] [concat [bank_of 3] [bank_of 7]] \
+  crossbar_bank37 [get_cells -hierarchical u_crossbar.* -filter is_sequential] [concat [bank_of 3] [bank_of 7]] \
+  bank04_status   [concat [bank_of 0] [bank_of 4]] [get_cells -hierarchical u_status.* -filter is_sequential] \
 ]
 
 set out [open $::env(BUDGET_REPORT) w]

@@ -72,3 +72,13 @@ rect-place-pictures: rect-groute
 
 include rect/checks.mk
 include rect/tests.mk
+
+# Worst path of each budget group at SS on the final layout, with the paths
+# that the rectangle stretches: the profile copies and the crossbar to banks
+# 3 and 7, and banks 0 and 4 to the status merge
+.PHONY: rect-budget-paths
+rect-budget-paths: rect-finish
+	FLOW_SDC=constraints/func.sdc BUDGET_ODB=$(RECT_FINAL)/downy_vqm.odb BUDGET_SPEF=$(RECT_FINAL)/downy_vqm.spef \
+	  BUDGET_REPORT=$(RECT_BUILD)/budget_paths.tsv $(BUDGET_PATHS) > $(RECT_BUILD)/budget_paths.log 2>&1 \
+	  || { tail -n 20 $(RECT_BUILD)/budget_paths.log; exit 1; }
+	@column -t $(RECT_BUILD)/budget_paths.tsv
