@@ -459,7 +459,9 @@ def main():
           f"{len(registers)}, farthest {worst[0]:.2f} um ({worst[1]})")
 
     spare_count = sum(len(p) for p in found.values())
-    print(f"spares: {len(found)} clusters, {spare_count} cells")
+    spare_area = sum(cells[components[name][0]]["size"][0] * cells[components[name][0]]["size"][1]
+                     for name in components if name.startswith("spare_"))
+    print(f"spares: {len(found)} clusters, {spare_count} cells, {spare_area:.1f} um2")
     if failures:
         print(f"check_spares: {len(failures)} of the rules failed")
         return 1
