@@ -39,8 +39,9 @@ include tests/reset/bench_reset.mk
 # design and bench, their flow through global placement, and the equivalence
 # of their placed netlists; for release 1.4 (the request pause) its lock,
 # design and bench with the pause run, its model's tests and the pause bit in
-# the four-state reset with its bad case, and the preflight's bad case, a
-# Python without pytest; for release 2.0 (the rectangular derivative) its
+# the four-state reset with its bad case and the directed pause tests with
+# their faulty copies, and the preflight's bad case, a Python without pytest;
+# for release 2.0 (the rectangular derivative) its
 # lock, design and bench, its flow through global placement, and the
 # floorplan and pin-order checks with their bad cases
 CI_TARGETS := model-test function place equivalence-placed early check-floorplan check-floorplan-selftest own-checks-selftest trunk-coupling-selftest four-state-selftest proof-fab-flush proof-fab-flush-selftest \
@@ -48,7 +49,7 @@ CI_TARGETS := model-test function place equivalence-placed early check-floorplan
   grade-function grade-place grade-equivalence-placed \
   lp-function lp-place lp-equivalence-placed $(LP_RTL_CHECKS) \
   pause-function pause-model-test pause-four-state-rtl pause-four-state-rtl-selftest \
-  preflight-selftest \
+  preflight-selftest $(PAUSE_DIRECTED_TESTS) \
   rect-function rect-place $(RECT_CI_CHECKS)
 
 # Early sign-off of the grade, of release 1.3 and of release 2.0, in make
@@ -122,10 +123,21 @@ preflight-selftest:
 # layouts once every build is done
 # (scripts/signoff_all.sh). Each step runs even if one before it failed, and
 # the target fails if any did. SIGNOFF_FLAGS=--record also writes the run's
-# figures to runs/signoff.csv. SIGNOFF_PARALLEL sign-offs run at a time.
+# figures to runs/signoff.csv. SIGNOFF_PARALLEL sign-offs run at a time, on
+# SIGNOFF_THREADS threads each.
+#
+# The sign-offs take most of the time: six of them, one after the other at 8
+# threads, were 136 of the 141 minutes of run S12, while the builds were done
+# in the first 19. With the builds over, 8 threads left 7 of the 15 cores
+# idle. Release 2.0's sign-off took 20.6 minutes at 8 threads (run RS1) and
+# 13.9 at 14 (run RS2), with a layout build beside both, and the machine
+# stayed under 28 GB of its 48 at 14. Two at a time would not fit (one
+# peaked at 24 GB at 8 threads in S12), so they stay serial at 12 threads,
+# which leaves room for the builds and the own checks that run beside them.
 SIGNOFF_OWN_CHECKS := own-checks scan-shift four-state proof-fab-flush check-abstract trunk-coupling own-checks-selftest trunk-coupling-selftest scan-shift-selftest four-state-selftest proof-fab-flush-selftest check-abstract-selftest
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 1
+SIGNOFF_THREADS ?= 12
 .PHONY: signoff signoff-release signoff-eco signoff-grade signoff-lp signoff-spares signoff-pause signoff-rect
 signoff-release: finish views
 signoff-eco: eco-views eco-design eco-synth
@@ -135,7 +147,8 @@ signoff-spares: spares-views lp-design
 signoff-pause: pause-views pause-design pause-synth
 signoff-rect: rect-views rect-design rect-synth
 signoff: preflight
-	BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_PARALLEL=$(SIGNOFF_PARALLEL) \
+	BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_THREADS=$(SIGNOFF_THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	SIGNOFF_PARALLEL=$(SIGNOFF_PARALLEL) \
 	OWN_CHECKS="$(SIGNOFF_EARLY) $(SIGNOFF_OWN_CHECKS) $(ECO_OWN_CHECKS) $(GRADE_OWN_CHECKS) $(LP_OWN_CHECKS) $(SPARES_OWN_CHECKS) $(PAUSE_OWN_CHECKS) $(RECT_OWN_CHECKS)" \
 	scripts/signoff_all.sh release:signoff-release:$(SIGNOFF_CONFIG):$(BUILD)/signoff.status \
 	  eco:signoff-eco:$(ECO_CONFIG):$(ECO_BUILD)/signoff.status \

@@ -11,7 +11,7 @@ set -uo pipefail
 
 build=${BUILD:-build}
 parallel=${SIGNOFF_PARALLEL:-1}
-threads=${THREADS:-8}
+threads=${SIGNOFF_THREADS:-${THREADS:-8}}
 flags=${SIGNOFF_FLAGS:-}
 marks=$build/signoff_marks
 rm -rf "$marks"
