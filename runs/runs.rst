@@ -536,6 +536,98 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 
      - 
      - 
+   * - RC1
+     - uncommitted, the scripts of fb8c176 with one density over the die
+     - global route after placement (release 2.0, the rectangle)
+     - +37.1
+     - 0
+     - not timed
+     - 128 (placement)
+     - not routed
+     - not read
+   * - RC2
+     - fb8c176 (weights on the east side's densities)
+     - global route after placement
+     - +29.7
+     - 0
+     - not timed
+     - 110 (placement)
+     - not routed
+     - not read
+   * - RC3
+     - uncommitted, RC2 with density 0.50 and routability-driven placement
+     - global route after placement
+     - +31.8
+     - 0
+     - not timed
+     - 128 (placement)
+     - not routed
+     - not read
+   * - RC4
+     - uncommitted, RC2 with 48 candidate nets for the macro clock
+     - routed; 665 router faults at banks 3's and 7's east macros,
+       extraction refused
+     - not reached
+     - 
+     - not reached
+     - 60
+     - 665
+     - not read
+   * - RC5
+     - uncommitted, pin columns right on an M5 track
+     - routed, 2,701 router faults along the east macros' pins
+     - not reached
+     - 
+     - not reached
+     - not kept
+     - 2,701
+     - not read
+   * - RC6
+     - uncommitted, east macros' pin columns 18 nm off an M5 track
+     - routed and extracted; 77 M6 pads beside reserved tracks
+     - +97.7
+     - 0
+     - +8.9
+     - 77
+     - 10
+     - not read
+   * - RC7
+     - e5856f9 (every macro 18 nm off, group U 4.2 um down, M8 offset 5.0)
+     - routed and extracted
+     - +27.9
+     - 0
+     - +9.4
+     - 93
+     - 0
+     - not read
+   * - RC8
+     - ef5dd22 (profile and status cells padded)
+     - routed and extracted; own checks passed
+     - +109.1
+     - 0
+     - +8.4
+     - 54
+     - 0
+     - not read
+   * - RS1
+     - e5856f9, RC7's layout, macro model of 248c624
+     - whole sign-off: every check passed but the record, which needs its
+       first ``--record``; 1,235 s at 8 threads
+     - +35.2
+     - 0
+     - +9.0
+     - 93
+     - 0
+     - 10,968
+   * - RS2
+     - ef5dd22 and the model of X1, RC8's layout (rebuilt beside it)
+     - whole sign-off as RS1, 833 s at 14 threads
+     - +128.7
+     - 0
+     - +8.3
+     - 54
+     - 0
+     - 11,012
 
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
@@ -561,10 +653,11 @@ bench, the request pause*, *B1: the bench's reset fault*, *SP1: release
 1.3.1 with spare cells*, which also gives SP1a, *PM1: release 1.4 in
 metal*, *S12: releases 1.0.1 to 1.4 from a clean clone*, *R6: release 1.4 rebuilt
 from a clean clone*, *X1: release 1.1's four-state reset_both fault*, *PR1: release
-1.4's mask layers, equivalence and pause tests*). Trials T14 and T15 are
+1.4's mask layers, equivalence and pause tests*, *RC1 to RC8: release 2.0 in the
+rectangle*, which also records RS1 and RS2). Trials T14 and T15 are
 described in *DOWNY-VQM integration notes*, section "Trunk wires beside the
 reserved tracks".
-Rows S1 to S12, T10, R1 to R6, E1 to E3, ECO1, G1, G5, L2, SP1 and PM1 give sign-off's own slacks over every
-mode and corner. Rows T1 to T9, T12 to T15, G3, L1 and SP1a give the flow's own figures after its
+Rows S1 to S12, T10, R1 to R6, E1 to E3, ECO1, G1, G5, L2, SP1, PM1, RS1 and RS2 give sign-off's own slacks over every
+mode and corner. Rows T1 to T9, T12 to T15, G3, L1, SP1a and RC1 to RC8 give the flow's own figures after its
 extraction (routed) or at global route, where the overflow is the one after
 the route stage's repair.
