@@ -53,6 +53,18 @@ judged against the gate table in "Size of the change". The bench runs and
 checks named in their last column do not exist yet, unless a row says
 otherwise, and the statement below about runs that pass does not cover them.
 
+Cases D1 to D4 come from the review of the first floorplan of release 2.0,
+the rectangular derivative, which proposed a 224.64 x 112.32 um slot at
+about 60%; the slot was then sized at 246.24 x 123.12 um. Cases 27a to 27p
+come from a review of *DOWNY-VQM design plan*, section "Release 2.0:
+rectangular derivative", by one reviewer who had no part in it and was
+given the requirements and the plan. The section was written, and the
+review made, after the layout trials RC1 to RC8 and before release 2.0's
+sign-off run; it was meant to come before the first layout run. The
+reviewer worked the cases by arithmetic only and assumed some of the kit's
+pitches, and two cases rest on macro rows that the section had not yet
+placed (the rows and the x of every macro are given now).
+
 Every bench run named below passes on the RTL of commit cd62683 (sign-off's
 bench check, all twelve runs), and both Murphi models pass with every
 variant of the plan's earlier readings failing as it should (*Protocol
@@ -842,3 +854,154 @@ S6, where the trunk's distribution nets have double spacing again.
        config run on release 1.4 is listed as an expected miss.
      - ``pause/bench.patch``: the config run, which takes the pause run's
        cases first, and the pause and random runs, in sign-off (run PM1).
+   * - D1
+     - A 224.64 x 112.32 um slot: its core of 24,508 um2 holds 9,980 um2 of
+       cells and 4,494 um2 of macros, 59.5% with taps, over the floorplan
+       check's 60% after repair.
+     - serious
+     - The slot is 246.24 x 123.12 um: (9,937 + 82 + 4,494) / 29,524 +
+       0.43% = 49.6% (plan, section "Outline and utilization").
+     - Release 2.0's floorplan (run RC1: 49.3% with taps before the spares),
+       the implementation check on RC8's final layout (52.9% after repair)
+       and sign-off's die-area goal (run RS2).
+   * - D2
+     - The band between two macro rows at 112.32 um is 39.8 um, too little
+       for the bank bands, both profile copies and the status merge.
+     - serious
+     - The rows leave 48.48 um (35.76 to 84.24 um). The bands take 7.5 um
+       each at most, the profile copies 26.05 um between them, and the
+       status merge sits beside the copies.
+     - Region table of the plan (run RC8) and the global-route trials RC1
+       to RC8 with their overflow.
+   * - D3
+     - The hub holds the 4,096 bitmap flops, so it is at least 38% dense.
+     - medium
+     - The hub takes its cells from the netlist, bitmaps included, at the
+       east side's density.
+     - Region table: the hub at 3,528 um2 in 8,040 um2, 43.9% (run RC8).
+   * - D4
+     - Four 35 um banks, three gaps and an 84 um hub make 228.3 um against a
+       222.48 um core.
+     - low
+     - The hub's width comes from its cells and the channels from the
+       rest of the core width.
+     - Floorplan of run RC8: hub 71.93 um, channels 25.10 um, and the x of
+       every macro in the plan.
+   * - 27a
+     - Global route ends 54 tracks over capacity (RC8), over the plan's
+       stop of 40 tracks before detailed routing, with no fix planned and no
+       detailed-routing result.
+     - serious
+     - The stop is 100 tracks (``groute_overflow_limit``), a bound against a
+       blocked cut, and the plan's sentence of 40 is corrected. Three
+       placement changes were tried (RC2, RC3, RC8), and the figure, place
+       and cause are in ``signoff/pending`` (``rect_route_overflow``).
+     - Runs RC7 and RC8: detailed routing with 0 violations; sign-off's
+       routing and DRC checks (run RS2).
+   * - 27b
+     - The 40 um spare rule is marginal in the strip above group U's
+       macros between banks (40.2 to 40.7 um by grid points) and at the
+       status merge's east edge (38.1 um).
+     - medium
+     - The rule binds registers, and the check measures every register of
+       the final layout. The plan names the strip.
+     - ``make rect-spares-check``: farthest register 32.37 um (a ``stat_``
+       data register, run RC8), with its two bad copies refused.
+   * - 27c
+     - Bank regions near the placement density limit once the scan flops'
+       padding is counted, and "about even" does not fit weights of 1.2
+       and 0.7.
+     - medium
+     - The plan gives the weights and their reason from the runs; the
+       placement density stays 0.58.
+     - Runs RC1 and RC2 (overflow 128 and 110) and RC8's routed layout.
+   * - 27d
+     - Moving a macro by sites moves its M5 straps off the stack tracks, or
+       puts a strap over its pin column.
+     - medium
+     - Each macro's grid offset is taken from its own x after the move, so
+       its straps stay on the stack tracks.
+     - The DFM check on RC8: 0 of 20,451 M6 and 0 of 13,634 M7 supply
+       shapes on a reserved track; no power-grid warning of a missing via.
+   * - 27e
+     - Group L's row and halo are not given; placed like group U's, bank 7's
+       macro would sit beside the first ``stat_`` pins.
+     - medium
+     - The plan gives both rows (2.16 to 35.76 and 84.24 to 117.84 um) and
+       the halo; the ``stat_`` pins start 0.54 um above group L's macros.
+     - The floorplan check (CI): macros against their edges, ``stat_`` pins
+       between the macro rows.
+   * - 27f
+     - "An M8 strap of each net fits above the macros" does not hold for a
+       row 3.66 um below the edge.
+     - minor
+     - The row's top is 4.2 um below the core's top edge and its halo
+       3.66 um; both straps (118.864 and 121.424 um) lie above the halo.
+     - DFM check on RC8; the plan's wording corrected.
+   * - 27g
+     - The distance table gives centre figures, not worst cases: a west
+       pin to bank 3's far corner is 354 um, as far as the L's 352.
+     - medium
+     - The table gives the worst distances and each group's slack.
+     - ``make rect-budget-paths`` (run RC8) and sign-off's worst paths
+       (run RS2).
+   * - 27h
+     - The profile copies lie west of banks 3 and 7, so their levels travel
+       110 to 150 um in the C stage.
+     - medium
+     - None; the levels are registered in the copies and read in C.
+     - ``make rect-budget-paths``: profile copies to banks 3 and 7,
+       +492.2 ps at SS (run RC8).
+   * - 27i
+     - No sign-off figures of release 2.0 are given.
+     - medium
+     - The plan gives them from run RS2.
+     - Run RS2.
+   * - 27j
+     - The cell area, spare area, cut count and overflow cannot be checked
+       from the plan.
+     - medium
+     - Each figure names its run.
+     - Runs RC1 and RC8; ``make rect-spares-check`` prints the spares' area
+       (82.0 um2).
+   * - 27k
+     - The channel width disagrees (25.10 um against 23.9 to 24.1 um), and
+       1.63 um of the core width is unassigned.
+     - minor
+     - 25.10 um is the gap between macros before the pin move, and the
+       channel regions keep 0.54 um from each macro; the macros' x are
+       given.
+     - Floorplan of run RC8.
+   * - 27l
+     - The sign-off bench of release 2.0 is not named, nor the four-state
+       reset with the pause bit or the ``fab_flush`` proof.
+     - medium
+     - Release 2.0's sign-off runs release 1.4's patched bench (its config
+       run takes the pause run's cases first). The four-state reset with
+       ``pause_q`` runs on its RTL. The ``fab_flush`` proof stays release
+       1.4's listed miss, since the RTL is the same.
+     - Run RS2; ``make rect-four-state-rtl`` with its selftest.
+   * - 27m
+     - The abstract check is described over the L.
+     - minor
+     - The Verification section names both outlines.
+     - ``make rect-check-abstract`` and its selftest.
+   * - 27n
+     - The hub has 12 clusters against release 1.3.1's 16, so a change near
+       its corners has fewer spares within reach.
+     - minor
+     - Stated in the plan; the 40 um rule holds.
+     - ``make rect-spares-check``.
+   * - 27o
+     - Output registers on the status merge's west side are up to 76 um
+       from the ``stat_`` pins.
+     - minor
+     - None; the output budget is met.
+     - ``make rect-budget-paths``: core outputs +186.6 ps (run RC8).
+   * - 27p
+     - The tight cut is in the middle band beside the macro rows (x about
+       117 um, about 4,031 raw tracks), not the hub's edge.
+     - minor
+     - None; by the reviewer's count it is about 22% full. The cut report
+       counts the hub's edge only, and the overflow map places the rest.
+     - Run RC8's overflow by place (``signoff/pending``).

@@ -98,11 +98,11 @@ set pin_sides {
 # Offsets are rounded up to the next such track.
 set rail_width 0.018
 set m5_strap {0.12 2.56 0.5}
-# In the rectangle the upper macros stand 3.66 um below the core's top
-# edge, so that an M8 strap of each net fits above their halo. With the
-# macros 1.5 um below it, the grid filled that gap with straps of its own
-# off the stack tracks, whose 77 M6 pads stood beside reserved tracks (run
-# RC6). From an offset of 5.0 um the last two straps lie at 118.864 and
+# In the rectangle the upper macros' halo ends 3.66 um below the core's top
+# edge, so that an M8 strap of each net fits above it. With the halo 1.5 um
+# below that edge, the grid filled the gap with straps of its own off the
+# stack tracks, whose 77 M6 pads stood beside reserved tracks (run RC6).
+# From an offset of 5.0 um the last two straps lie at 118.864 and
 # 121.424 um.
 set m8_strap [layout {0.288 5.12 4.0} {0.288 5.12 4.0} {0.288 5.12 4.0} {0.288 5.12 4.0} {0.288 5.12 5.0}]
 # M9 holds the supply pins, which feed the grid. With a VDD strap every
