@@ -492,10 +492,117 @@ clock tree paths within 0.01 ns and clock to output within 0.03 ns (run
 S12). A top that has taken release 1.3.1's models can keep them for
 release 1.4 within those margins, or take release 1.4's.
 
+Release 2.0, rectangular derivative
+-----------------------------------
+
+Release 2.0 is release 1.4's function in the family's second chip, whose
+slot for the block is a rectangle with no notch (*DOWNY-VQM design plan*,
+section "Release 2.0: rectangular derivative"). Its RTL is release 1.4's,
+synthesized again, and its layout is a new one with release 1.3.1's spare
+cells, so the function, the ports, the configuration opcodes (the read and
+clear of release 1.1 and the request pause of release 1.4 included), the
+clocks and the port budgets are release 1.4's, cycle for cycle. What
+changes for the chip is the footprint, the pins' places and the timing
+models. Its views are written by ``make rect-views`` into
+``build/rect/flow/views``: GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF, the SDC of both modes and the pin order (``downy_vqm_pins.txt``).
+
+Outline and pins. The abstract's footprint is the rectangle, 246.24 um wide
+and 123.12 um high (30,317.1 um\ :sup:`2`), with every layer below M9
+blocked over it and the reserved tracks on M6 and M7 open as in the L. The
+north edge has no pin and abuts the chip's next block. Along each edge the
+pins keep release 1.0.1's order (``make rect-pin-order``), at an even pitch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - layer
+     - count
+     - span and pitch
+   * - west, from south to north
+     - ``enq_``, ``scan_``, ``core_clk``, ``core_rst_n``, as on release
+       1.0.1's west edge
+     - M4
+     - 130
+     - y 1.08 to 122.04 um, 0.930 um
+   * - south, from west to east
+     - ``deq_``, ``grant_``, ``req_``, ``fab_clk``, ``fab_rst_n``, as on
+       release 1.0.1's south edge
+     - M5
+     - 71
+     - x 1.08 to 73.01 um, 1.013 um
+   * - east, from south to north
+     - ``stat_``, as on release 1.0.1's east edge
+     - M4
+     - 80
+     - y 36.30 to 83.70 um, 0.592 um
+   * - north
+     - none
+     -
+     - 0
+     -
+
+Each pin takes the track nearest its place, so the exact places are those
+of the pin order file. A top that was built for the L keeps its nets but
+must route them to these places.
+
+Timing models. ``make rect-view-changes`` finds every pin and arc of release
+1.4's models in release 2.0's, at all three corners (run RC8). Every delay
+may change, because the netlist and the layout are new. At SS the largest
+changes are 106.7 ps of clock to output at ``stat_data[37]``, 99.3 ps of
+setup at ``core_rst_n``, 97.3 ps of hold at ``enq_valid``, and 12.6 ps on
+the clock tree path of ``core_clk``; at FF they are 65.3, 44.0, 56.4 and
+13.2 ps. A top must take release 2.0's models.
+
+Figures, from sign-off of release 2.0 (run RS2) beside release 1.4's (run
+PM1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 2.0
+   * - power on the workload (TT, 3 mW a macro added)
+     - 70.54 mW
+     - 71.00 mW
+   * - setup / hold, every mode and corner
+     - +83.3 / +9.4 ps
+     - +128.7 / +8.3 ps
+   * - static drop, VDD / VSS
+     - 0.43% / 0.29%
+     - 0.32% / 0.31%
+   * - cell area
+     - 10,980 um2
+     - 11,012 um2
+   * - skew at SS, macro pins counted (own check)
+     - 24.6 ps (release 1.3.1)
+     - 29.4 ps
+   * - footprint
+     - L in a 282.96 x 141.48 um box (40,033 um2)
+     - 246.24 x 123.12 um (30,317 um2)
+
+Spares. All 836 spare cells of the 38 clusters are free, every register
+within 40 um of a complete cluster (32.37 um at most, run RC8). A later
+change of release 2.0 can be made on M1 to M5 as release 1.4's was on
+release 1.3.1; the clusters' places are in the plan.
+
+Errata. None. The four-state failure of release 1.1's ``reset_both`` run
+that run B1 left open came from the macro model, which made a colliding
+read's data unknown at the read edge itself, where release 1.1's free
+macro clocks let an op take it in place of the previous word (run X1). The
+real macro drives its output 218 ps after the clock edge, so no release
+carries the fault, and the model is mended.
+
 Footprint
 ---------
 
-The block is an L, a 282.96 x 141.48 um rectangle with its northeast quarter
+This section and the next ones describe the L of releases 1.0.1 to 1.4.
+Release 2.0's footprint and pins are in its own section above. In releases
+1.0.1 to 1.4 the block is an L, a 282.96 x 141.48 um rectangle with its
+northeast quarter
 (141.48 x 70.74 um) removed. With the origin at the southwest corner its
 vertices are (0, 0), (282.96, 0), (282.96, 70.74), (141.48, 70.74),
 (141.48, 141.48) and (0, 141.48).

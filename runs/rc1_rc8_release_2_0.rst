@@ -10,7 +10,12 @@ first synthesis gave 56,453 cells (release 1.4's ECO netlist has 56,826
 and 836 spares). The trials below were judged at global placement and
 global route, with the congestion map and the worst paths, and taken to
 detailed routing only from RC4 on. The layout of RC8 is that of commit
-ef5dd22, and its whole sign-off is run RS1 of this record's last section.
+ef5dd22, and its sign-offs are runs RS1 and RS2 of this record's last
+section.
+
+.. image:: rect_layout.png
+   :width: 480
+   :alt: routed layout of release 2.0 in the rectangle, cells coloured by unit, macros in grey, the 38 spare clusters as white marks
 
 Placement trials
 ----------------
