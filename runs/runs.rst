@@ -628,6 +628,17 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 54
      - 0
      - 11,012
+   * - S13
+     - a83a2c4 (releases 1.0.1 to 2.0)
+     - clean clone, ``make signoff SIGNOFF_FLAGS=--record``: seven SIGNOFF
+       PASS and 124 own checks passed in 119 minutes; the row is release
+       2.0's
+     - +128.7
+     - 0
+     - +8.3
+     - 54
+     - 0
+     - 11,012
 
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
@@ -654,10 +665,11 @@ bench, the request pause*, *B1: the bench's reset fault*, *SP1: release
 metal*, *S12: releases 1.0.1 to 1.4 from a clean clone*, *R6: release 1.4 rebuilt
 from a clean clone*, *X1: release 1.1's four-state reset_both fault*, *PR1: release
 1.4's mask layers, equivalence and pause tests*, *RC1 to RC8: release 2.0 in the
-rectangle*, which also records RS1 and RS2). Trials T14 and T15 are
+rectangle*, which also records RS1 and RS2, *S13: releases 1.0.1 to 2.0 from a clean
+clone*). Trials T14 and T15 are
 described in *DOWNY-VQM integration notes*, section "Trunk wires beside the
 reserved tracks".
-Rows S1 to S12, T10, R1 to R6, E1 to E3, ECO1, G1, G5, L2, SP1, PM1, RS1 and RS2 give sign-off's own slacks over every
+Rows S1 to S13, T10, R1 to R6, E1 to E3, ECO1, G1, G5, L2, SP1, PM1, RS1 and RS2 give sign-off's own slacks over every
 mode and corner. Rows T1 to T9, T12 to T15, G3, L1, SP1a and RC1 to RC8 give the flow's own figures after its
 extraction (routed) or at global route, where the overflow is the one after
 the route stage's repair.
