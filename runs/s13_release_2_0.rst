@@ -115,4 +115,6 @@ Not checked here
 
 - The run's memory was not sampled; RS2 stayed under 28 GB at 14 threads.
 - CI's time beside this run (46 tests in 1,837 s at the lowest priority) is
-  no measure of CI alone.
+  no measure of CI alone. Alone, on a clone of 0ab5048 (S13's commit with
+  the records that follow it) and an empty home folder, ``.ci/run`` passed
+  its 46 tests in 1,051 s (17.5 minutes) after this run.
