@@ -895,7 +895,7 @@ S6, where the trunk's distribution nets have double spacing again.
      - The stop is 100 tracks (``groute_overflow_limit``), a bound against a
        blocked cut, and the plan's sentence of 40 is corrected. Three
        placement changes were tried (RC2, RC3, RC8), and the figure, place
-       and cause are in ``signoff/pending`` (``rect_route_overflow``).
+       and cause are in ``tb/pending`` (``rect_route_overflow``).
      - Runs RC7 and RC8: detailed routing with 0 violations; sign-off's
        routing and DRC checks (run RS2).
    * - 27b
@@ -1004,4 +1004,4 @@ S6, where the trunk's distribution nets have double spacing again.
      - minor
      - None; by the reviewer's count it is about 22% full. The cut report
        counts the hub's edge only, and the overflow map places the rest.
-     - Run RC8's overflow by place (``signoff/pending``).
+     - Run RC8's overflow by place (``tb/pending``).

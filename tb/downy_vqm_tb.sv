@@ -1986,6 +1986,10 @@ module downy_vqm_tb;
     endcase
 
     drain();
+    if (test == "hazard") begin
+      record_order();
+      drain();
+    end
     $display("%s: %0d enqueues, %0d dequeues, %0d grants, %0d configuration beats, %0d records, %0d requests",
              test, enq_count, deq_count, grant_count, cfg_count, model.records, model.requests);
     $display("records: %0d on, %0d off, %0d uncorrectable", model.flow_on_records, model.flow_off_records,
@@ -1995,5 +1999,79 @@ module downy_vqm_tb;
     else $display("BENCH FAIL: %0d errors", model.errors);
     $finish;
   end
+
+  // Records of one VOQ in op order
+  // A reply and a flow change of one VOQ leave stat_ in the order of their
+  // ops, whatever the other VOQs of the bank send. First an enqueue turns the
+  // VOQ off just behind a flow change of another VOQ of its bank, and a read
+  // follows at distances 0 to 2: its reply must not overtake the off record.
+  // Then, with stat_ready low and bank 0 holding the output, the VOQ is read
+  // and an enqueue turns it off: its off record must not overtake the reply.
+  logic [10:0] order_voq;
+  bit order_watch;
+  int order_kinds[$];
+
+  always @(posedge core_clk)
+    if (order_watch && stat_valid && stat_ready && stat_voq == order_voq) order_kinds.push_back(int'(stat_kind));
+
+  task automatic expect_order(string what, int first, int second);
+    string seen;
+    seen = "";
+    foreach (order_kinds[n]) seen = {seen, $sformatf(" %0d", order_kinds[n])};
+    if (order_kinds.size() != 2 || order_kinds[0] != first || order_kinds[1] != second)
+      fail($sformatf("%s: records of VOQ 0x%03h left as kinds%s, expected %0d then %0d", what, order_voq, seen, first,
+                     second));
+  endtask
+
+  task automatic record_order();
+    int u;
+    int v;
+    int f[2];
+    set_profile(6, 1000, 500, -8388608);
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      for (int gap = 0; gap <= 2; gap++) begin
+        u = fresh(bank);
+        v = fresh(bank);
+        write_word(u, make_word(0, 0, 6, 0, 0));
+        write_word(v, make_word(0, 0, 6, 0, 0));
+        drain();
+        order_voq = 11'(v);
+        order_kinds.delete();
+        order_watch = 1;
+        put_enq(u, 2000);
+        put_enq(v, 2000);
+        put_cfg(OP_READ, v, {$urandom, $urandom}, gap);
+        drain();
+        order_watch = 0;
+        expect_order($sformatf("read %0d cycles behind the enqueue that turns it off", gap), KIND_FLOW, KIND_REPLY);
+      end
+    for (int bank = 1; bank < NUM_BANKS; bank++) begin
+      f[0] = fresh(0);
+      f[1] = fresh(0);
+      v = fresh(bank);
+      write_word(f[0], make_word(0, 0, 6, 0, 0));
+      write_word(f[1], make_word(0, 0, 6, 0, 0));
+      write_word(v, make_word(0, 0, 6, 0, 0));
+      drain();
+      order_voq = 11'(v);
+      order_kinds.delete();
+      order_watch = 1;
+      stat_mode = 1;
+      put_enq(f[0], 2000);
+      put_enq(f[1], 2000);
+      wait_ports_enq();
+      wait_core(20);
+      put_cfg(OP_READ, v, {$urandom, $urandom});
+      wait_ports_enq();
+      wait_core(10);
+      put_enq(v, 2000);
+      wait_ports_enq();
+      wait_core(30);
+      stat_mode = 0;
+      drain();
+      order_watch = 0;
+      expect_order("enqueue that turns it off behind a read, stat_ready low", KIND_REPLY, KIND_FLOW);
+    end
+  endtask
 
 endmodule
