@@ -1,16 +1,18 @@
 # Release 2.0: release 1.4's function in the rectangular slot
 #
-# A fresh synthesis of release 1.4's patched copy, laid out in a rectangle of
-# its own with its own pins, regions, grid and spare clusters. VQM_LAYOUT=rect
-# chooses its values in the layout settings. The pins keep release 1.0.1's
-# order along each edge, read from that release's floorplan.
+# A fresh synthesis of release 1.4's patched copy with the status merge that
+# keeps a bank's replies in order with its records (rect/status.patch), laid
+# out in a rectangle of its own with its own pins, regions, grid and spare
+# clusters. VQM_LAYOUT=rect chooses its values in the layout settings. The
+# pins keep release 1.0.1's order along each edge, read from that release's
+# floorplan.
 
 RECT_BUILD := $(BUILD)/rect
 RECT_SRC := $(RECT_BUILD)/src
 RECT_FLOW := $(RECT_BUILD)/flow
 RECT_VIEWS := $(RECT_FLOW)/views
 RECT_FINAL := $(RECT_FLOW)/final
-RECT_PATCHES :=
+RECT_PATCHES := rect/status.patch
 RECT_RTL_FILES := $(addprefix $(RECT_SRC)/,$(RTL_FILES))
 RECT_DESIGN := $(RECT_BUILD)/design.json
 RECT_CONFIG := signoff/downy_vqm_rect.toml
