@@ -678,10 +678,13 @@ Clocks and resets
      - 1,250 ps (800 MHz), asynchronous to ``core_clk``, 10 ns in scan
        shift
    * - ``core_rst_n``, ``fab_rst_n``
-     - active low, asynchronous at the pin, held low for at least 20 ns
-       (18 core cycles, 16 fabric cycles)
+     - active low, asynchronous at the pin, held low for at least 18 core
+       cycles and 16 fabric cycles (20 ns at the rated periods)
 
-Both clocks must run while either reset is low. Each reset is synchronized
+Both clocks must run while either reset is low. Outside a reset the fabric
+clock may stop. The core ports keep running, and requests wait in the
+crossing until it runs again. The function holds at any ratio of the two
+clocks, and the throughput figures hold at the rated periods. Each reset is synchronized
 inside the block in its own domain, so the top needs no reset timing beyond
 the minimum length. After ``core_rst_n`` rises the block writes its 2,048
 words in 128 core cycles, and ``enq_ready``, ``deq_ready`` and then
@@ -690,8 +693,9 @@ words and profiles, and the core ports keep running. The sequences are given
 in *DOWNY-VQM interface*, section "Resets".
 
 The fabric scheduler must be reset with the block. It must drop every
-request that the block has outstanding when either reset is asserted, and
-send at most one grant for each request. A request kept across a core reset
+request that the block has outstanding when either reset is asserted,
+including any that it takes while the reset is asserted, and send at most
+one grant for each request. A request kept across a core reset
 would be issued again by the block, and two would then be outstanding for
 one VOQ.
 
@@ -1022,7 +1026,7 @@ Scan
      - one chain clocked by ``fab_clk``
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also opens
-every clock gate in the block. The shift constraints leave ``scan_en`` free
+every clock gate but the macros' read and write clock gates (release 1.3 on). The shift constraints leave ``scan_en`` free
 and time it as a core-clock input, so its tree to every scan flop and clock
 gate is timed at 100 MHz. The chains are stitched by location, so their
 order and length are known only after placement and come with the netlist.

@@ -29,7 +29,7 @@ cycle.
      - in
      - 1
      - 
-     - core clock, 1,111 ps (909 ps in release 1.2)
+     - core clock, rated 1,111 ps (909 ps in release 1.2)
    * - ``core_rst_n``
      - in
      - 1
@@ -39,7 +39,7 @@ cycle.
      - in
      - 1
      - 
-     - fabric clock, 1,250 ps, asynchronous to ``core_clk``
+     - fabric clock, rated 1,250 ps, asynchronous to ``core_clk``
    * - ``fab_rst_n``
      - in
      - 1
@@ -169,8 +169,8 @@ A VOQ number is ``{destination[7:0], class[2:0]}``. The block has
 ``(destination[2:0] ^ class)`` reduced to its low ``log2(NUM_BANKS)`` bits,
 and its word index inside the bank is the rest of the number. With 8 banks
 the index is ``destination`` itself, so one class or one destination spreads
-over every bank. Two events hit distinct banks when their bank numbers
-differ.
+over every bank. With 4 banks the index is ``{class[2], destination}``.
+Two events hit distinct banks when their bank numbers differ.
 
 .. list-table::
    :header-rows: 1
@@ -374,8 +374,12 @@ Each VOQ has an ``eligible`` bit, written by every op on it, and a
 ``pending`` bit. The block sends a request on ``req_`` for a VOQ whose
 ``eligible`` bit is set and ``pending`` clear, and sets ``pending``. A grant
 clears ``pending`` when its op is applied, unless the grant is stale (see
-Resets). So at most one request is outstanding for each VOQ, and a VOQ that
-stays eligible after its grant is requested again. When an op clears
+Resets), and a VOQ that stays eligible after its grant is requested again.
+While the scheduler grants only requests that it has received, at most one
+request is outstanding for each VOQ. A grant for a VOQ whose request the
+scheduler has not yet received (see Request pause) is applied like any other
+and clears ``pending``, so the VOQ can be requested again while its earlier
+request is still outstanding. When an op clears
 ``pending`` in the same cycle as a new request for that VOQ is issued, the
 request wins and ``pending`` stays set. The order in which eligible VOQs are
 requested is free. A grant for a VOQ without a pending request is applied
@@ -406,8 +410,9 @@ Configuration
 A configuration beat is a transfer on ``enq_`` with ``enq_cfg`` high. Its
 opcode is ``enq_op``, its address ``enq_voq`` and its write data
 ``enq_data``. Only one configuration access is in progress at a time: a
-second configuration beat waits at the port, holding every enqueue behind
-it, until the first one's reply has been sent.
+second configuration beat is taken into the port register and waits there,
+and ``enq_ready`` stays low until the first one's reply has been sent, so
+every enqueue behind it waits too.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +436,7 @@ it, until the first one's reply has been sent.
    * - 3
      - profile read
      - profile register
-     - the level in bits 23:0
+     - the level in bits 23:0, and 0 in bits 63:24
    * - 4
      - profile write
      - profile register
@@ -476,7 +481,8 @@ its own, never merged with events, and is evaluated against the thresholds.
   the live ``xoff`` bit, so the evaluation reports any change of state that
   the new depth causes.
 - A VOQ raw write stores ``enq_data`` as the codeword, unchanged and
-  unchecked. Its bank then starts no op for five cycles, so the next op on
+  unchecked. It reads no word, so it judges none and sends no record. Its
+  bank then starts no op for five cycles, so the next op on
   that VOQ reads the planted codeword through ECC. A raw write sends no
   flow change and leaves ``eligible`` as it was, so a raw write whose
   ``xoff`` differs from the live state leaves egress out of step until the
@@ -606,8 +612,8 @@ Status records
      - 0
 
 Records of one VOQ leave in the order of their ops. The order between banks,
-and between a configuration access's reply and the flow change that its op
-may cause, is free.
+and between a configuration access's reply and the flow change or error
+record that its own op causes, is free.
 
 Without contention, a flow change is presented on ``stat_`` 9 core cycles
 after the handshake of the enqueue that caused it (the bound is 11). When
@@ -627,9 +633,12 @@ Resets
 ------
 
 Each reset is synchronized in its own clock domain. Both clocks must run
-while either reset is asserted. Each reset must be held low for at least
-20 ns, which is 18 core cycles and 16 fabric cycles, so that every
-synchronizer and handshake below completes.
+while either reset is asserted. Outside a reset the fabric clock may stop.
+The core ports keep running, and requests wait in the crossing until it runs
+again. Each reset must be held low for at least 18 core cycles and 16 fabric
+cycles (20 ns at the rated periods), so that every synchronizer and
+handshake below completes. The function holds at any ratio of the two
+clocks, and the throughput figures hold at the rated periods.
 
 .. list-table::
    :header-rows: 1
@@ -675,12 +684,15 @@ is issued and every ``pending`` bit is cleared, so the reset's clear wins
 over a request issued in the same cycle. A stale grant adds its credits
 to the balance but does not clear ``pending``, because the request that it
 answers was cleared by the reset and may already have been issued again.
-Grants still in the crossing FIFO and requests not yet sent are discarded.
+Grants still in the crossing FIFO and requests not yet sent are discarded:
+at most the 8 grants in the crossing FIFO and the one in the ``grant_``
+port register, and any taken after ``fab_rst_n`` fell.
 Every VOQ that is still eligible is requested again once the fabric side
 is out of reset.
 
 The fabric scheduler must drop every outstanding request of the block when
-either reset is asserted, and must send at most one grant for each request.
+either reset is asserted, including any that it takes while the reset is
+asserted, and must send at most one grant for each request.
 The block cannot see a request that the scheduler keeps across a core reset,
 and after the reset it requests that VOQ again.
 
@@ -704,7 +716,7 @@ Hazards
      - an op whose operand is selected before the change uses the old
        levels, one after it the new; the sweep then evaluates every word
        again
-   * - a raw write and a following op on that VOQ
+   * - a raw write and a following op other than a raw write on that VOQ
      - the op reads the raw codeword from the SRAM and judges it
    * - a read and clear and a following op on that VOQ, at any distance
      - the op sees bits 56:52 clear, and a flag that it raises is set again
