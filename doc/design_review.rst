@@ -65,6 +65,14 @@ reviewer worked the cases by arithmetic only and assumed some of the kit's
 pitches, and two cases rest on macro rows that the section had not yet
 placed (the rows and the x of every macro are given now).
 
+Cases 33a to 33f come from a review of release 2.0's reply order (*DOWNY-VQM
+design plan*, section "Release 2.0: rectangular derivative", subsection
+"Reply order", as first written at commit 9b1e9a7 for the patch of commit
+a2d946b) by one reviewer who had no part in it and was given the
+requirements and the plan. The reviewer worked the cases cycle by cycle and
+ran them in a unit bench around the status merge at 8 and 4 banks, beside
+release 1.4's merge. Case 33a changed the design (commit 530f8db).
+
 Every bench run named below passes on the RTL of commit cd62683 (sign-off's
 bench check, all twelve runs), and both Murphi models pass with every
 variant of the plan's earlier readings failing as it should (*Protocol
@@ -1005,3 +1013,50 @@ S6, where the trunk's distribution nets have double spacing again.
      - None; by the reviewer's count it is about 22% full. The cut report
        counts the hub's edge only, and the overflow map places the rest.
      - Run RC8's overflow by place (``tb/pending``).
+   * - 33a
+     - A VOQ write whose depth crosses the off level, then an enqueue that
+       turns another VOQ of its bank off. The own op's record was counted
+       ahead of the reply and the bank held until the reply had left, so
+       the reply came 2 cycles later than in release 1.4 and the flow
+       change took 11 cycles (12 beside a record of the other group,
+       release 1.4 10).
+     - medium
+     - The op's own record is no longer counted, no bank is held, and an
+       offered reply wins the output round robin. The directed cases give
+       release 1.4's cycles wherever it kept the order.
+     - ``make status-order-sim``; the locked latency run (9 cycles).
+   * - 33b
+     - "A reply waits at most for its bank's 8 FIFO records and 2 queue
+       places", read as time: 68 cycles with every bank loaded, where
+       release 1.4 needs 3.
+     - minor
+     - The plan gives the wait measured with every bank saturated and says
+       that a second configuration beat waits as long.
+     - ``make status-order-sim``, its saturated runs.
+   * - 33c
+     - A bank was held for up to seven fills, not three.
+     - minor
+     - No bank is held since case 33a.
+     - ``make status-order-sim``.
+   * - 33d
+     - The first example counted two records, but with the read two cycles
+       behind the first enqueue 0x050's record enters the output stage at
+       the reply's edge.
+     - minor
+     - The example names the edge at which each record stands.
+     - The locked hazard run's record-order check, reads 0 to 2 cycles
+       behind.
+   * - 33e
+     - Release 2.0's figures and the integration notes predate the patch.
+     - medium
+     - New layout and sign-off of the mended RTL; the integration notes and
+       the README give its figures and name the change.
+     - Runs RO1 and S14.
+   * - 33f
+     - The interface described release 1.4 and never named release 2.0,
+       although releases 1.0.1 to 1.4 break its order rule.
+     - medium
+     - The interface describes release 2.0 and names the releases that keep
+       the fault; the integration notes list them under "Errata".
+     - The locked hazard run on every release (open rows for releases
+       1.0.1 to 1.4).

@@ -17,6 +17,19 @@ functional ECO on the layout of release 1.0.1 (run S8, commit b7ee51b),
 which is that of release 1.0 (runs S6 and R1), so figures of those runs
 hold for release 1.1 too, except where the next section says otherwise.
 
+Errata
+------
+
+Releases 1.0.1, 1.1, 1.2, 1.3, 1.3.1 and 1.4 keep a fault of the status
+merge. A VOQ access's reply (``stat_kind`` 1) can leave ``stat_`` ahead of
+a flow change or error record of an earlier op of the same VOQ, or behind a
+record of a later op, while other records wait in the merge. Software that
+reads a VOQ just after traffic to it can then see ``xoff`` set in the reply
+before egress has been told that the VOQ is off, or an access answered
+after egress has seen a change that a later op caused. Release 2.0 keeps
+every record of a VOQ in op order (*DOWNY-VQM interface*, sections "Status
+records" and "Releases").
+
 Release 1.1
 -----------
 
@@ -497,13 +510,15 @@ Release 2.0, rectangular derivative
 
 Release 2.0 is release 1.4's function in the family's second chip, whose
 slot for the block is a rectangle with no notch (*DOWNY-VQM design plan*,
-section "Release 2.0: rectangular derivative"). Its RTL is release 1.4's,
-synthesized again, and its layout is a new one with release 1.3.1's spare
-cells, so the function, the ports, the configuration opcodes (the read and
-clear of release 1.1 and the request pause of release 1.4 included), the
-clocks and the port budgets are release 1.4's, cycle for cycle. What
-changes for the chip is the footprint, the pins' places and the timing
-models. Its views are written by ``make rect-views`` into
+section "Release 2.0: rectangular derivative"). Its RTL is release 1.4's
+with a mended status merge, synthesized again, and its layout is a new one
+with release 1.3.1's spare cells. The ports, the configuration opcodes (the
+read and clear of release 1.1 and the request pause of release 1.4
+included), the clocks and the port budgets are release 1.4's. Its function
+is release 1.4's but for the order of a configuration reply against the
+records of its VOQ, which now follows the ops (section "Errata").
+What changes for the chip is that order, the footprint, the pins' places
+and the timing models. Its views are written by ``make rect-views`` into
 ``build/rect/flow/views``: GDS, LEF, Liberty at SS, TT and FF, netlist,
 SPEF, the SDC of both modes and the pin order (``downy_vqm_pins.txt``).
 
@@ -589,12 +604,14 @@ within 40 um of a complete cluster (32.37 um at most, run RC8). A later
 change of release 2.0 can be made on M1 to M5 as release 1.4's was on
 release 1.3.1; the clusters' places are in the plan.
 
-Errata. None. The four-state failure of release 1.1's ``reset_both`` run
-that run B1 left open came from the macro model, which made a colliding
-read's data unknown at the read edge itself, where release 1.1's free
-macro clocks let an op take it in place of the previous word (run X1). The
-real macro drives its output 218 ps after the clock edge, so no release
-carries the fault, and the model is mended.
+Errata. None. Release 2.0's status merge keeps a bank's replies in order
+with its records, so it does not carry the fault that releases 1.0.1 to 1.4
+keep (section "Errata"). The four-state failure of release 1.1's
+``reset_both`` run that run B1 left open came from the macro model, which
+made a colliding read's data unknown at the read edge itself, where release
+1.1's free macro clocks let an op take it in place of the previous word
+(run X1). The real macro drives its output 218 ps after the clock edge, so
+no release carries that fault, and the model is mended.
 
 Footprint
 ---------

@@ -742,8 +742,12 @@ Hazards
 Releases
 --------
 
-This document describes release 1.4. Release 1.1 behaves the same at every
-port except for opcode 6, and release 1.0.1 also differs in opcode 5.
+This document describes release 2.0. Release 1.4 behaves the same at every
+port but one: its status merge can send a VOQ access's reply ahead of a flow
+change or error record of an earlier op of that VOQ, or behind a record of a
+later one, when records wait in the status merge (see Status records).
+Releases 1.0.1 to 1.3.1 share that fault. Release 1.1 behaves as release 1.4
+except for opcode 6, and release 1.0.1 also differs in opcode 5.
 Release 1.2 is release 1.1 for a core clock of 1,100 MHz: the same function,
 cycle for cycle, the same ports and pins, and the same port budgets in
 picoseconds, which leave less of the shorter core cycle inside the block
@@ -757,7 +761,7 @@ gated macro clocks and, in release 1.3.1, spare cells.
    * - ``enq_op``
      - release 1.0.1
      - releases 1.1 to 1.3.1
-     - release 1.4
+     - releases 1.4 and 2.0
    * - 0 to 4
      - as described above
      - as described above
