@@ -29,6 +29,7 @@ include pause/eco.mk
 include rect/rect.mk
 include power/power.mk
 include tests/reset/bench_reset.mk
+include tests/status/status.mk
 
 # CI: function checks, the flow through global placement, equivalence,
 # early sign-off on the placed layout and the floorplan check; for the ECO
