@@ -43,8 +43,9 @@ include tests/status/status.mk
 # the four-state reset with its bad case and the directed pause tests with
 # their faulty copies, and the preflight's bad case, a Python without pytest;
 # for release 2.0 (the rectangular derivative) its
-# lock, design and bench, its flow through global placement, and the
-# floorplan and pin-order checks with their bad cases
+# lock, design and bench, its flow through global placement, the floorplan
+# and pin-order checks, and the status merge's order bench, with their bad
+# cases
 CI_TARGETS := model-test function place equivalence-placed early check-floorplan check-floorplan-selftest own-checks-selftest trunk-coupling-selftest four-state-selftest proof-fab-flush proof-fab-flush-selftest \
   eco-patches eco-patches-selftest eco-function eco-model-test eco-bench-release-rtl bench-reset-selftest \
   grade-function grade-place grade-equivalence-placed \
