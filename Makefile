@@ -19,6 +19,7 @@ include flow/checks.mk
 include tb/scan.mk
 include tools/sim.mk
 include tests/proofs/proofs.mk
+include tests/proofs/status_order.mk
 include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
