@@ -97,11 +97,11 @@ module status_order_check #(
   end
 
   always_comb begin
-    // The top level holds rst for its first cycles (Resets); a reset in
-    // operation is not covered.
+    // Reset comes first and stays held for cycles (DOWNY-VQM interface,
+    // Resets). A reset in operation is not covered.
     assume (rst == first);
 
-    // Held at 0 in functional operation (Ports)
+    // Held at 0 in functional operation (DOWNY-VQM interface, Ports)
     assume (!scan_en);
 
     // vqm_bank clears rec_valid and reply_valid on rst and issues no op during
