@@ -43,13 +43,13 @@ proof-status-order: rect-source
 	@$(call status_order_expect,$(STATUS_ORDER_DIR)/mended,proof-status-order,0,PASS,successful proof by k-induction,proved,not proved)
 
 # The unmended module of releases 1.0.1 to 1.4, and the mended one with the
-# reply hold taken off the bank round robin, must each end in a
-# counterexample on the order assertion for both bank counts.
+# offered reply's priority taken off the output round robin, must each end in
+# a counterexample on the order assertion for both bank counts.
 proof-status-order-selftest: rect-source
 	@$(call status_order_prepare,$(STATUS_ORDER_DIR)/unmended,rtl/vqm_pkg.sv rtl/vqm_clock_gate.sv,rtl/vqm_status.sv)
 	@$(call status_order_run,$(STATUS_ORDER_DIR)/unmended)
 	@rm -rf $(STATUS_ORDER_DIR)/mutant_rtl
-	@python3 tests/proofs/drop_reply_hold.py $(STATUS_ORDER_DIR)/mutant_rtl $(RECT_SRC)/rtl/vqm_status.sv
+	@python3 tests/proofs/drop_reply_priority.py $(STATUS_ORDER_DIR)/mutant_rtl $(RECT_SRC)/rtl/vqm_status.sv
 	@$(call status_order_prepare,$(STATUS_ORDER_DIR)/mutant,$(RECT_SRC)/rtl/vqm_pkg.sv $(RECT_SRC)/rtl/vqm_clock_gate.sv,$(STATUS_ORDER_DIR)/mutant_rtl/vqm_status.sv)
 	@$(call status_order_run,$(STATUS_ORDER_DIR)/mutant)
 	@failed=0; \
