@@ -253,4 +253,224 @@ module status_order_check #(
       credits: assert ((rec_pop & ~held) == '0);
   end
 
+`ifdef STATUS_ORDER_INVARIANTS
+  // Invariants for the induction step
+  // They read the mend's own registers and fail first on a bad input, so the
+  // proof tasks compile them and the refutation tasks leave them out.
+  localparam int GROUP_BANKS = NUM_BANKS / 2;
+  localparam int SLOTS = 12;
+
+  function automatic logic is_record(input logic [13:0] record);
+    return record[13:12] == KIND_FLOW || record[13:12] == KIND_ECC_ERROR;
+  endfunction
+
+  function automatic logic is_reply(input logic [1:0] kind);
+    return kind == KIND_REPLY || kind == KIND_REJECT;
+  endfunction
+
+  // Design state
+  logic [NUM_BANKS-1:0][3:0]       fifo_count;
+  logic [NUM_BANKS-1:0][2:0]       fifo_write;
+  logic [NUM_BANKS-1:0][2:0]       fifo_read;
+  logic [NUM_BANKS-1:0]            fifo_filled;
+  logic [NUM_BANKS-1:0][7:0][13:0] fifo_entry;
+  logic [1:0][1:0]                 queue_count;
+  logic [1:0]                      queue_room;
+  logic [1:0]                      queue_write;
+  logic [1:0]                      queue_read;
+  logic [1:0][1:0][13:0]           queue_entry;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_fifo_state
+    assign fifo_count[b] = u_status.g_fifo[b].count_q;
+    assign fifo_write[b] = u_status.g_fifo[b].write_q;
+    assign fifo_read[b] = u_status.g_fifo[b].read_q;
+    assign fifo_filled[b] = u_status.g_fifo[b].filled_q;
+    for (genvar e = 0; e < 8; e++) begin : g_entry
+      assign fifo_entry[b][e] = u_status.g_fifo[b].g_entry[e].record_q;
+    end
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_queue_state
+    assign queue_count[g] = u_status.g_group[g].count_q;
+    assign queue_room[g] = u_status.g_group[g].room_q;
+    assign queue_write[g] = u_status.g_group[g].write_q;
+    assign queue_read[g] = u_status.g_group[g].read_q;
+    assign queue_entry[g] = u_status.g_group[g].entry_q;
+  end
+
+  logic        reply_valid;
+  logic [1:0]  reply_kind;
+  logic        ordered;
+  logic [2:0]  reply_bank;
+  logic [3:0]  fifo_ahead;
+  logic [1:0]  queue_ahead;
+  logic        reply_hold;
+  logic        skid_valid;
+  logic [13:0] skid_record;
+  logic        skid_reply;
+  logic        stat_reply;
+
+  assign reply_valid = u_status.reply_valid_q;
+  assign reply_kind = u_status.reply_kind_q;
+  assign ordered = u_status.ordered_q;
+  assign reply_bank = 3'(u_status.reply_bank_q);
+  assign fifo_ahead = u_status.fifo_ahead_q;
+  assign queue_ahead = u_status.queue_ahead_q;
+  assign reply_hold = u_status.reply_hold_q;
+  assign skid_valid = u_status.skid_valid_q;
+  assign skid_record = u_status.skid_record_q;
+  assign skid_reply = u_status.skid_reply_q;
+  assign stat_reply = u_status.stat_reply_q;
+
+  always_comb begin
+    if (!first)
+      reset_copy: assert (u_status.reset_q == reset_q);
+  end
+
+  // FIFOs and group queues
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_fifo_check
+    always_comb begin
+      if (active) begin
+        fifo_shape: assert (fifo_count[b] <= 4'd8 && fifo_filled[b] == (fifo_count[b] != '0) &&
+                            fifo_write[b] == fifo_read[b] + fifo_count[b][2:0]);
+        fifo_credits: assert (unpopped_q[b] == fifo_count[b] + 4'(rec_pop[b]));
+      end
+    end
+
+    for (genvar i = 0; i < 8; i++) begin : g_place
+      logic [13:0] record;
+
+      assign record = fifo_entry[b][3'(fifo_read[b] + 3'(i))];
+
+      always_comb begin
+        if (active && 4'(i) < fifo_count[b])
+          fifo_record: assert (is_record(record) && voq_bank(record[11:1], NUM_BANKS) == 3'(b));
+      end
+    end
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_queue_check
+    always_comb begin
+      if (active)
+        queue_shape: assert (queue_count[g] <= 2'd2 && queue_room[g] == (queue_count[g] != 2'd2) &&
+                             u_status.group_valid_q[g] == (queue_count[g] != '0) &&
+                             queue_write[g] == (queue_read[g] ^ (queue_count[g] == 2'd1)));
+    end
+
+    for (genvar p = 0; p < 2; p++) begin : g_place
+      logic [13:0] record;
+
+      assign record = queue_entry[g][queue_read[g] ^ 1'(p)];
+
+      always_comb begin
+        if (active && 2'(p) < queue_count[g])
+          queue_record: assert (is_record(record) && int'(voq_bank(record[11:1], NUM_BANKS)) / GROUP_BANKS == g);
+      end
+    end
+  end
+
+  // Output stage and the one reply
+  always_comb begin
+    if (active) begin
+      skid_shape: assert (!skid_valid || stat_valid);
+      if (stat_valid)
+        stat_content: assert (stat_reply ? is_reply(stat_kind) : is_record({stat_kind, stat_voq, stat_on}));
+      if (skid_valid)
+        skid_content: assert (skid_reply ? is_reply(skid_record[13:12]) : is_record(skid_record));
+      if (reply_valid)
+        reply_content: assert (is_reply(reply_kind));
+      one_reply: assert (3'(reply_valid) + 3'(stat_valid && stat_reply) + 3'(skid_valid && skid_reply) +
+                         3'(reply_sent) == 3'(outstanding_q));
+    end
+  end
+
+  // Reply order state of the mend
+  always_comb begin
+    if (active) begin
+      hold_copy: assert (reply_hold == (fifo_ahead != '0 || queue_ahead != '0));
+      if (!ordered)
+        unordered: assert (fifo_ahead == '0 && queue_ahead == '0);
+      else
+        ordered_reply: assert (reply_valid && int'(reply_bank) < NUM_BANKS &&
+                               fifo_ahead <= fifo_count[reply_bank] &&
+                               queue_ahead <= queue_count[int'(reply_bank) / GROUP_BANKS]);
+    end
+  end
+
+  // Records of the bank under check, oldest first: stat_ register, skid
+  // register, group queue, FIFO
+  logic [SLOTS-1:0]                 slot_valid;
+  logic [SLOTS-1:0][13:0]           slot_record;
+  logic [SLOTS-1:0]                 slot_older;
+  logic [3:0]                       tracked_slot;
+  logic [COUNT_BITS-1:0]            present;
+  logic [COUNT_BITS-1:0]            older;
+  logic                             queue_newer;
+  logic [1:0]                       bank_queue_count;
+  logic                             bank_queue_read;
+  logic [1:0][13:0]                 bank_queue_entry;
+
+  assign bank_queue_count = queue_count[int'(bank) / GROUP_BANKS];
+  assign bank_queue_read = queue_read[int'(bank) / GROUP_BANKS];
+  assign bank_queue_entry = queue_entry[int'(bank) / GROUP_BANKS];
+
+  always_comb begin
+    slot_record[0] = {stat_kind, stat_voq, stat_on};
+    slot_valid[0] = stat_valid && !stat_reply && is_record(slot_record[0]) &&
+                    voq_bank(stat_voq, NUM_BANKS) == bank;
+    slot_record[1] = skid_record;
+    slot_valid[1] = skid_valid && !skid_reply && is_record(skid_record) &&
+                    voq_bank(skid_record[11:1], NUM_BANKS) == bank;
+    slot_older[0] = slot_valid[0];
+    slot_older[1] = slot_valid[1];
+    queue_newer = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      slot_record[2 + p] = bank_queue_entry[bank_queue_read ^ 1'(p)];
+      slot_valid[2 + p] = 2'(p) < bank_queue_count && voq_bank(slot_record[2 + p][11:1], NUM_BANKS) == bank;
+      slot_older[2 + p] = slot_valid[2 + p] && 2'(p) < queue_ahead;
+      queue_newer = queue_newer || (slot_valid[2 + p] && !slot_older[2 + p]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      slot_record[4 + i] = fifo_entry[bank][3'(fifo_read[bank] + 3'(i))];
+      slot_valid[4 + i] = 4'(i) < fifo_count[bank];
+      slot_older[4 + i] = 4'(i) < fifo_ahead;
+    end
+    present = '0;
+    older = '0;
+    tracked_slot = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_valid[s] && present == ahead_q)
+        tracked_slot = 4'(s);
+      present = present + COUNT_BITS'(slot_valid[s]);
+      older = older + COUNT_BITS'(slot_older[s]);
+    end
+  end
+
+  always_comb begin
+    if (active) begin
+      present_count: assert (entered_q - left_q == present);
+      if (tracking_q)
+        tracked_present: assert (ahead_q < present && slot_record[tracked_slot] == tracked_q);
+      if (waiting_q) begin
+        waiting_reply: assert (outstanding_q && !reply_sent &&
+                               (!reply_valid || reply_kind == KIND_REPLY) &&
+                               (!(stat_valid && stat_reply) || stat_kind == KIND_REPLY) &&
+                               (!(skid_valid && skid_reply) || skid_record[13:12] == KIND_REPLY));
+        // Reply still in its register: the records ahead of it are the
+        // counted ones of the FIFO and the queue and all in the output stage.
+        if (reply_valid) begin
+          waiting_bank: assert (ordered && reply_bank == bank);
+          waiting_older: assert (before_q - left_q == older);
+          waiting_newer: assert (!queue_newer || fifo_ahead == '0);
+        end else begin
+          // Reply in the output stage: only a record of the bank in stat_,
+          // ahead of a reply in the skid register, can still be older.
+          waiting_sent: assert (before_q - left_q ==
+                                COUNT_BITS'(skid_valid && skid_reply && slot_valid[0]));
+        end
+      end
+    end
+  end
+`endif
+
 endmodule
