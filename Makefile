@@ -45,8 +45,8 @@ include tests/status/status.mk
 # their faulty copies, and the preflight's bad case, a Python without pytest;
 # for release 2.0 (the rectangular derivative) its
 # lock, design and bench, its flow through global placement, the floorplan
-# and pin-order checks, and the status merge's order bench and proof, with
-# their bad cases
+# and pin-order checks, and the status merge's order bench, with their bad
+# cases
 CI_TARGETS := model-test function place equivalence-placed early check-floorplan check-floorplan-selftest own-checks-selftest trunk-coupling-selftest four-state-selftest proof-fab-flush proof-fab-flush-selftest \
   eco-patches eco-patches-selftest eco-function eco-model-test eco-bench-release-rtl bench-reset-selftest \
   grade-function grade-place grade-equivalence-placed \

@@ -103,8 +103,10 @@ rect-spares-check-selftest: rect-finish
 	$(call reject,$(RECT_SPARES_CHECK) $(RECT_SPARE_CASES)/missing.def,check_spares,a missing DEF,missing file)
 
 RECT_CI_CHECKS := rect-check-floorplan rect-check-floorplan-selftest rect-pin-order rect-pin-order-selftest \
-  rect-own-checks-selftest status-order-sim status-order-sim-selftest proof-status-order proof-status-order-selftest
+  rect-own-checks-selftest status-order-sim status-order-sim-selftest
 
-RECT_OWN_CHECKS := $(RECT_CI_CHECKS) rect-own-checks rect-scan-shift rect-scan-shift-selftest \
+# The order proof and its selftest take 4 minutes, so they run only in make
+# signoff, to keep CI near 20 minutes; the order bench runs in both.
+RECT_OWN_CHECKS := $(RECT_CI_CHECKS) proof-status-order proof-status-order-selftest rect-own-checks rect-scan-shift rect-scan-shift-selftest \
   rect-check-abstract rect-check-abstract-selftest rect-pin-order-final rect-trunk-coupling \
   rect-view-changes rect-view-changes-selftest rect-spares-check rect-spares-check-selftest
