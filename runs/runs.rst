@@ -639,6 +639,34 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 54
      - 0
      - 11,012
+   * - RO1
+     - a2d946b (release 2.0 with the first reply-order mend)
+     - routed and extracted; sign-off stopped after the mend's review
+     - +74.0
+     - 0
+     - +8.6
+     - 76
+     - 0
+     - not read
+   * - RO2
+     - 530f8db (the reply-order mend as it stands)
+     - routed and extracted
+     - +49.5
+     - 0
+     - +9.3
+     - 35
+     - 0
+     - 10,886
+   * - RS3
+     - RO2's layout, read at 9fdb169
+     - whole sign-off: every check passed but the record, since release
+       2.0's figures moved; about 47 minutes at 8 threads beside other runs
+     - +62.9
+     - 0
+     - +8.9
+     - 35
+     - 0
+     - 10,936
 
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
@@ -666,10 +694,11 @@ metal*, *S12: releases 1.0.1 to 1.4 from a clean clone*, *R6: release 1.4 rebuil
 from a clean clone*, *X1: release 1.1's four-state reset_both fault*, *PR1: release
 1.4's mask layers, equivalence and pause tests*, *RC1 to RC8: release 2.0 in the
 rectangle*, which also records RS1 and RS2, *S13: releases 1.0.1 to 2.0 from a clean
-clone*). Trials T14 and T15 are
+clone*, *RO1 and RO2: release 2.0 with the reply order*, which also records
+RS3). Trials T14 and T15 are
 described in *DOWNY-VQM integration notes*, section "Trunk wires beside the
 reserved tracks".
-Rows S1 to S13, T10, R1 to R6, E1 to E3, ECO1, G1, G5, L2, SP1, PM1, RS1 and RS2 give sign-off's own slacks over every
-mode and corner. Rows T1 to T9, T12 to T15, G3, L1, SP1a and RC1 to RC8 give the flow's own figures after its
+Rows S1 to S13, T10, R1 to R6, E1 to E3, ECO1, G1, G5, L2, SP1, PM1, RS1 to RS3 give sign-off's own slacks over every
+mode and corner. Rows T1 to T9, T12 to T15, G3, L1, SP1a, RC1 to RC8, RO1 and RO2 give the flow's own figures after its
 extraction (routed) or at global route, where the overflow is the one after
 the route stage's repair.
