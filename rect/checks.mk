@@ -103,7 +103,7 @@ rect-spares-check-selftest: rect-finish
 	$(call reject,$(RECT_SPARES_CHECK) $(RECT_SPARE_CASES)/missing.def,check_spares,a missing DEF,missing file)
 
 RECT_CI_CHECKS := rect-check-floorplan rect-check-floorplan-selftest rect-pin-order rect-pin-order-selftest \
-  rect-own-checks-selftest status-order-sim status-order-sim-selftest
+  rect-own-checks-selftest status-order-sim status-order-sim-selftest rect-collision-rtl rect-collision-selftest
 
 # The order proof and its selftest take 4 minutes, so they run only in make
 # signoff, to keep CI near 20 minutes; the order bench runs in both.
