@@ -1051,7 +1051,7 @@ S6, where the trunk's distribution nets have double spacing again.
      - medium
      - New layout and sign-off of the mended RTL; the integration notes and
        the README give its figures and name the change.
-     - Runs RO2 and S14.
+     - Runs RO2, S14 and S14R.
    * - 33f
      - The interface described release 1.4 and never named release 2.0,
        although releases 1.0.1 to 1.4 break its order rule.

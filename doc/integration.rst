@@ -564,15 +564,15 @@ of the pin order file. A top that was built for the L keeps its nets but
 must route them to these places.
 
 Timing models. ``make rect-view-changes`` finds every pin and arc of release
-1.4's models in release 2.0's, at all three corners (run RC8). Every delay
+1.4's models in release 2.0's, at all three corners (run S14). Every delay
 may change, because the netlist and the layout are new. At SS the largest
-changes are 106.7 ps of clock to output at ``stat_data[37]``, 99.3 ps of
-setup at ``core_rst_n``, 97.3 ps of hold at ``enq_valid``, and 12.6 ps on
-the clock tree path of ``core_clk``; at FF they are 65.3, 44.0, 56.4 and
-13.2 ps. A top must take release 2.0's models.
+changes are 167.4 ps of clock to output at ``stat_data[60]``, 134.5 ps of
+setup and 128.6 ps of hold at ``scan_in[14]``, and 50.3 ps on the clock
+tree path of ``fab_clk``; at FF they are 88.6, 64.8, 63.5 and 28.4 ps. A
+top must take release 2.0's models.
 
-Figures, from sign-off of release 2.0 (run RS2) beside release 1.4's (run
-PM1):
+Figures, from sign-off of release 2.0 (runs RS3 and S14R) beside release
+1.4's (run PM1):
 
 .. list-table::
    :header-rows: 1
@@ -582,25 +582,25 @@ PM1):
      - release 2.0
    * - power on the workload (TT, 3 mW a macro added)
      - 70.54 mW
-     - 71.00 mW
+     - 70.75 mW
    * - setup / hold, every mode and corner
      - +83.3 / +9.4 ps
-     - +128.7 / +8.3 ps
+     - +62.9 / +8.9 ps
    * - static drop, VDD / VSS
      - 0.43% / 0.29%
      - 0.32% / 0.31%
    * - cell area
      - 10,980 um2
-     - 11,012 um2
+     - 10,936 um2
    * - skew at SS, macro pins counted (own check)
      - 24.6 ps (release 1.3.1)
-     - 29.4 ps
+     - 35.6 ps
    * - footprint
      - L in a 282.96 x 141.48 um box (40,033 um2)
      - 246.24 x 123.12 um (30,317 um2)
 
 Spares. All 836 spare cells of the 38 clusters are free, every register
-within 40 um of a complete cluster (32.37 um at most, run RC8). A later
+within 40 um of a complete cluster (31.72 um at most, run RO2). A later
 change of release 2.0 can be made on M1 to M5 as release 1.4's was on
 release 1.3.1; the clusters' places are in the plan.
 
@@ -701,9 +701,9 @@ Clocks and resets
 Both clocks must run while either reset is low. Outside a reset the fabric
 clock may stop. The core ports keep running, and requests wait in the
 crossing until it runs again. The function holds at any ratio of the two
-clocks, and the throughput figures hold at the rated periods. Each reset is synchronized
-inside the block in its own domain, so the top needs no reset timing beyond
-the minimum length. After ``core_rst_n`` rises the block writes its 2,048
+clocks, and the throughput figures hold at the rated periods. Each reset
+is synchronized inside the block in its own domain, so the top needs no
+reset timing beyond the minimum length. After ``core_rst_n`` rises the block writes its 2,048
 words in 128 core cycles, and ``enq_ready``, ``deq_ready`` and then
 ``grant_ready`` rise only after that. A fabric reset alone keeps the VOQ
 words and profiles, and the core ports keep running. The sequences are given
@@ -1043,9 +1043,10 @@ Scan
      - one chain clocked by ``fab_clk``
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also opens
-every clock gate but the macros' read and write clock gates (release 1.3 on). The shift constraints leave ``scan_en`` free
-and time it as a core-clock input, so its tree to every scan flop and clock
-gate is timed at 100 MHz. The chains are stitched by location, so their
+every clock gate but the macros' read and write clock gates (release 1.3
+on). The shift constraints leave ``scan_en`` free and time it as a
+core-clock input, so its tree to every scan flop and clock gate is timed at
+100 MHz. The chains are stitched by location, so their
 order and length are known only after placement and come with the netlist.
 
 Views

@@ -667,6 +667,28 @@ tracks. Area is standard cells with taps, without the 16 macros
      - 35
      - 0
      - 10,936
+   * - S14
+     - fb38d6b (releases 1.0.1 to 2.0, the locked record-order check)
+     - clean clone, ``make signoff SIGNOFF_FLAGS=--record``: every build;
+       SIGNOFF OPEN for releases 1.0.1, 1.2 and 1.3, FAIL for the ECO on
+       its row names; stopped after 169 minutes before releases 1.3.1, 1.4
+       and 2.0 were signed off; the row is release 2.0's build
+     - not signed off
+     - 
+     - 
+     - 35
+     - 0
+     - 10,886
+   * - S14R
+     - caa5388, S14's build of release 2.0 (RO2's layout)
+     - whole sign-off with ``--record``: SIGNOFF PASS, 3,953 s at 8
+       threads beside S14
+     - +62.9
+     - 0
+     - +8.9
+     - 35
+     - 0
+     - 10,936
 
 Each run that decided something has a record of its own, under the run's
 name (*P1: first placement of the full design*, *P2: after the first RTL
@@ -695,10 +717,11 @@ from a clean clone*, *X1: release 1.1's four-state reset_both fault*, *PR1: rele
 1.4's mask layers, equivalence and pause tests*, *RC1 to RC8: release 2.0 in the
 rectangle*, which also records RS1 and RS2, *S13: releases 1.0.1 to 2.0 from a clean
 clone*, *RO1 and RO2: release 2.0 with the reply order*, which also records
-RS3). Trials T14 and T15 are
+RS3, *S14: release 2.0 with the reply order from a clean clone*, which also
+records S14R). Trials T14 and T15 are
 described in *DOWNY-VQM integration notes*, section "Trunk wires beside the
 reserved tracks".
-Rows S1 to S13, T10, R1 to R6, E1 to E3, ECO1, G1, G5, L2, SP1, PM1, RS1 to RS3 give sign-off's own slacks over every
+Rows S1 to S13, S14R, T10, R1 to R6, E1 to E3, ECO1, G1, G5, L2, SP1, PM1, RS1 to RS3 give sign-off's own slacks over every
 mode and corner. Rows T1 to T9, T12 to T15, G3, L1, SP1a, RC1 to RC8, RO1 and RO2 give the flow's own figures after its
 extraction (routed) or at global route, where the overflow is the one after
 the route stage's repair.

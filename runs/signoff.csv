@@ -105,16 +105,16 @@ downy_vqm_rect,bench_deq_per_cycle,1
 downy_vqm_rect,bench_enq_per_cycle,1
 downy_vqm_rect,bench_grant_per_fabric_cycle,1
 downy_vqm_rect,bench_status_latency_cycles,9
-downy_vqm_rect,cell_area_um2,11011.8
+downy_vqm_rect,cell_area_um2,10935.9
 downy_vqm_rect,core_area_um2,29523.9
 downy_vqm_rect,die_area_um2,30317.1
 downy_vqm_rect,excepted_endpoints,260
 downy_vqm_rect,exceptions,11
-downy_vqm_rect,hold_slack_ns,0.008265
+downy_vqm_rect,hold_slack_ns,0.008881
 downy_vqm_rect,max_delays_ns,1.111
 downy_vqm_rect,period_ns,1.111
-downy_vqm_rect,power_mw,71.0044
-downy_vqm_rect,setup_slack_ns,0.128653
-downy_vqm_rect,synth_cells,56453
-downy_vqm_rect,timed_endpoints,81396
-downy_vqm_rect,wire_length_um,574442
+downy_vqm_rect,power_mw,70.7521
+downy_vqm_rect,setup_slack_ns,0.062869
+downy_vqm_rect,synth_cells,56330
+downy_vqm_rect,timed_endpoints,81451
+downy_vqm_rect,wire_length_um,561954
