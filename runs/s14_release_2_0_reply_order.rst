@@ -49,7 +49,15 @@ with ``--record``:
    SIGNOFF PASS downy_vqm_rect: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    EXIT 0 after 3953 s
 
-Its final DEF equals run RO2's byte for byte, and its figures are RS3's:
+After S14R, on the same build from commit caa5388, release 1.3.1's whole
+sign-off and the ECO's four open checks ran again (run S14R as well):
+
+::
+
+   downy_vqm_lp-spares exit 0 after 1751 s: SIGNOFF OPEN downy_vqm_lp-spares (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PARTIAL downy_vqm-eco (not signed off): 0 passed; open: bench, coverage, mutants, gatesim; not run: lock, design, size, ...
+
+Release 2.0's final DEF equals run RO2's byte for byte, and its figures are RS3's:
 setup +62.9 ps at SS (bank 4's far word into C), hold +8.9 ps at FF (the
 request manager's bitmap registers), drop 0.324% and 0.309%, 70.752 mW on
 the workload, 56,330 cells after synthesis, 10,936 um2 of cells, 561,954
@@ -90,8 +98,8 @@ is no measure of CI alone. A CI run on commit 7486749 was stopped at its
 Not checked here
 ----------------
 
-- Sign-off of releases 1.3.1 and 1.4 on this build, and the ECO's coverage,
-  mutant and gate-level checks with the mended row names.
+- Release 1.4's sign-off on this build, and the ECO's whole sign-off with
+  the mended row names (its four open checks were run again and are open).
 - Release 1.4's own checks after ``pause-bench`` (its mask layers, the
   equivalence of its routed netlist and its selftests), which S13 passed on
   the same layouts' scripts.
